@@ -91,7 +91,9 @@ proc first_stage {inst} {
 
 # Each domain's flops are cut into bands of equal count from south to north,
 # one chain a band, and each band is walked in rows of about 3 um, west to
-# east and back.
+# east and back. A band has an even number of rows, so that its chain starts
+# and ends at its west side, where the scan ports are: run R09 missed by
+# 96 ps on a chain that ended at the east side of the spine.
 set row_height 3.0
 set dbu [$block getDbUnitsPerMicron]
 set report [open $results/scan_chains.txt w]
@@ -111,19 +113,21 @@ dict for {domain count} $scan_chains {
       error "chain $chain of $domain holds [llength $band] flops, over $max_chain_length"
     }
     set bottom [lindex $band 0 1]
+    set span [expr {[lindex $band end 1] - $bottom}]
+    set row_count [expr {max(2, 2 * int(round($span / (2 * $row_height))))}]
+    set band_row_height [expr {max($span, 1e-3) / $row_count}]
     set rows {}
     foreach member $band {
-      dict lappend rows [expr {int(([lindex $member 1] - $bottom) / $row_height)}] $member
+      set row [expr {min($row_count - 1, int(([lindex $member 1] - $bottom) / $band_row_height))}]
+      dict lappend rows $row $member
     }
     set order {}
-    set eastward 1
     foreach row [lsort -integer [dict keys $rows]] {
-      if {$eastward} {
+      if {$row % 2 == 0} {
         lappend order {*}[lsort -real -index 0 [dict get $rows $row]]
       } else {
         lappend order {*}[lsort -real -decreasing -index 0 [dict get $rows $row]]
       }
-      set eastward [expr {!$eastward}]
     }
     set order [lmap member $order {lindex $member 2}]
 
