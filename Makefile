@@ -18,7 +18,7 @@ LEVELS       := bfw_tile bfw_top
 .SECONDARY:
 .PHONY: FORCE flow flow-ci check-floorplan clean-flow \
         $(foreach level,$(LEVELS),$(foreach stage,synth floorplan scan pdn place cts grt drt final gds eco,$(stage)-$(level))) \
-        abstract-bfw_tile ir-bfw_top
+        abstract-bfw_tile ir-bfw_tile ir-bfw_top signoff
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -156,10 +156,17 @@ $(BUILD)/bfw_tile/bfw_tile.lef: $(BUILD)/bfw_tile/bfw_tile_SS.lib
 # Static drop of the top's mesh
 # ----------------------------------------------------------------------------
 
-ir-bfw_top: $(BUILD)/bfw_top/9_final.odb flow/ir.tcl
-	DESIGN_NAME=bfw_top RESULTS_DIR=$(BUILD)/bfw_top PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-	$(OPENROAD) flow/ir.tcl > $(BUILD)/bfw_top/logs/11_ir.log 2>&1 || (tail -20 $(BUILD)/bfw_top/logs/11_ir.log; exit 1)
-	@cat $(BUILD)/bfw_top/11_ir_summary.txt
+# Each level at full load, and at 1.25 times full load for the summed check
+# of scripts/ir_total.py.
+$(BUILD)/%/11_ir_summary.txt: $(BUILD)/%/9_final.odb flow/ir.tcl flow/$$*.tcl
+	$(RUN) $(OPENROAD) flow/ir.tcl > $(BUILD)/$*/logs/11_ir.log 2>&1 || (tail -20 $(BUILD)/$*/logs/11_ir.log; exit 1)
+	@cat $@
+
+$(BUILD)/%/11_ir_x125_summary.txt: $(BUILD)/%/9_final.odb flow/ir.tcl flow/$$*.tcl
+	$(RUN) IR_LOAD_SCALE=1.25 IR_TAG=x125 $(OPENROAD) flow/ir.tcl > $(BUILD)/$*/logs/11_ir_x125.log 2>&1 || (tail -20 $(BUILD)/$*/logs/11_ir_x125.log; exit 1)
+	@cat $@
+
+$(foreach level,$(LEVELS),$(eval ir-$(level): $(BUILD)/$(level)/11_ir_summary.txt $(BUILD)/$(level)/11_ir_x125_summary.txt))
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database
@@ -196,6 +203,12 @@ flow-ci: place-bfw_tile check-floorplan
 
 flow: $(BUILD)/bfw_tile/9_final.gds $(BUILD)/bfw_top/9_final.gds
 	CHECK_DIRS="$(BUILD)/bfw_tile $(BUILD)/bfw_top" $(OPENROAD) scripts/check_floorplan.tcl
+
+# Every level to GDS, the tile's views, the drop runs, then sign-off at
+# both levels and the own checks, ending with their verdicts.
+signoff:
+	$(MAKE) flow abstract-bfw_tile ir-bfw_tile ir-bfw_top
+	scripts/signoff_all.sh
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/flow/lib

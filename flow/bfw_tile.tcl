@@ -89,3 +89,13 @@ set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # 40, M5 77 edges, usage 52% and 25%), so those two layers give up less.
 set layer_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.10 M6 0.25}
 set upper_layer_rc    {}
+
+# ----------------------------------------------------------------------------
+# Static drop
+# ----------------------------------------------------------------------------
+
+# Full load at the planned density (W/mm2) over the outline, fed from the
+# M6 pins, where the top's M7 straps join the tile.
+set power_density   1.6
+set supply_voltage  0.63
+set drop_share      0.4
