@@ -28,7 +28,7 @@ ci-docs:
 # ----------------------------------------------------------------------------
 
 ci-function-tile:
-	signoff run signoff/bfw_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(SIGNOFF_CI)/bfw_tile
+	signoff run signoff/bfw_tile.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(SIGNOFF_CI)/bfw_tile
 
 ci-function-top:
 	signoff run signoff/bfw_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(SIGNOFF_CI)/bfw_top

@@ -32,7 +32,28 @@ Pair 0 row constant in a compare           no port can differ: pair 0's row is
 
 The draw on commit 9e71928 kept the link-word and step-counter survivors and
 added one: the link receiver's exponent search taking every cycle in place of
-word 1 only (``bfw_link_rx.sv`` line 133). It has not been analysed yet.
+word 1 only (``bfw_link_rx.sv`` line 133, mutant 114). The clamp mask is then
+reloaded in every cycle, so word m is compared with a mask built from words m
+and m+1, which contain the value itself, and words 1 to 15 are never clamped.
+Only an off-diagonal element outside the range of the diagonal shows this. The
+tile cases gained two such matrices (``clamp_offdiag``, with off-diagonal
+elements far above the diagonal, and ``clamp_zero_diag``, with a zero
+diagonal), and the ``corners`` run now catches mutant 114. The same draw on
+the current RTL catches 30 of 30 and 18 of 20. Two survivors remain, and
+neither can change a port:
+
+* Mutant 97 loads the link word without ``mx_valid``. Each delay stage carries
+  its word with its own valid, so a word loaded while ``mx_valid`` is low never
+  reaches the bank. Only the exponent search reads across cycles, and it differs
+  only with a gap between words 0 and 1, which the link protocol excludes,
+  since a matrix is 16 consecutive words.
+* Mutant 112 holds ``step[2]`` at 0 while the schedule is idle. ``step`` is
+  read only while ``running`` is high, and ``running`` rises only on
+  ``load_done``, which loads ``step`` with 0 on the same edge.
+
+The new cases raised the tile's coverage from 99.75% of lines and 99.47% of
+branches to 100% of both, since the clamp of the link receiver's normalization
+was the only code not reached before.
 
 A clock-gate mutant (the gate passing its latched enable) and an unreset
 issue select left the draw when the RTL changed. Neither can show at the

@@ -83,6 +83,16 @@ def pack_matrix(matrix):
     return pack_values(values)
 
 
+def element_values(diagonal, elements):
+    """Link values from 8 diagonals and {(k, l): (re, im)} upper elements."""
+    values = list(diagonal) + [0] * 56
+    for (k, l), (real, imaginary) in elements.items():
+        e = upper_index(k, l)
+        values[8 + 2 * e] = real
+        values[9 + 2 * e] = imaginary
+    return values
+
+
 # ----------------------------------------------------------------------------
 # Random covariances
 # ----------------------------------------------------------------------------
@@ -164,6 +174,22 @@ def corner_cases(rng):
             matrix[k][l] = coupling
             matrix[l][k] = np.conj(coupling)
     cases.append(("imag_coupling", matrix))
+
+    # Off-diagonals beyond the diagonal range are clamped on load, which only
+    # a matrix that is not positive semidefinite can reach.
+    diagonal = [int(v * (1 << 20)) for v in (3.0, 2.5, 2.0, 1.5, 1.0, 0.8, 0.6, 0.5)]
+    cases.append(("clamp_offdiag", element_values(diagonal, {
+        (0, 1): (1 << 24, -(1 << 22)),
+        (2, 3): (-(1 << 25) + 12345, 3 << 20),
+        (5, 7): (7 << 21, -(5 << 23)),
+    })))
+
+    # zero diagonal, every nonzero element clamped
+    cases.append(("clamp_zero_diag", element_values([0] * 8, {
+        (0, 1): (5, -3),
+        (2, 5): (-1, 0),
+        (4, 7): (0, 9),
+    })))
 
     return cases
 
