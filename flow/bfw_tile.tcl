@@ -62,11 +62,11 @@ set repair_passes     100
 # east tile took 888 ps.
 set max_wire_length   150
 
-# Setup repair after the tree, with both corners loaded, ran 13 minutes
-# on the tile without a first report, and incremental repair after global
-# route 8 minutes without a first pass, while the RTL still misses by
-# hundreds of picoseconds. Both stages therefore repair hold only.
-set late_setup_repair   0
+# The first clock tree of the placed tile (WNS -6.7 ps) left -61.6 ps of
+# setup from skew, so setup is repaired after the tree too. Incremental
+# repair after global route ran 8 minutes without a first pass on an older
+# RTL, and stays off.
+set late_setup_repair   1
 set global_route_repair 0
 
 # ----------------------------------------------------------------------------

@@ -70,10 +70,10 @@ set root_gates        {}
 set repair_tns        20
 set repair_passes     100
 
-# Long nets get a repeater every 150 um. At the top, scan and link nets
-# cross the die from the west edge, and one unbuffered scan_in wire to an
-# east tile took 888 ps.
-set max_wire_length   150
+# Long nets get a repeater every 70 um. Scan and link nets cross the die
+# from the west edge, and a scan_in wire to an east tile took 888 ps
+# unbuffered and still 405 ps with a repeater every 150 um (run R12).
+set max_wire_length   70
 
 # Setup repair after the tree, with both corners loaded, ran 13 minutes
 # on the tile without a first report, and incremental repair after global

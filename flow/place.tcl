@@ -131,6 +131,53 @@ dict for {domain count} $scan_chains {
     }
     set order [lmap member $order {lindex $member 2}]
 
+    # Flops behind one clock gate are kept together, in walk order, and the
+    # groups follow the walk by their mean position. Mixed chains put half
+    # the tile's hops across gates, and the first tree of run R10 missed
+    # hold on 3,901 endpoints, most of them SI pins.
+    set groups {}
+    set index 0
+    foreach inst $order {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
+      incr index
+    }
+    set ranked {}
+    dict for {clock_net group} $groups {
+      set mean [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / double([llength $group])}]
+      lappend ranked [list $mean [lmap entry $group {lindex $entry 1}]]
+    }
+    set order {}
+    foreach group [lsort -real -index 0 $ranked] {
+      lappend order {*}[lindex $group 1]
+    }
+
+    # The flops nearest the chain's scan ports open and close it, so that
+    # the port paths stay short. A tile's scan ports are timed in the
+    # functional mode through the top, where run R11 missed by 113 ps at a
+    # tile's scan_in.
+    set index [expr {$first + $chain}]
+    foreach {port position} [list $in_port 0 $out_port end] {
+      set box [[lindex [[$block findBTerm "$port\[$index\]"] getBPins] 0] getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set nearest ""
+      set best 1e30
+      foreach inst $order {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$distance < $best && ($position ne "end" || ![first_stage $inst])} {
+          set best $distance
+          set nearest $inst
+        }
+      }
+      set order [lsearch -all -inline -exact -not $order $nearest]
+      if {$position eq "end"} {
+        lappend order $nearest
+      } else {
+        set order [linsert $order 0 $nearest]
+      }
+    }
+
     # Move a first stage away from the end of the chain.
     set last [expr {[llength $order] - 1}]
     for {set k $last} {$k >= 0 && [first_stage [lindex $order $last]]} {incr k -1} {
@@ -145,7 +192,6 @@ dict for {domain count} $scan_chains {
     }
 
     # Stitch: scan input, each QN to the next SI, last QN to the scan output.
-    set index [expr {$first + $chain}]
     set in_bterm [$block findBTerm "$in_port\[$index\]"]
     set out_bterm [$block findBTerm "$out_port\[$index\]"]
     if {$in_bterm eq "NULL" || $out_bterm eq "NULL"} {

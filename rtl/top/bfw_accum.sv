@@ -355,7 +355,9 @@ module bfw_accum (
   assign product_real      = difference(t1, t3);
   assign product_imaginary = difference(t1, t2);
 
-  // x - y = x_sum + x_carry + ~y_sum + ~y_carry + 2, reduced to two rows
+  // x - y = x_sum + x_carry + ~y_sum + ~y_carry + 2, reduced to two rows.
+  // Each of the two ones enters as bit 0 of a carry row, which the shift
+  // leaves free, so the constant takes no adder level of its own.
   function automatic logic signed [24:0] difference(input logic [49:0] x, input logic [49:0] y);
     logic [24:0] a;
     logic [24:0] b;
@@ -366,18 +368,35 @@ module bfw_accum (
     b     = x[49:25];
     c     = ~y[24:0];
     sum   = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    carry = (((a & b) | (a & c) | (b & c)) << 1) | 25'd1;
     a     = sum;
     b     = carry;
     c     = ~y[49:25];
     sum   = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
-    a     = sum;
-    b     = carry;
-    c     = 25'd2;
-    sum   = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
-    difference = $signed(sum + carry);
+    carry = (((a & b) | (a & c) | (b & c)) << 1) | 25'd1;
+    difference = $signed(prefix_sum(sum, carry));
+  endfunction
+
+  // Kogge-Stone sum of the two rows. Written out, because the synthesized
+  // adder left a carry chain of 570 ps in run R12.
+  function automatic logic [24:0] prefix_sum(input logic [24:0] a, input logic [24:0] b);
+    logic [24:0] generate_bits;
+    logic [24:0] propagate_bits;
+    logic [24:0] generate_next;
+    logic [24:0] propagate_next;
+    generate_bits  = a & b;
+    propagate_bits = a ^ b;
+    for (int distance = 1; distance < 25; distance = distance * 2) begin
+      generate_next  = generate_bits;
+      propagate_next = propagate_bits;
+      for (int i = distance; i < 25; i++) begin
+        generate_next[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        propagate_next[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+      generate_bits  = generate_next;
+      propagate_bits = propagate_next;
+    end
+    prefix_sum = a ^ b ^ {generate_bits[23:0], 1'b0};
   endfunction
 
   // Diagonals fill one value a cycle, elements a real and imaginary pair

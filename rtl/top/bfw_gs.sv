@@ -445,6 +445,7 @@ module bfw_gs (
   logic               valid_2;
   logic               valid_3;
   issue_t             issue_4;
+  logic [3:0]         update_select;
   logic               valid_4;
   logic signed [16:0] select_a [4];
   logic signed [16:0] select_b [4];
@@ -655,8 +656,12 @@ module bfw_gs (
   logic signed [32:0] pair_real;
   logic signed [32:0] pair_imaginary;
 
+  // The write-back operand is picked by a one-hot copy of issue_4.vector,
+  // because the two select bits fanned out to 64 multiplexers, which cost
+  // 185 ps of buffering at placement.
   always_ff @(posedge pair_clock) begin
     issue_4        <= issue_3;
+    update_select  <= 4'd1 << issue_3.vector;
     pair_real      <= 33'(product[0]) + 33'(product[1]);
     pair_imaginary <= 33'(product[2]) + 33'(product[3]);
   end
@@ -696,8 +701,20 @@ module bfw_gs (
     end
   endfunction
 
-  assign updated_real      = subtract_rounded(v_real[issue_4.vector][0], pair_real);
-  assign updated_imaginary = subtract_rounded(v_imaginary[issue_4.vector][0], pair_imaginary);
+  logic signed [15:0] old_real;
+  logic signed [15:0] old_imaginary;
+
+  always_comb begin
+    old_real      = '0;
+    old_imaginary = '0;
+    for (int i = 0; i < 4; i++) begin
+      old_real      = old_real | ({16{update_select[i]}} & v_real[i][0]);
+      old_imaginary = old_imaginary | ({16{update_select[i]}} & v_imaginary[i][0]);
+    end
+  end
+
+  assign updated_real      = subtract_rounded(old_real, pair_real);
+  assign updated_imaginary = subtract_rounded(old_imaginary, pair_imaginary);
 
   // --------------------------------------------------------------------------
   // Vector and output registers
