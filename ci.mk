@@ -31,7 +31,7 @@ ci-function-tile:
 	signoff run signoff/bfw_tile.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(SIGNOFF_CI)/bfw_tile
 
 ci-function-top:
-	signoff run signoff/bfw_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(SIGNOFF_CI)/bfw_top
+	signoff run signoff/bfw_top.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(SIGNOFF_CI)/bfw_top
 
 # ----------------------------------------------------------------------------
 # Tile through placement, floorplan check, early sign-off of both levels

@@ -102,6 +102,8 @@ other and closes the interval. The sides swap when both of these are done:
 The closed side then passes to the dispatcher, and the other side returns to the
 accumulator with its written mask cleared. From the close transfer until the
 swap ``snap_ready`` is low, so the next snapshot belongs to the new interval.
+When the dispatcher has already sent the other side, ``snap_ready`` returns at
+most 42 cycles after the close transfer, also after a core reset.
 
 The dispatcher sends only the marked slots of the closed side. A slot that got no
 snapshot in the interval is not decomposed and keeps its last eigenvectors.

@@ -86,7 +86,30 @@ Accumulator stage valid not reset          no port can differ under the
                                            16-cycle minimum reset
 =========================================  =====================================
 
-The last draw on the current RTL caught 26 of 30 and 17 of 20 at the top,
-which meets both bars with nothing to spare. It also left two survivors in the
-tile's vectoring unit (an inverted bit of ``angle_y`` in one tile and a window
-condition in another), which have not been analysed yet.
+The draw on commit b1726c3 catches 27 of 30 and 17 of 20. The unreset
+dispatcher (mutant 23) is now caught in ``reset_core``: without a reset the
+dispatcher keeps scanning the discarded side for up to about 80 cycles, which
+delays the next swap, so ``snap_ready`` returns 58 or 59 cycles after a close
+in place of 42. A monitor holds the first close after every reset to the
+42 cycles that the interface specification states. Six survivors remain, and
+none can change a port:
+
+* Mutant 0 (``bfw_vectoring.sv`` line 68) changes only ``angle_y[19]``, which
+  nothing reads, since the angle uses stages 0 to 18 and the radius
+  ``angle_x[19]``.
+* Mutant 100 (``bfw_vectoring.sv`` line 269) is pair 0's pre-rotation enable.
+  Pair 0 is never a reversed pair, so the register keeps its reset value.
+* Mutant 12 (``bfw_cov_store.sv`` line 53) is the write-lane compare above.
+* Mutant 22 is the SRAM address inversion above.
+* Mutant 99 (``bfw_gs.sv`` line 1044) is the root register written on every
+  operation above.
+* Mutant 101 is the unreset stage valid above.
+
+The top cases also gained a saturation at the negative limit, a stored
+component at -2047 and a ring-written covariance word that makes a matrix
+indefinite, so that the tile clamps it. With five reasoned exclusions in
+``signoff/bfw_top.toml`` (case defaults, the seed entries and limits that
+near-unit vectors never reach, and the MBIST mismatch branch), the top's
+coverage is 100% of lines and branches, against 96.5% and 91.3% before. The
+MBIST mismatch branch needs a faulty SRAM, which no bench run models, so
+MBIST's failure detection is not simulated.

@@ -58,3 +58,38 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "bfw_gs"
+text   = ["default: begin"]
+reason = "state and ahead_state are reset to IDLE and AHEAD_IDLE and their next-state logic assigns named codes only, and decode() gives every issue one of the six named operations, so none of the three case statements reaches its default"
+
+[[coverage.exclude]]
+module = "bfw_gs"
+text   = [
+          "6'd17: seed", "6'd18: seed", "6'd19: seed", "6'd20: seed", "6'd21: seed", "6'd22: seed", "6'd23: seed", "6'd24: seed",
+          "6'd25: seed", "6'd26: seed", "6'd27: seed", "6'd28: seed", "6'd29: seed", "6'd30: seed", "6'd31: seed", "6'd32: seed",
+          "6'd33: seed", "6'd34: seed", "6'd35: seed", "6'd36: seed", "6'd37: seed", "6'd38: seed", "6'd39: seed", "6'd40: seed",
+          "6'd41: seed", "6'd42: seed", "6'd43: seed", "6'd44: seed", "6'd45: seed", "6'd46: seed", "6'd47: seed", "6'd48: seed",
+          "6'd49: seed", "6'd50: seed", "6'd51: seed", "6'd52: seed", "6'd53: seed", "6'd54: seed", "6'd55: seed", "6'd56: seed",
+          "6'd57: seed", "6'd58: seed", "6'd59: seed", "6'd60: seed", "6'd61: seed", "6'd62: seed"]
+reason = "every vector entering the unit is a column of the tile's unitary V, truncated to 16 bits, less its projections on outputs already made orthonormal, so its squared norm stays within 1% of 2^28 and the normalized mantissa lies just above 2^14 or just below 2^16, which selects seed 16 or 63 only"
+
+[[coverage.exclude]]
+module = "bfw_gs"
+text   = ["if (length == 6'd0) begin", "root <= (length == 6'd0)", "end else if (root_left > 29'd65535) begin", "if (rounded > 25'sd65535) begin", "end else if (rounded < -25'sd65535) begin"]
+reason = "for the same near-unit vectors the norm is never zero, output_shift is 18 or 19 so the root is never shifted left, and an inner product of two vectors of norm about 1 stays near 2^14 or below, far inside the +-65535 limit of ratio_of()"
+
+[[coverage.exclude]]
+module = "bfw_gs"
+text   = ["default: seed = 16'd0", "end else if (newton_value < 20'sd0) begin"]
+reason = "SEED reads seed() only for a nonzero norm, whose mantissa SHIFT has placed in [2^14, 2^16), so the index is 16 to 63. Each seed lies within 2% of the root over its interval, and a Newton step from there never takes 3y - c below zero"
+
+[[coverage.exclude]]
+module = "bfw_mbist"
+text   = ["if (compare_valid && |mismatch_q[i]) begin"]
+reason = "a mismatch needs a faulty SRAM, since the SRAM holds every word written and no port writes an SRAM while MBIST runs (a ring SRAM command is refused and a core reset stops the run)"

@@ -50,6 +50,8 @@ module bfw_top_tb;
   localparam int CORE_RESET_CYCLES     = 20;
   localparam int SHORT_RESET_CYCLES    = 10;
   localparam int CUT_MARK              = 100;
+  localparam int QUICK_CUT_MARK        = 200;
+  localparam int CLOSE_READY_CYCLES    = 42;
   localparam int RING_RESET_CYCLES     = 12;
 
   // ==========================================================================
@@ -66,6 +68,7 @@ module bfw_top_tb;
   localparam logic [3:0] KIND_DRAIN      = 4'd3;
   localparam logic [3:0] KIND_CORE_RESET = 4'd4;
   localparam logic [3:0] KIND_MARK       = 4'd5;
+  localparam logic [3:0] KIND_SRAM_WRITE = 4'd6;
 
   logic [207:0] stream      [0:STREAM_DEPTH-1];
   logic [771:0] expectation [0:EXPECT_DEPTH-1];
@@ -148,9 +151,12 @@ module bfw_top_tb;
     .scan_out       (scan_out)
   );
 
-  assign scan_en   = 1'b0;
-  assign test_mode = 1'b0;
-  assign scan_in   = '0;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  initial begin
+    test_mode = 1'b0;
+  end
 
   // ==========================================================================
   // Clocks
@@ -345,6 +351,37 @@ module bfw_top_tb;
         snap_first       <= stream[next][198];
         snap_close       <= stream[next][199];
         snap_offer_start <= cycle;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Side swap after the first close
+  // ==========================================================================
+
+  // After a reset the dispatcher has nothing left to send, so the first
+  // close swaps the sides as soon as its last write-back is done, and
+  // snap_ready is high again 42 cycles after the close transfer.
+  int unsigned close_cycle       = 0;
+  bit          close_open        = 1'b0;
+  bit          close_after_reset = 1'b1;
+  bit          close_timed       = 1'b0;
+
+  always @(posedge clk) begin : swap_monitor
+    if (rst_n !== 1'b1) begin
+      close_open <= 1'b0;
+    end else if (snap_valid === 1'b1 && snap_ready === 1'b1) begin
+      if (snap_close === 1'b1) begin
+        close_open        <= 1'b1;
+        close_cycle       <= cycle;
+        close_timed       <= close_after_reset;
+        close_after_reset <= 1'b0;
+      end
+    end else if (close_open && snap_ready === 1'b1) begin
+      close_open <= 1'b0;
+      if (close_timed && cycle - close_cycle > CLOSE_READY_CYCLES) begin
+        fail($sformatf("first close after a reset: snap_ready high again %0d cycles after the close, %0d expected",
+                       cycle - close_cycle, CLOSE_READY_CYCLES));
       end
     end
   end
@@ -1106,7 +1143,10 @@ module bfw_top_tb;
   // ==========================================================================
 
   // A short pulse holds rst_n low for the minimum 16 edges, and the snapshot
-  // source stays off until the caller turns it on again.
+  // source stays off until the caller turns it on again, unless a quick
+  // close is asked for.
+  bit quick_close = 1'b0;
+
   task automatic pulse_core_reset(input bit short_pulse);
     logic [31:0] status;
     int          mode [0:1];
@@ -1162,8 +1202,9 @@ module bfw_top_tb;
     end
 
     // A snapshot and a request are offered from the cycle before the release
-    snap_enable          = !short_pulse;
+    snap_enable          = !short_pulse || quick_close;
     snap_after_reset     = 1'b1;
+    close_after_reset    = 1'b1;
     ev_response_expected = 1'b1;
     queue_sweep(READ_BASE);
     @(posedge clk);
@@ -1195,6 +1236,15 @@ module bfw_top_tb;
     repeat (delay) @(negedge clk);
     pulse_core_reset(1'b1);
     snap_enable = 1'b1;
+  endtask
+
+  // A reset that cuts the read-out of slot 0, with the next close offered
+  // from the release on. A dispatcher that kept scanning the discarded
+  // side through the reset would still hold the swap back.
+  task automatic quick_cut_dispatch(input int delay);
+    quick_close = 1'b1;
+    cut_dispatch(delay);
+    quick_close = 1'b0;
   endtask
 
   // ==========================================================================
@@ -1536,6 +1586,22 @@ module bfw_top_tb;
   endtask
 
   // ==========================================================================
+  // Covariance word written through the ring
+  // ==========================================================================
+
+  // The engine is disabled for the write and waits for quiet, since the
+  // node refuses SRAM access otherwise.
+  task automatic covariance_write(input logic [207:0] entry);
+    logic [127:0] word;
+    write_control(1'b0, 8'hFF);
+    wait_cycles(200);
+    expect_ready_low = 1'b1;
+    wait_status(STATUS_QUIET, 1'b1, 100, "engine disabled for a covariance write");
+    sram_access(int'(entry[139:136]), int'(entry[135:128]), 1'b1, entry[127:0], word);
+    enable_engine(8'hFF);
+  endtask
+
+  // ==========================================================================
   // Stream player
   // ==========================================================================
 
@@ -1566,7 +1632,9 @@ module bfw_top_tb;
         ring_expect(REG_STATUS, 32'h1 << STATUS_CFG_VALID, 32'h1 << STATUS_CFG_VALID, "STATUS after the ring reset");
       end
       "reset_core": begin
-        if (code >= CUT_MARK) begin
+        if (code >= QUICK_CUT_MARK) begin
+          quick_cut_dispatch(code - QUICK_CUT_MARK);
+        end else if (code >= CUT_MARK) begin
           cut_dispatch(code - CUT_MARK);
         end else begin
           ring_write(REG_SRAM_ADDRESS, 32'h0000_0A5C, 1'b0);
@@ -1640,6 +1708,10 @@ module bfw_top_tb;
         end
         KIND_CORE_RESET: begin
           pulse_core_reset(1'b0);
+        end
+        KIND_SRAM_WRITE: begin
+          covariance_write(stream[snap_position]);
+          snap_releases++;
         end
         default: begin
           fail($sformatf("stream entry %0d has unknown kind %0d", snap_position, kind));
@@ -2248,6 +2320,33 @@ module bfw_top_tb;
     if (status[STATUS_OVERFLOW] || status[STATUS_QUIET] || !status[STATUS_CFG_VALID]) begin
       fail($sformatf("STATUS %08h while enabled and idle: expected overflow 0, quiet 0, cfg_valid 1", status));
     end
+    reset_in_test_mode();
+  endtask
+
+  // With test_mode high the synchronizer passes rst_n straight to the
+  // partition registers, so the ready outputs fall after the second rising
+  // edge instead of the fourth. test_mode stays high until the
+  // synchronizer's own flops have left reset, since dropping it earlier
+  // would assert the reset again.
+  task automatic reset_in_test_mode();
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    #(0.2);
+    rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    #(0.1);
+    if (snap_ready !== 1'b0 || ev_req_ready !== 1'b0) begin
+      fail("a ready output still high two edges after rst_n fell with test_mode high");
+    end
+    expect_ready_low = 1'b1;
+    wait_cycles(CORE_RESET_CYCLES);
+    #(0.2);
+    rst_n = 1'b1;
+    expect_ready_low = 1'b0;
+    wait_cycles(8);
+    test_mode = 1'b0;
+    wait_snap_ready("core reset in test mode released");
   endtask
 
   // The engine is idle throughout, so no SRAM is enabled

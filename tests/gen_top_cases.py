@@ -31,6 +31,7 @@ KIND_EXPECT = 2
 KIND_DRAIN = 3
 KIND_CORE_RESET = 4
 KIND_MARK = 5
+KIND_SRAM_WRITE = 6
 
 # Expectation flag, bits 771:768
 FLAG_RESULT = 1
@@ -41,6 +42,11 @@ EXPECT_TABLES = 40
 # Delays in cycles from a lone close to a short core reset
 CUT_MARK = 100
 CUT_DELAYS = range(26, 53)
+
+# The same with the next close offered as soon as the reset ends, the delay
+# taking the reset into the read-out of slot 0
+QUICK_CUT_MARK = 200
+QUICK_CUT_DELAY = 42
 
 
 # ----------------------------------------------------------------------------
@@ -61,6 +67,14 @@ def random_snapshot(rng):
 
 def full_scale_snapshot(rng):
     return pack_snapshot([(rng.choice((-2048, 2047)), rng.choice((-2048, 2047))) for _ in range(8)])
+
+
+# Beams 0 and 1 fixed, so that r01 is -2 x 2047 x 2048 in every snapshot and
+# its real part saturates at the negative limit
+def opposed_snapshot(rng):
+    beams = [(2047, 2047), (-2048, -2048)]
+    beams += [(rng.choice((-2048, 2047)), rng.choice((-2048, 2047))) for _ in range(6)]
+    return pack_snapshot(beams)
 
 
 # ----------------------------------------------------------------------------
@@ -108,15 +122,27 @@ class Case:
     def drain(self):
         self.entries.append((KIND_DRAIN << 200) | len(self.tables))
 
+    # Ring write of one matrix word of a slot on the accumulator's side, which
+    # the bench makes with the engine disabled and quiet
+    def covariance_write(self, slot, word, values):
+        side = self.engine.side
+        index = 4 * side + word % 4
+        address = 4 * slot + word // 4
+        data = 0
+        for j, value in enumerate(values):
+            self.engine.values[side][slot][4 * word + j] = value
+            data |= (value & 0xFFFFFFFF) << (32 * j)
+        self.entries.append((KIND_SRAM_WRITE << 200) | (index << 136) | (address << 128) | data)
+
     def mark(self, code):
         self.entries.append((KIND_MARK << 200) | code)
 
     # A lone close whose matrix a short core reset cuts, the mark giving the
     # reset's delay after the close. The model never sees the snapshot.
-    def cut_close(self, slot, delay):
+    def cut_close(self, slot, delay, quick=False):
         data = random_snapshot(self.rng)
         self.entries.append((KIND_SNAPSHOT << 200) | (1 << 199) | (1 << 198) | (slot << 192) | data)
-        self.mark(CUT_MARK + delay)
+        self.mark((QUICK_CUT_MARK if quick else CUT_MARK) + delay)
         self.engine = model.top.Engine()
         self.latest = {}
 
@@ -132,7 +158,8 @@ class Case:
             raise ValueError(f"{self.name}: stream or tables too long for the bench")
         with open(os.path.join(OUTPUT, f"{self.name}_stream.hex"), "w") as file:
             file.write(HEADER)
-            file.write("// entry: kind[203:200] close[199] first[198] slot[197:192] data[191:0], marker argument[15:0]\n")
+            file.write("// entry: kind[203:200] close[199] first[198] slot[197:192] data[191:0], marker argument[15:0],\n")
+            file.write("// SRAM write index[139:136] address[135:128] word[127:0]\n")
             for entry in self.entries:
                 file.write(f"{entry:052x}\n")
         with open(os.path.join(OUTPUT, f"{self.name}_expect.hex"), "w") as file:
@@ -207,9 +234,11 @@ def reset_core():
     case.drain()
 
     # Resets of the minimum width swept across the dispatch of a lone close,
-    # and then a slot that the tile must still take
+    # one more whose next close is offered at once, and then a slot that the
+    # tile must still take
     for delay in CUT_DELAYS:
         case.cut_close(0, delay)
+    case.cut_close(0, QUICK_CUT_DELAY, quick=True)
     case.snapshot(12, first=True, close=True)
     case.drain()
     return case
@@ -259,7 +288,7 @@ def close_slot0():
 
 def saturate():
     case = Case("saturate", 808)
-    vectors = [full_scale_snapshot(case.rng) for _ in range(4)]
+    vectors = [opposed_snapshot(case.rng) for _ in range(4)]
     count = 264
     for n in range(count):
         if n == 100:
@@ -286,6 +315,24 @@ def saturate():
         case.snapshot(8, first=n == 0, close=n == count - 1, data=vectors[n % 4])
     if not case.engine.overflow:
         raise ValueError("saturate: the model saw no second overflow")
+    case.drain()
+
+    # A diagonal matrix, one beam a snapshot. Its eigenvectors leave the tile
+    # as unit vectors times a phase, and the component that reaches -1.0 is
+    # stored as -2047.
+    for rank, beam in enumerate((3, 5, 0, 4, 1, 6, 7, 2)):
+        beams = [(0, 0)] * 8
+        beams[beam] = (0, 200 + 200 * rank)
+        case.snapshot(30, first=rank == 0, close=rank == 7, data=pack_snapshot(beams))
+    case.drain()
+
+    # An element of slot 31 overwritten through the ring far above its
+    # diagonals, so the tile receives a matrix that is not positive
+    # semidefinite and clamps it. Slot 32 closes the interval.
+    for r in range(3):
+        case.snapshot(31, first=r == 0)
+    case.covariance_write(31, 2, [0x3000_0000, -0x2000_0000, 0x0123_4567, -0x0765_4321])
+    case.snapshot(32, first=True, close=True)
     case.drain()
     return case
 
