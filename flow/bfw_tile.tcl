@@ -63,11 +63,10 @@ set repair_passes     100
 set max_wire_length   150
 
 # The first clock tree of the placed tile (WNS -6.7 ps) left -61.6 ps of
-# setup from skew, so setup is repaired after the tree too. Incremental
-# repair after global route ran 8 minutes without a first pass on an older
-# RTL, and stays off.
+# setup from skew, and global route -99.3 ps (run R13), so setup is
+# repaired after the tree and again on the global route's parasitics.
 set late_setup_repair   1
-set global_route_repair 0
+set global_route_repair 1
 
 # ----------------------------------------------------------------------------
 # Clock tree
