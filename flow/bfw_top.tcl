@@ -75,12 +75,10 @@ set repair_passes     100
 # unbuffered and still 405 ps with a repeater every 150 um (run R12).
 set max_wire_length   70
 
-# Setup repair after the tree, with both corners loaded, ran 13 minutes
-# on the tile without a first report, and incremental repair after global
-# route 8 minutes without a first pass, while the RTL still misses by
-# hundreds of picoseconds. Both stages therefore repair hold only.
-set late_setup_repair   0
-set global_route_repair 0
+# Setup is repaired again after the tree and on the global route's
+# parasitics, which took the tile from -99.3 ps to +0.1 ps (run R14).
+set late_setup_repair   1
+set global_route_repair 1
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -190,7 +190,27 @@ module bfw_accum (
     end
   end
 
-  assign closed_mask = side ? mask_0 : mask_1;
+  // The closed side's mask is copied at the swap, since the side flop's
+  // fan-out to both mask multiplexers cost the dispatcher 220 ps (run R15).
+  // The closed side is not written until the next swap, so the copy equals
+  // the selected mask. The gate's enable is combinational, and is held open
+  // in reset so that the copy is cleared.
+  logic closed_clock;
+
+  bfw_clock_gate u_closed_gate (
+    .clk         (clk),
+    .enable      (swap_now || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (closed_clock)
+  );
+
+  always_ff @(posedge closed_clock) begin
+    if (!rst_n) begin
+      closed_mask <= '0;
+    end else begin
+      closed_mask <= side ? mask_1 : mask_0;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Stage 1: operand select and read request
@@ -232,8 +252,10 @@ module bfw_accum (
   end
 
   // The covariance store registers each SRAM's request, so reads and writes
-  // are requested a cycle ahead of the access.
-  assign read_enable  = issuing && word_last && !overwrite;
+  // are requested a cycle ahead of the access. A word ends at count 3 at the
+  // earliest, when overwrite_q already holds the flag of count 0, so the
+  // request does not wait for the mask lookup (107 ps short in run R15).
+  assign read_enable  = issuing && word_last && !overwrite_q;
   assign read_lane    = word_index[1:0];
   assign read_address = {slot_q, word_index[3:2]};
 
