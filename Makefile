@@ -38,7 +38,7 @@ MACROS_bfw_tile    :=
 MACROS_bfw_top     := $(BUILD)/bfw_tile/bfw_tile.lef $(BUILD)/bfw_tile/bfw_tile_SS.lib \
                       $(BUILD)/bfw_tile/bfw_tile_TT.lib $(BUILD)/bfw_tile/bfw_tile_FF.lib
 
-STAGE_FILES = flow/common.tcl flow/$*.tcl $(BUILD)/$*/constraints.sha
+STAGE_FILES = $(BUILD)/$*/settings.sha $(BUILD)/$*/constraints.sha
 RUN         = DESIGN_NAME=$* RESULTS_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
 # A stamp is rewritten only when the hash of its inputs changes, so a touched
@@ -46,14 +46,17 @@ RUN         = DESIGN_NAME=$* RESULTS_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR
 # again unchanged keeps its old time for the same reason.
 define stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.$$$$.new && \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 $(BUILD)/%/rtl.sha: $$(RTL_$$*) FORCE
 	$(stamp)
 
 $(BUILD)/%/constraints.sha: constraints/%.sdc FORCE
+	$(stamp)
+
+$(BUILD)/%/settings.sha: flow/common.tcl flow/%.tcl FORCE
 	$(stamp)
 
 # ----------------------------------------------------------------------------

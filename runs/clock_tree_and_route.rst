@@ -1,0 +1,100 @@
+===========================================
+Clock trees, scan order and the routed tile
+===========================================
+
+1 Tile clock tree
+=================
+
+R10 took the tile of commit 41af8ae through placement (WNS -6.7 ps) and the
+clock tree, with both corners loaded after the tree. The tree has BUFx12
+buffers and clock wires estimated on M5.
+
+======================  ======================  ======================
+Figure                  Slow corner             Fast corner
+======================  ======================  ======================
+Insertion, mean         452 ps                  255 ps
+Insertion, range        424 to 485 ps           238 to 279 ps
+Setup after the tree    -61.6 ps                +181.6 ps
+Hold after the tree     -76.9 ps                -53.2 ps
+======================  ======================  ======================
+
+The worst setup paths ran from the scheduler, clocked at 499 ps, into the
+rotator, clocked at 415 ps, so the tree's skew across its clock gates cost
+84 ps. Setup repair after the tree, which the flow had left out since an older
+RTL made it run for 13 minutes, now took the tile to 0.0 ps within a minute.
+
+Hold was worse. 3,901 endpoints missed it and repair inserted 4,433 buffers,
+3,241 of them driving an SI pin. The chains had been stitched purely by
+location, so about half of the hops joined flops behind different clock gates,
+whose leaves differ by up to 85 ps. The stitching now walks each band as
+before but keeps the flops of one gate together, and opens and closes each
+chain with the flops nearest its scan ports.
+
+=============================  ========  ========
+Figure                         R10       R13
+=============================  ========  ========
+Hold endpoints after the tree  3,901     829
+Hold buffers                   4,433     1,213
+Worst hold after the tree      -76.9 ps  -73.9 ps
+Setup after the tree           -61.6 ps  -61.5 ps
+Setup after repair             0.0 ps    0.0 ps
+=============================  ========  ========
+
+The remaining hold endpoints are mostly port and sample-bus paths, whose
+budgets count from the mean clock arrival. ``-balance_levels`` was tried on
+the tree and is reported obsolete by this OpenROAD, so it was dropped.
+
+2 Tile global route
+===================
+
+R14 routed R13 globally with the layer adjustments of R06. There was no
+overflow, and setup read -99.3 ps (TNS -7.2 ns) on the global route's
+parasitics, again from the scheduler's select register (fan-out 136, 81 ps of
+skew). Incremental repair on those parasitics, which had not finished a first
+pass on an older RTL, took 13 minutes and ended at +0.1 ps, with hold at
++6.4 ps (slow) and -0.2 ps (fast). SLVT rose to 2.3% of cells.
+
+3 Top placement
+===============
+
+R11 placed the top of commit 41af8ae on the views of the placed tile and
+stopped after its SLVT repair (-112.7 ps) with the Tcl error ``can't read
+"ts": no such variable`` in the timing summary. The same inputs ran through
+in R12, which gave the following worst paths.
+
+==========  =======================================================
+Slack (ps)  Path
+==========  =======================================================
+-112.8      ``scan_in[56]`` to tile e3: 455 ps input budget, 405 ps of
+            wire in 150 um segments, 103 ps inside the tile
+-79.8       accumulator product rows to the product word: 220 ps of
+            carry-save adders and a 570 ps carry chain
+-58.3       Gram-Schmidt ``issue_4.vector`` to the write-back: 185 ps of
+            buffering for 64 multiplexer selects
+==========  =======================================================
+
+The accumulator's difference now takes its constant as the free low bits of
+the two carry rows, which removes one adder level, and ends in a written-out
+Kogge-Stone adder. Gram-Schmidt selects the write-back operand with a one-hot
+register. Repeaters at the top are every 70 um. R15 placed commit b1726c3:
+
+================  ============  ============
+Unit              R12 (ps)      R15 (ps)
+================  ============  ============
+``u_accum``       -79.8         -20.8
+``u_gs``          -58.3         -46.3
+scan ports        -112.8        -114.5
+``u_cov_store``   met           -107.4
+``u_dispatch``    met           -104.2
+================  ============  ============
+
+The two new paths both start at accumulator flops with a long wire, 220 to
+300 ps of buffers, into a 64-way multiplexer of the slot masks. The read
+request now takes the registered overwrite flag, which is equal whenever a
+word ends, and the closed side's mask is copied into its own register at the
+swap (commit 2f34501).
+
+The tile views of R12 and R15 come from the placed tile with ideal clocks.
+Their ``max_clock_tree_path`` reads 3,722 ps and ``min_clock_tree_path`` 0, so
+they serve placement only. A view written from the tile's clock-tree database
+gives 329 and 438 ps at the slow corner, and its arcs count the insertion.
