@@ -6,9 +6,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD        := build
 # Thread counts are fixed, because the router's result depends on them.
 THREADS       := 4
-ROUTE_THREADS := 8
+ROUTE_THREADS_bfw_tile := 8
+ROUTE_THREADS_bfw_top  := 12
 OPENROAD      := openroad -exit -no_init -threads $(THREADS)
-OPENROAD_ROUTE := openroad -exit -no_init -threads $(ROUTE_THREADS)
+OPENROAD_ROUTE = openroad -exit -no_init -threads $(ROUTE_THREADS_$*)
 YOSYS        := TMPDIR=/tmp yosys
 LEVELS       := bfw_tile bfw_top
 
@@ -112,7 +113,7 @@ $(BUILD)/%/7_grt.odb: $(BUILD)/%/6_cts.odb flow/global_route.tcl $$(STAGE_FILES)
 $(BUILD)/%/8_drt.odb: $(BUILD)/%/7_grt.odb flow/detail_route.tcl $$(STAGE_FILES)
 	@if grep -q "^overflow *[1-9]" $(BUILD)/$*/7_grt_summary.txt && [ "$(ROUTE_ANYWAY)" != 1 ]; then \
 	  echo "$*: global route has overflow, see $(BUILD)/$*/7_grt_congestion.rpt"; exit 1; fi
-	$(RUN) THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/detail_route.tcl > $(BUILD)/$*/logs/8_drt.log 2>&1 || (tail -20 $(BUILD)/$*/logs/8_drt.log; exit 1)
+	$(RUN) THREADS=$(ROUTE_THREADS_$*) $(OPENROAD_ROUTE) flow/detail_route.tcl > $(BUILD)/$*/logs/8_drt.log 2>&1 || (tail -20 $(BUILD)/$*/logs/8_drt.log; exit 1)
 	@cat $(BUILD)/$*/8_drt_summary.txt
 
 $(BUILD)/%/9_final.odb: $(BUILD)/%/8_drt.odb flow/final.tcl $$(STAGE_FILES)
@@ -176,7 +177,7 @@ $(foreach level,$(LEVELS),$(eval ir-$(level): $(BUILD)/$(level)/11_ir_summary.tx
 # ----------------------------------------------------------------------------
 
 $(BUILD)/%/12_eco.odb: $(BUILD)/%/9_final.odb flow/eco.tcl $$(STAGE_FILES)
-	$(RUN) $(TWO_CORNERS) THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/eco.tcl > $(BUILD)/$*/logs/12_eco.log 2>&1 || (tail -20 $(BUILD)/$*/logs/12_eco.log; exit 1)
+	$(RUN) $(TWO_CORNERS) THREADS=$(ROUTE_THREADS_$*) $(OPENROAD_ROUTE) flow/eco.tcl > $(BUILD)/$*/logs/12_eco.log 2>&1 || (tail -20 $(BUILD)/$*/logs/12_eco.log; exit 1)
 	@cat $(BUILD)/$*/12_eco_summary.txt
 
 # ----------------------------------------------------------------------------

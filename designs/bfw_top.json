@@ -15,7 +15,7 @@
     "data": ["tests/cases/top"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=single_carrier", "+test=idle", "+test=stalls", "+test=reset_core", "+test=reset_ring",
-                 "+test=ring_mbist", "+test=sbus", "+test=close_slot0", "+test=saturate", "+test=partial_slots", "+test=control"]
+                 "+test=ring_mbist +sram_fault=6", "+test=sbus", "+test=close_slot0", "+test=saturate", "+test=partial_slots", "+test=control"]
   },
   "spec": "doc/spec.rst",
   "model": "model/top.py",

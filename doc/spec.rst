@@ -1097,13 +1097,16 @@ top        ``single_carrier``  Single-carrier load for power
 top        ``idle``            Idle, no SRAM enabled (assertion)
 top        ``stalls``          Precoder back-pressure, word 0 of one slot read every cycle
 top        ``reset_core``      Core reset alone in mid-traffic, access in the first cycle after,
-                               configuration restored, interval continued with first = 0
+                               configuration restored, interval continued with first = 0,
+                               first close after each reset answered within 42 cycles, then
+                               a passing MBIST run
 top        ``reset_ring``      Ring reset alone in mid-traffic, frame in the first cycle after
 top        ``ring_mbist``      Register access, refusals when not quiet, quiet held at 0 while
                                marked slots wait with no tile enabled and while Gram-Schmidt
                                holds the last result, then MBIST and SRAM access. Slot 2 is
                                decomposed in two overlapping intervals on tiles 0 and 6
-                               and ends with the later vectors
+                               and ends with the later vectors. SRAM 6 reads bit 77 of word
+                               10h as 1 (``+sram_fault=6``), which MBIST must report alone
 top        ``sbus``            Sample bus through both columns, latency at most 7
 top        ``close_slot0``     Interval closed on slot 0 with every tile free
 top        ``saturate``        More than 256 full-scale snapshots to one slot

@@ -107,9 +107,11 @@ none can change a port:
 
 The top cases also gained a saturation at the negative limit, a stored
 component at -2047 and a ring-written covariance word that makes a matrix
-indefinite, so that the tile clamps it. With five reasoned exclusions in
+indefinite, so that the tile clamps it. With four reasoned exclusions in
 ``signoff/bfw_top.toml`` (case defaults, the seed entries and limits that
-near-unit vectors never reach, and the MBIST mismatch branch), the top's
-coverage is 100% of lines and branches, against 96.5% and 91.3% before. The
-MBIST mismatch branch needs a faulty SRAM, which no bench run models, so
-MBIST's failure detection is not simulated.
+near-unit vectors never reach), the top's coverage is 100% of lines and
+branches, against 96.5% and 91.3% before. The SRAM model now takes
+``+sram_fault=N``, which makes one bit of one word of SRAM N read as 1, and
+``ring_mbist`` runs with a fault in SRAM 6, so that MBIST must report that SRAM
+alone. The MBIST mutant that holds ``element == 3'd2`` at 0 is now caught. The
+fault is a single bit stuck at 1, so only the compare against zeros sees it.

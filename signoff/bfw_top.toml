@@ -88,8 +88,3 @@ reason = "for the same near-unit vectors the norm is never zero, output_shift is
 module = "bfw_gs"
 text   = ["default: seed = 16'd0", "end else if (newton_value < 20'sd0) begin"]
 reason = "SEED reads seed() only for a nonzero norm, whose mantissa SHIFT has placed in [2^14, 2^16), so the index is 16 to 63. Each seed lies within 2% of the root over its interval, and a Newton step from there never takes 3y - c below zero"
-
-[[coverage.exclude]]
-module = "bfw_mbist"
-text   = ["if (compare_valid && |mismatch_q[i]) begin"]
-reason = "a mismatch needs a faulty SRAM, since the SRAM holds every word written and no port writes an SRAM while MBIST runs (a ring SRAM command is refused and a core reset stops the run)"

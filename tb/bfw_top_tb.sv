@@ -1417,6 +1417,31 @@ module bfw_top_tb;
   endtask
 
   // ==========================================================================
+  // MBIST
+  // ==========================================================================
+
+  // Bit i is set when +sram_fault=i gives SRAM i a stuck bit in its model,
+  // which every complete MBIST run must then report alone. The stuck word
+  // (10h) holds slot 4 in a covariance SRAM, so take one of those for a run
+  // that never sounds slot 4. In an eigenvector SRAM the precoder would read it.
+  logic [31:0] mbist_expected = 32'h0;
+
+  task automatic check_mbist_result(input string why);
+    logic [31:0] status;
+    status = 32'h25 | (32'(mbist_expected != 32'h0) << STATUS_MBIST_FAIL);
+    ring_expect(REG_MBIST_RESULT, 32'hFFFF_FFFF, mbist_expected, {"MBIST_RESULT ", why});
+    ring_expect(REG_STATUS, 32'hFFFF_FFFF, status, {"STATUS ", why});
+  endtask
+
+  // Called with the engine quiet and mbist_done clear, since a done bit left
+  // from an earlier MBIST run would end the wait at once.
+  task automatic run_mbist(input string why);
+    ring_write(REG_MBIST_CONTROL, 32'h1, 1'b0);
+    wait_status(STATUS_MBIST_DONE, 1'b1, 40, {"MBIST ", why});
+    check_mbist_result(why);
+  endtask
+
+  // ==========================================================================
   // Quiet while the engine drains
   // ==========================================================================
 
@@ -1575,10 +1600,7 @@ module bfw_top_tb;
     busy_reads.delete();
     poll_quiet(2000, "engine disabled after the drain", quiet_ns, busy_reads);
     check_quiet_sample(quiet_ns, "engine disabled after the drain");
-    ring_write(REG_MBIST_CONTROL, 32'h1, 1'b0);
-    wait_status(STATUS_MBIST_DONE, 1'b1, 40, "MBIST after the drain");
-    ring_expect(REG_MBIST_RESULT, 32'hFFFF_FFFF, 32'h0, "MBIST_RESULT after the drain");
-    ring_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h25, "STATUS after MBIST following the drain");
+    run_mbist("after the drain");
     for (int s = 0; s < slot_count; s++) begin
       confirmed[s] = '0;
     end
@@ -2056,6 +2078,7 @@ module bfw_top_tb;
     expect_ready_low = 1'b1;
     wait_status(STATUS_QUIET, 1'b1, 100, "engine disabled after the core reset");
     sbus_stop();
+    run_mbist("after the core reset in traffic");
   endtask
 
   task automatic epilogue_reset_ring();
@@ -2151,12 +2174,7 @@ module bfw_top_tb;
     end
     release_core_reset();
     wait_status(STATUS_MBIST_DONE, 1'b1, 200, "MBIST started as the core entered reset");
-    read_status(status);
-    if (status[STATUS_MBIST_FAIL] || status[STATUS_MBIST_BUSY]) begin
-      fail($sformatf("STATUS %08h after MBIST: mbist_fail and mbist_busy must be 0", status));
-    end
-    ring_expect(REG_MBIST_RESULT, 32'hFFFF_FFFF, 32'h0, "MBIST_RESULT");
-    ring_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h25, "STATUS after a passing MBIST run");
+    check_mbist_result("after MBIST started as the core entered reset");
   endtask
 
   // The write command is taken by the ring just as the core enters reset, so
@@ -2392,8 +2410,13 @@ module bfw_top_tb;
 
   initial begin : main
     bit stream_run;
+    int fault_index;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
+    end
+    if ($value$plusargs("sram_fault=%d", fault_index)) begin
+      mbist_expected = 32'h1 << fault_index;
+      $display("SRAM %0d has a stuck bit, MBIST_RESULT must read %08h", fault_index, mbist_expected);
     end
     $display("run %s, clk period %0.3f ns", test_name, period_ns);
     stream_run = test_name != "idle" && test_name != "sbus";

@@ -13,7 +13,33 @@ module fakeram_256x128 (
 
   import bfw_bench_pkg::*;
 
+  localparam logic [7:0]   FAULT_ADDRESS = 8'h10;
+  localparam logic [127:0] FAULT_MASK    = 128'h1 << 77;
+
   logic [127:0] mem [0:255];
+
+  // Stuck bit
+  // +sram_fault=N makes bit 77 of word 10h read as 1 in SRAM N, numbered as
+  // for MBIST and ring access. The instance is matched on the end of its
+  // path, which the RTL and the flat netlists share.
+  int    fault_index;
+  string fault_path;
+  string own_path;
+  bit    faulty = 1'b0;
+
+  initial begin
+    own_path = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%d", fault_index)) begin
+      if (fault_index < 8) begin
+        fault_path = $sformatf(".u_cov_store.g_sram[%0d].u_sram.u_macro", fault_index);
+      end else begin
+        fault_path = $sformatf(".u_ev_store.g_sram[%0d].u_sram.u_macro", fault_index - 8);
+      end
+      if (own_path.len() > fault_path.len()) begin
+        faulty = own_path.substr(own_path.len() - fault_path.len(), own_path.len() - 1) == fault_path;
+      end
+    end
+  end
 
   // Write replaces the word, read returns the old word
   always_ff @(posedge clk) begin
@@ -21,7 +47,11 @@ module fakeram_256x128 (
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
-      rd_out <= mem[addr_in];
+      if (faulty && addr_in == FAULT_ADDRESS) begin
+        rd_out <= mem[addr_in] | FAULT_MASK;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
     end
   end
 
