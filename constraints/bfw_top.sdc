@@ -90,8 +90,13 @@ set ev_outputs [get_ports {ev_req_ready ev_rsp_valid ev_rsp_data*}]
 set sbus_inputs  [get_ports {sbus_in_data* sbus_in_valid*}]
 set sbus_outputs [get_ports {sbus_out_data* sbus_out_valid*}]
 
+# Resets, asynchronous in func. In shift the raw resets pass the
+# synchronizers and act as tester inputs, so they join the budgets of their
+# domains there.
+set reset_ports [expr {$mode eq "shift" ? {rst_n ring_rst_n} : {}}]
+
 # Register ring and its chain, west edge
-set ring_inputs  [get_ports {ring_rst_n ring_in_valid ring_in_data* scan_in[69]}]
+set ring_inputs  [get_ports [list {*}[lrange $reset_ports 1 1] ring_in_valid ring_in_data* {scan_in[69]}]]
 set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[69]}]
 
 # Core reset and test, west edge
@@ -99,7 +104,7 @@ set clk_chains {}
 for {set chain 0} {$chain < 69} {incr chain} {
   lappend clk_chains $chain
 }
-set test_inputs  [get_ports [list rst_n scan_en test_mode {*}[lmap c $clk_chains {string cat scan_in\[$c\]}]]]
+set test_inputs  [get_ports [list {*}[lrange $reset_ports 0 0] scan_en test_mode {*}[lmap c $clk_chains {string cat scan_in\[$c\]}]]]
 set test_outputs [get_ports [lmap c $clk_chains {string cat scan_out\[$c\]}]]
 
 if {$mode eq "func"} {
@@ -130,6 +135,13 @@ foreach {group budget domain} $budgets {
 # ----------------------------------------------------------------------------
 
 if {$mode eq "func"} {
+  # The reset inputs take their budgets from the clock edge itself and not
+  # from a register's arrival, which would add the tree's latency (1,068 ps at
+  # the top, run R17) to a delay that is bounded without clock latency.
+  set_input_delay  -clock clk -max 455 [get_ports rst_n]
+  set_input_delay  -clock clk -min 0   [get_ports rst_n]
+  set_input_delay  -clock ring_clk -max 2000 [get_ports ring_rst_n]
+  set_input_delay  -clock ring_clk -min 0    [get_ports ring_rst_n]
   # rst_n is asynchronous to clk and reaches only the first stage of its
   # synchronizer, so its delay is bounded to one clk period, without hold.
   set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
