@@ -6,7 +6,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD        := build
 # Thread counts are fixed, because the router's result depends on them.
 THREADS       := 4
-ROUTE_THREADS_bfw_tile := 8
+ROUTE_THREADS_bfw_tile := 10
 ROUTE_THREADS_bfw_top  := 12
 OPENROAD      := openroad -exit -no_init -threads $(THREADS)
 OPENROAD_ROUTE = openroad -exit -no_init -threads $(ROUTE_THREADS_$*)

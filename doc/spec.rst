@@ -799,11 +799,11 @@ aspect nearest 1.2 deciding between close cases.
 The outline is sized from the netlist with scan flops, because the flops take
 over a third of the tile's cell area and a scan flop (``SDFHx1``, 0.3645
 um\ :sup:`2`) is a quarter larger than the plain flop (``DFFHQNx1``, 0.2916
-um\ :sup:`2`). The present RTL, with ``ROTATORS`` = 1, has about
-9,510 um\ :sup:`2` of cells with scan flops, which gives an outline of about
-124.4 x 146.9 um (72 and 17 quanta, aspect 1.18) at 54.0%. These figures are
-estimates. The outline is fixed at RTL freeze from the scan netlist's area at
-that time, and RTL freeze has not been declared yet.
+um\ :sup:`2`). The RTL is frozen as of commit 2f34501. With ``ROTATORS`` = 1
+the tile's netlist has 9,513.8 um\ :sup:`2` of cells with 9,786 scan flops, which
+gives the fixed outline of 124.416 x 146.880 um (72 and 17 quanta, aspect
+1.181) at 54.0%. Timing repair, the clock tree and hold buffers add to the cell
+area after the floorplan, so the placed and routed tile lies above 54%.
 
 Inside the tile the interface pins lie on M4 and M6 at the middle of the
 interface edge. The tile has 149 input and 81 output pins there. At a pin every
@@ -819,12 +819,13 @@ interface edge.
 -------
 
 The die is sized from the tile outline as given in the table below, with the
-estimate that follows from the tile outline of section 9.2. Both dimensions are
+values that follow from the fixed tile outline of section 9.2. At RTL freeze
+the die is 328.320 x 648.000 um. Both dimensions are
 rounded up to the quanta of section 9.2, and the margins are half a quantum of
 width and four rows of height.
 
 =====================  ================================================  ===========
-Dimension              Made up of                                        Estimate
+Dimension              Made up of                                        Value
 =====================  ================================================  ===========
 Spine width            3 x 16.72 SRAM + 2 x 4 gap + 2 x 2 halo, or       67.8 um
                        2 x (16.72 + 2 x 2) + logic at 45%, the larger

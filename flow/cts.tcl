@@ -109,6 +109,19 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Shift paths into SI pins switch only in shift, at 10 ns, so repair leaves
+# their setup out and keeps their hold. At the top they read -304 ps at the
+# functional period after the tree (run R17).
+set_false_path -setup -to [get_pins */SI]
+
+# At the top, the tile scan paths cross the die from the west edge and miss
+# in func by their wire alone (run R17), which no repair can mend. Repair
+# leaves their setup to sign-off, which still times them.
+if {[llength [get_cells -quiet u_tile_*]]} {
+  set_false_path -setup -to [get_pins u_tile_*/scan_in*]
+  set_false_path -setup -from [get_pins u_tile_*/scan_out*] -to [get_ports scan_out*]
+}
+
 set summary $results/6_cts_summary.txt
 timing_summary_header $summary
 timing_summary $summary "clock tree"

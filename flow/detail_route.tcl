@@ -19,13 +19,23 @@ detailed_route \
   -drc_report_iter_step 8 \
   -verbose 1
 
+# The routed database is kept before fill, since a failed fill step
+# otherwise loses the whole route (51 minutes for the tile in run R18).
+write_db $results/8_drt_unfilled.odb
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
 # Plain fillers only: decap cells placed after routing can break spacing
-# to the wires above them.
-filler_placement $fill_cells
+# to the wires above them. Each Vt needs its own fillers beside its cells.
+set fillers {}
+foreach cell $fill_cells {
+  foreach vt {L R SL} {
+    lappend fillers [regsub {_L$} $cell _$vt]
+  }
+}
+filler_placement $fillers
 connect_supplies
 check_placement -verbose
 check_supplies

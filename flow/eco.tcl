@@ -80,7 +80,13 @@ puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets rerouted
 detailed_route \
   -output_drc $results/12_eco_drc.rpt \
   -verbose 1
-filler_placement $fill_cells
+set fillers {}
+foreach cell $fill_cells {
+  foreach vt {L R SL} {
+    lappend fillers [regsub {_L$} $cell _$vt]
+  }
+}
+filler_placement $fillers
 connect_supplies
 check_placement -verbose
 check_supplies
