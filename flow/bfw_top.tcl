@@ -75,10 +75,20 @@ set repair_passes     100
 # unbuffered and still 405 ps with a repeater every 150 um (run R12).
 set max_wire_length   70
 
-# Setup is repaired again after the tree and on the global route's
-# parasitics, which took the tile from -99.3 ps to +0.1 ps (run R14).
-set late_setup_repair   1
+# Setup repair after the tree made no first pass in 15 minutes on the top
+# (run R17), whose tree spreads the registers over 430 to 1,300 ps, so the
+# top repairs only hold after the tree and at global route.
+set late_setup_repair   0
 set global_route_repair 1
+
+# Hold repair after the tree placed 7,143 buffers and still missed, and the
+# spine could not legalize them (DPL-0036, run R21), because the tree spreads
+# the registers over 430 to 1,300 ps. Until the tree is balanced the top is
+# routed without hold repair.
+set hold_repair         0
+
+# Tiles whose clock pins are balanced against their views' insertion delay
+set insertion_macros  {bfw_tile}
 
 # ----------------------------------------------------------------------------
 # Clock tree

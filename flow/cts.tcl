@@ -79,7 +79,21 @@ foreach {iterm net} $detached {
         set driver $candidate
       }
     }
-    if {$driver eq ""} {
+    # Leaves that drive a tile belong to the macro tree, which runs the
+    # tiles' insertion delay ahead of the registers (an SRAM there was
+    # clocked at 430 ps against the registers' 1,004 ps in run R20).
+    set registers 0
+    foreach candidate [$leaf getITerms] {
+      set master [[$candidate getInst] getMaster]
+      if {[$master isBlock]} {
+        set registers -1
+        break
+      }
+      if {[string match SDF* [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$driver eq "" || $registers <= 0} {
       continue
     }
     lassign [$driver getAvgXY] found dx dy
@@ -119,7 +133,89 @@ set_false_path -setup -to [get_pins */SI]
 # leaves their setup to sign-off, which still times them.
 if {[llength [get_cells -quiet u_tile_*]]} {
   set_false_path -setup -to [get_pins u_tile_*/scan_in*]
-  set_false_path -setup -from [get_pins u_tile_*/scan_out*] -to [get_ports scan_out*]
+  set_false_path -setup -through [get_pins u_tile_*/scan_out*] -to [get_ports scan_out*]
+}
+
+# ----------------------------------------------------------------------------
+# Tile clock pins
+# ----------------------------------------------------------------------------
+
+# The tree clocked the tile pins up to 650 ps before the top's registers
+# (run R17), against a tile insertion of about 440 ps, so the links into
+# the tiles missed setup by up to 189 ps. Each tile pin gets clock buffers
+# in front of it until its arrival plus the tile's own insertion (its view's
+# max_clock_tree_path at the slow corner) reaches the registers' mean.
+proc view_insertion {lib_file} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $text -> value]} {
+    error "no max_clock_tree_path in $lib_file"
+  }
+  return [expr {$value * 1e-12}]
+}
+
+proc pin_arrival {pin scene} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise]
+  return [dict get $found clk $scene]
+}
+
+if {![info exists insertion_macros]} {
+  set insertion_macros {}
+}
+set balanced {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $insertion_macros} {
+    lappend balanced $inst
+  }
+}
+if {[llength $balanced]} {
+  set insertion [view_insertion [string map {CORNER SS} [lindex $macro_libs 0]]]
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set scene [lindex [dict keys $means] 0]
+  foreach key [dict keys $means] {
+    if {[string match slow* $key] || $key eq "slow"} {
+      set scene $key
+    }
+  }
+  set target [expr {[dict get $means $scene] - $insertion}]
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [open $results/6_cts_macro_clock.txt w]
+  puts $channel [format "%-12s %12s %12s %8s" instance "before (ps)" "after (ps)" buffers]
+  foreach inst $balanced {
+    set name [$inst getName]
+    set pin [get_pins $name/clk]
+    set box [[$inst findITerm clk] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set before [pin_arrival $pin $scene]
+    set count 0
+    set step 0.0
+
+    # One buffer measures a stage's delay, and the rest follow unmeasured.
+    if {$before < $target - 10e-12} {
+      insert_buffer -buffer_cell $clock_buffer -load_pins [list $pin] \
+        -buffer_name ${name}_clock_delay_0 -net_name ${name}_clock_delay_0 -location $location
+      set count 1
+      set step [expr {[pin_arrival $pin $scene] - $before}]
+      if {$step > 1e-12} {
+        set more [expr {min(24, int(round(($target - $before) / $step)) - 1)}]
+        for {set k 0} {$k < $more} {incr k} {
+          insert_buffer -buffer_cell $clock_buffer -load_pins [list $pin] \
+            -buffer_name ${name}_clock_delay_$count -net_name ${name}_clock_delay_$count -location $location
+          incr count
+        }
+      }
+    }
+    puts $channel [format "%-12s %12.1f %12.1f %8d" $name [expr {1e12 * $before}] \
+      [expr {1e12 * [pin_arrival $pin $scene]}] $count]
+  }
+  puts $channel [format "%-12s %12.1f" "target" [expr {1e12 * $target}]]
+  close $channel
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 set summary $results/6_cts_summary.txt
@@ -130,7 +226,13 @@ if {$late_setup_repair} {
   repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes
 }
 timing_summary $summary "setup repair"
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+# A repair that runs out of buffers keeps those it has placed, and the
+# remaining misses stand in the summary.
+if {![info exists hold_repair] || $hold_repair} {
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
+    puts "hold repair stopped: $message"
+  }
+}
 timing_summary $summary "hold repair"
 puts "SLVT cells returned to LVT: [limit_slvt_share]"
 connect_supplies

@@ -18,7 +18,7 @@ set_false_path -setup -to [get_pins */SI]
 # leaves their setup to sign-off, which still times them.
 if {[llength [get_cells -quiet u_tile_*]]} {
   set_false_path -setup -to [get_pins u_tile_*/scan_in*]
-  set_false_path -setup -from [get_pins u_tile_*/scan_out*] -to [get_ports scan_out*]
+  set_false_path -setup -through [get_pins u_tile_*/scan_out*] -to [get_ports scan_out*]
 }
 set_parasitics
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
@@ -53,7 +53,11 @@ if {$global_route_repair} {
   if {$late_setup_repair} {
     repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes
   }
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  if {![info exists hold_repair] || $hold_repair} {
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
+      puts "hold repair stopped: $message"
+    }
+  }
   puts "SLVT cells returned to LVT: [limit_slvt_share]"
   connect_supplies
   detailed_placement

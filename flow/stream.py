@@ -55,5 +55,8 @@ for cell in result.each_cell():
 if errors:
     sys.exit(f"stream: {errors} errors")
 
-result.write(os.path.abspath(out))  # noqa: F821
+# The output is named by make with a temporary suffix, so the format is set.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+result.write(os.path.abspath(out), save_options)  # noqa: F821
 print(f"stream: wrote {out} with {result.cells()} cells")  # noqa: F821

@@ -125,8 +125,143 @@ placed cell area over the core.
      - 44,089
      - n/a
 
+   * - R10
+     - tile
+     - commit 41af8ae
+     - clock tree with setup repair
+     - -61.6 after the tree, 0.0 after repair
+     - -7.51 after the tree
+     - -76.9, 4,433 hold buffers
+     - n/a
+     - n/a
+     - 60,232
+     - 55.4% placed
+   * - R11
+     - top
+     - commit 41af8ae, placed tile views
+     - placement, stopped by a Tcl error after SLVT repair
+     - -112.7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 44,089
+     - n/a
+   * - R12
+     - top
+     - commit 41af8ae, placed tile views
+     - placement with timing repair
+     - -112.8
+     - -5.51
+     - +11.6
+     - n/a
+     - n/a
+     - 44,089
+     - n/a
+   * - R13
+     - tile
+     - commit b1726c3, chains grouped by clock gate
+     - clock tree with setup and hold repair
+     - -0.1
+     - -0.0001
+     - +15.8 (SS), +10.0 (FF), 1,213 hold buffers
+     - n/a
+     - n/a
+     - 60,232
+     - 55.4% placed
+   * - R14
+     - tile
+     - R13 with repair at global route
+     - global route with repair
+     - +0.1 (from -99.3)
+     - 0
+     - +6.4 (SS), -0.2 (FF)
+     - 0
+     - n/a
+     - 65,122 placed
+     - n/a
+   * - R15
+     - top
+     - commit b1726c3, placed tile views
+     - placement with timing repair
+     - -114.5
+     - -2.92
+     - +11.6
+     - n/a
+     - n/a
+     - 44,031
+     - n/a
+   * - R16
+     - top
+     - commit 2f34501, placed tile views
+     - placement with timing repair
+     - -131.0 (scan ports), -80.6 otherwise
+     - -1.42
+     - +11.5
+     - n/a
+     - n/a
+     - 44,031
+     - n/a
+   * - R17
+     - top
+     - R16 with the tile's clock-tree views
+     - clock tree, stopped in setup repair
+     - -668.7 (reset input), -456 (scan ports)
+     - -107.1
+     - n/a
+     - n/a
+     - n/a
+     - 44,031
+     - n/a
+   * - R18
+     - tile
+     - R14
+     - detailed route, lost when fill failed
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 6 in the last pass
+     - 65,122 placed
+     - n/a
+   * - R19
+     - tile
+     - R14, fillers of every Vt
+     - detailed route, final, GDS
+     - -71.2 (SS extracted)
+     - -4.16
+     - -7.0 (SS), -11.8 (FF)
+     - 0
+     - 0
+     - 65,122 placed
+     - 57.85%
+   * - R20
+     - top
+     - R16, tile pins balanced
+     - clock tree, stopped when hold repair ran out of buffers
+     - -184.6
+     - -80.4
+     - -265.7 before repair
+     - n/a
+     - n/a
+     - 44,031
+     - n/a
+   * - R21
+     - top
+     - R20 with SRAM pins on register leaves
+     - clock tree, hold repair capped at 7,143 buffers
+     - -184.6
+     - -102.2
+     - -29.0 (SS), -43.9 (FF)
+     - n/a
+     - n/a
+     - 44,031
+     - n/a
+
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and
 R05), ``top_datapath.rst`` (the Gram-Schmidt rate and the SRAM test access) and
-``first_route.rst`` (R06, R07 and the first drop estimate) and
-``placement.rst`` (R08 and R09, the committed flow).
+``first_route.rst`` (R06, R07 and the first drop estimate),
+``placement.rst`` (R08 and R09, the committed flow),
+``clock_tree_and_route.rst`` (R10 to R21) and ``signoff.rst`` (the first full
+sign-off run of the routed tile).

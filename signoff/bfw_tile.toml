@@ -50,3 +50,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile's reset comes registered from the top and has no synchronizer to bypass, so test_mode selects nothing inside the tile; the port stays so that every tile carries the test ports of the interface"

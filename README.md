@@ -10,20 +10,21 @@ beamformer's 512-bit sample bus from south to north. The engine is hardened in
 two levels: `bfw_tile`, placed eight times, and `bfw_top`, the spine with
 eleven 256x128 SRAMs.
 
-![Placement of the top, tiles as dark blocks](runs/bfw_top_place.png)
+![Routed tile, cells coloured by unit](runs/bfw_tile_route.png)
 
-The picture is run R09 (`runs/placement.rst`): two mirrored tile columns, the
-covariance SRAM columns of the spine, the eigenvector SRAMs at the south end
-and the top logic in the middle, coloured by unit.
+The picture is the routed tile of run R19 (`runs/clock_tree_and_route.rst`):
+the vectoring CORDIC and link logic along the west interface edge, the matrix
+and vector banks, the rotator and the sample-bus feedthrough at the east edge.
 
 ## Status
 
-The design is **not signed off**, and RTL freeze has not been declared. Both
-levels are synthesized at full size and placed with scan, both testbenches pass
-on the RTL, and `signoff` passes its lock, design, bench and mutant checks at
-both levels. The tile meets the placement timing goal and the top misses it by
-51 ps. Neither level is routed yet, so no GDS, full `signoff` run, routed
-power or IR drop exists. Every open item is listed in `signoff/pending`.
+The design is **not signed off**. RTL freeze is declared as of commit 2f34501,
+with the tile outline at 124.416 x 146.880 um and the die at 328.320 x
+648.000 um (specification, section 9). The tile is routed with no router
+markers and streamed to GDS, and its first full `signoff` run is recorded in
+`runs/signoff.rst`. The top is placed and has its clock tree, but its tree
+spreads the registers' arrival over 430 to 1,300 ps and leaves setup at
+-185 ps, so it is not closed. Every open item is listed in `signoff/pending`.
 
 The table compares the targets of the specification with the measured results.
 Each figure names its run (records in `runs/`, table in `runs/runs.rst`) or the
@@ -31,27 +32,32 @@ commit and command that gave it.
 
 | Target | Limit | Result | Source | State |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, placed tile | WNS >= -45 ps at placement | -3.8 ps | R08, commit 30adbc0 | met |
-| Setup at SS, placed top (tile views of R08) | WNS >= -45 ps at placement | -96.2 ps | R09, commit 30adbc0 | open |
-| Flat timing across both levels | no negative slack | func setup -442 ps | `scripts/flat_timing.py` on R02/R03-era netlists | open |
-| Hold at FF, ring 200 MHz, scan 100 MHz, after the tree | met | not timed on routed levels | none | open |
-| Decomposition cycles x rotators (tile) | <= 8,800 | 2,249 x 1 | tile bench `workload`, commit 4809922 | met on RTL |
-| Matrix interval x rotators (engine) | <= 1,100 | 282 x 1 | top bench `workload`, commit 4809922 | met on RTL |
+| Setup at SS 0.63 V 100 C, placed tile | WNS >= -45 ps at placement | -12.5 ps | R13, commit b1726c3 | met |
+| Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -131.0 ps, scan ports; -80.6 ps without them | R16, commit 2f34501 | open |
+| Setup, routed tile, extracted | WNS >= 0 | -71.2 ps (SS), +105.5 ps (FF) | R19, `build/bfw_tile/9_final_summary.txt` | open |
+| Hold, routed tile, extracted | WNS >= 0 | -7.0 ps (SS), -11.8 ps (FF) | R19 | open |
+| Tile clock insertion, SS / FF | measured | 452 / 255 ps mean, spread 61 / 41 ps | R13, `6_cts_clock.txt` | recorded |
+| Tile DRC after detailed route | no markers | 0 | R19, `8_drt_summary.txt` | met |
+| Top clock tree, after hold repair | no negative slack | setup -184.6 ps, hold -29.0 ps (SS) / -43.9 ps (FF) | R21 | open |
+| Flat timing across both levels | no negative slack | not run on routed netlists | `scripts/flat_timing.py` | open |
+| Decomposition cycles x rotators (tile) | <= 8,800 | 2,249 x 1 | tile bench `workload` | met on RTL |
+| Matrix interval x rotators (engine) | <= 1,100 | 282 x 1 | top bench `workload` | met on RTL |
 | Sample bus latency, tile / top | 1 / <= 7 cycles | 1 / 6 | both benches | met on RTL |
-| Tile utilization | 54%, within 1 point | 54.0% at the floorplan, 55.4% placed | R08 | open (placed) |
-| Tile aspect | about 1.2 | 1.181 (124.416 x 146.880 um) | R08 | met |
-| Channels between tiles | <= 10 um | 9.984 um | R09, `scripts/outline.py` | met |
-| SLVT share, tile / top | <= 28% | 0.02% / 0.21% | R08 / R09, `scripts/slvt_share.py` | met |
-| Flops behind clock gates, tile / top | >= 92% | 97.71% / 92.55% | R08 / R09 netlists, `scripts/gated_flops.py` | met |
-| Scan chains, at most 2,500 flops | every flop | tile 8 x 1,224, top 5 x 1,642 + 305 | R08 / R09, `scripts/scan_shift.py` PASS | met |
+| Tile utilization | 54%, within 1 point | 54.0% at the floorplan, 55.4% placed | R13, `scripts/check_floorplan.tcl` | open (placed) |
+| Tile aspect | about 1.2 | 1.181 (124.416 x 146.880 um) | R13 | met |
+| Channels between tiles | <= 10 um | 9.984 um | R16 | met |
+| SLVT share, tile / top | <= 28% | 2.3% routed / 0.2% placed | R19 / R16 | met |
+| Flops behind clock gates, tile / top | >= 92% | 97.71% / 92.55% | R08 / R09 netlists, `scripts/gated_flops.py` | met (earlier netlists) |
+| Scan chains, at most 2,500 flops | every flop | tile 8 x 1,223 or 1,224 | R13, `scripts/scan_shift.py` PASS | met on the placed tile |
 | Idle standard-cell power / full load | <= 15% | 3.7% (estimate) | `scripts/power_ratio.py` on placed netlists | open (routed) |
 | Single-carrier power / full load | <= 35% | 9.7% (estimate) | `scripts/power_ratio.py` on placed netlists | open (routed) |
-| No SRAM enabled when idle | none | none | top bench `idle` and `sbus` assertion | met on RTL |
-| Static IR drop at 1.25 x full load | <= 3% per rail | not measured | floorplan estimate only (`runs/first_route.rst`) | open |
-| Tile cells (planned 30,000, bar 60,000) | estimate | 60,232 | R08 | plan corrected |
-| Top cells without tiles (planned 18,000, bar 36,000) | estimate | 44,089 | R09 | plan corrected |
-| `signoff` lock, design, bench, mutants, tile | PASS | PASS | `make ci-function-tile` | met |
-| `signoff` lock, design, bench, mutants, top | PASS | PASS, 26 of 30 and 17 of 20 | `make ci-function-top` | met |
+| No SRAM enabled when idle | none | none | top bench `idle` assertion | met on RTL |
+| Static IR drop at 1.25 x full load, summed | <= 3% per rail | not measured | `scripts/ir_total.py` | open |
+| Tile cells (planned 30,000, bar 60,000) | estimate | 60,232 | R13 synthesis | plan corrected |
+| Top cells without tiles (planned 18,000, bar 36,000) | estimate | 44,031 | R16 synthesis | plan corrected |
+| Coverage, tile / top | >= 90% lines and branches | 100% / 100% (four reasoned exclusions at the top) | `signoff --only coverage` | met |
+| Mutants, tile / top | 26 of 30 and 14 of 20 | 30 and 18 / 27 and 17 | `signoff --only mutants` | met |
+| `signoff` lock, design, bench, tile and top | PASS | PASS | `make ci-function-tile`, `make ci-function-top` | met |
 | Model accuracy (excess over exact four sweeps) | <= 1e-3 | 4.0e-4 residual, 2.7e-4 eigenvalue | `python3 -m model.check_accuracy` | met |
 
 The size figures exceed the plan's estimates because the CORDIC datapath is
@@ -71,13 +77,16 @@ docutils, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: installs the packages, then runs `make ci` |
-| `make ci` | Model checks, documents, `signoff --only lock,design,bench,mutants` at both levels, the tile through placement, the floorplan check, `signoff --early` at both levels, and every own check on its bad input (about 50 minutes on 15 cores) |
-| `make place-bfw_tile` | One level to one stage (`synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `drt`, `final`, `gds`) |
-| `make TILE_VIEW_STAGE=5_place place-bfw_top` | The top through placement on the placed tile's views |
-| `python3 scripts/NAME.py` | The own checks: `scan_shift`, `four_state`, `gated_flops`, `slvt_share`, `outline`, `power_ratio`, `flat_timing` |
+| `make ci` | Model checks, documents, `signoff --only lock,design,bench,mutants,coverage` at both levels, the tile through placement, the floorplan check, `signoff --early` at both levels, and every own check on its bad input (about 50 minutes on 15 cores) |
+| `make place-bfw_tile` | One level to one stage (`synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `drt`, `final`, `gds`, `eco`) |
+| `make abstract-bfw_tile` | The tile's LEF and Liberty views, one session a corner, from the routed tile (`TILE_VIEW_STAGE=5_place` or `6_cts` for earlier views) |
+| `make ir-bfw_tile`, `make ir-bfw_top` | Static drop of a level at full load and at 1.25 times full load |
+| `make signoff` | Both levels to GDS, the tile's views, the drop runs, `signoff run` at both levels and every own check, ending with a list of verdicts (`scripts/signoff_all.sh`; hours) |
+| `python3 scripts/NAME.py` | The own checks: `scan_shift`, `four_state`, `gated_flops`, `slvt_share`, `outline`, `power_ratio`, `flat_timing`, `ir_total` |
 
-`build/` holds every generated file and is never committed. There is no `make
-signoff` target yet, since neither level is routed.
+`build/` holds every generated file and is never committed. A stage is rebuilt
+when the content of its constraints or level settings changes, or when its own
+script or an earlier stage is newer.
 
 ## Layout of the repository
 
