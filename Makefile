@@ -135,7 +135,16 @@ GDS_bfw_top    := $(BUILD)/bfw_tile/9_final.gds
 LEF_bfw_tile   :=
 LEF_bfw_top    := $(BUILD)/bfw_tile/bfw_tile.lef
 
-# The kit has no layout for the SRAM, which stays a black box.
+# The kit has no layout for the SRAM, which stays a black box. The ECO's
+# database is streamed the same way.
+$(BUILD)/%/12_eco.gds: $(BUILD)/%/12_eco.def flow/stream.py $$(GDS_$$*) $$(LEF_$$*)
+	klayout -zz -rd design=$* -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd in_def=$< \
+	  -rd lefs="$(KIT_LEFS) $(LEF_$*)" -rd gds="$(KIT_GDS) $(GDS_$*)" -rd blackbox=fakeram_256x128 \
+	  -rd out=$@.tmp -r flow/stream.py > $(BUILD)/$*/logs/12_gds.log 2>&1 || (tail -20 $(BUILD)/$*/logs/12_gds.log; exit 1)
+	mv $@.tmp $@
+
+$(BUILD)/%/12_eco.def: $(BUILD)/%/12_eco.odb ;
+
 $(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.def flow/stream.py $$(GDS_$$*) $$(LEF_$$*)
 	klayout -zz -rd design=$* -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd in_def=$< \
 	  -rd lefs="$(KIT_LEFS) $(LEF_$*)" -rd gds="$(KIT_GDS) $(GDS_$*)" -rd blackbox=fakeram_256x128 \

@@ -32,9 +32,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The routed database keeps no global routes, which incremental repair
+# builds its trees from (RSZ-0074 in run R23), so they are made again first.
 remove_fillers
+global_route -allow_congestion
 global_route -start_incremental
 set_dont_use [get_lib_cells $dont_use_cells]
+repair_design
 repair_timing -setup -repair_tns 100 -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 puts "SLVT cells returned to LVT: [limit_slvt_share]"
