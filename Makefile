@@ -130,8 +130,10 @@ KIT_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 KIT_GDS        := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The tile's last database is its ECO on the routed tile.
+TILE_FINAL     := 12_eco
 GDS_bfw_tile   :=
-GDS_bfw_top    := $(BUILD)/bfw_tile/9_final.gds
+GDS_bfw_top    := $(BUILD)/bfw_tile/$(TILE_FINAL).gds
 LEF_bfw_tile   :=
 LEF_bfw_top    := $(BUILD)/bfw_tile/bfw_tile.lef
 
@@ -157,7 +159,7 @@ $(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.def flow/stream.py $$(GDS_$$*) $$(LEF
 
 # Views come from the routed tile. One session a corner, since a session
 # with several corners writes the slow clock-to-output into every view.
-TILE_VIEW_STAGE ?= 9_final
+TILE_VIEW_STAGE ?= $(TILE_FINAL)
 
 $(BUILD)/bfw_tile/bfw_tile_%.lib: $(BUILD)/bfw_tile/$(TILE_VIEW_STAGE).odb flow/abstract.tcl flow/common.tcl
 	DESIGN_NAME=bfw_tile RESULTS_DIR=$(BUILD)/bfw_tile PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* VIEW_STAGE=$(TILE_VIEW_STAGE) \
@@ -214,7 +216,7 @@ check-floorplan: $(BUILD)/bfw_tile/5_place.odb
 # CI runs the tile, the main partition, through placement and the check.
 flow-ci: place-bfw_tile check-floorplan
 
-flow: $(BUILD)/bfw_tile/9_final.gds $(BUILD)/bfw_top/9_final.gds
+flow: $(BUILD)/bfw_tile/$(TILE_FINAL).gds $(BUILD)/bfw_top/9_final.gds
 	CHECK_DIRS="$(BUILD)/bfw_tile $(BUILD)/bfw_top" $(OPENROAD) scripts/check_floorplan.tcl
 
 # Every level to GDS, the tile's views, the drop runs, then sign-off at

@@ -98,3 +98,60 @@ The tile views of R12 and R15 come from the placed tile with ideal clocks.
 Their ``max_clock_tree_path`` reads 3,722 ps and ``min_clock_tree_path`` 0, so
 they serve placement only. A view written from the tile's clock-tree database
 gives 329 and 438 ps at the slow corner, and its arcs count the insertion.
+
+4 Top clock tree
+================
+
+R17 built the top's tree on the tile's clock-tree views, whose
+``max_clock_tree_path`` is 438 ps at the slow corner. The tree builder pulled
+the tile clock pins ahead of the registers by delaying the register tree, and
+the registers' mean arrival rose to 1,068 ps. Two constraint faults showed at
+once. The reset inputs took their budgets from a register's arrival, so the
+bounded delay of ``rst_n`` read -668.7 ps, and they now count from the clock
+edge. Shift paths into SI pins and the tile scan paths were timed at the
+functional period, where no repair can help, so repair now leaves their setup
+to sign-off. Setup repair then made no first pass in 15 minutes.
+
+The tile pins arrived 468 to 569 ps at the slow corner, against a target of
+566.6 ps (the registers' mean less the tile's insertion). The clock-tree stage
+now measures each tile pin and puts BUFx12 buffers in front of it until it
+reaches the target (``6_cts_macro_clock.txt``), up to six a tile.
+
+=============  ============  ===========  =======
+Tile           Before (ps)   After (ps)   Buffers
+=============  ============  ===========  =======
+``u_tile_e0``  489.3         592.4        5
+``u_tile_e1``  515.9         577.0        3
+``u_tile_e2``  523.2         579.4        3
+``u_tile_e3``  551.8         564.0        1
+``u_tile_w0``  469.4         596.7        6
+``u_tile_w1``  540.2         592.8        3
+``u_tile_w2``  570.0         570.0        0
+``u_tile_w3``  549.1         599.2        3
+=============  ============  ===========  =======
+
+These are the figures of R22, on the routed tile's views (target 564.2 ps).
+The register tree itself is not balanced. After R22 the registers' arrival
+spreads from 824 to 1,074 ps at the slow corner, and the SRAM clock pins, hung
+on leaf nets after the tree, lie near 430 to 660 ps. Hold therefore reads
+-244.3 ps (SS) and -144.8 ps (FF). In R20 and R21 hold repair placed 7,143
+buffers, ran out of its buffer allowance (RSZ-0060) and left -29.0 ps and
+-43.9 ps, and the spine could not legalize them (DPL-0036). The top is
+therefore routed without hold repair until its tree is rebuilt, which is the
+next work: one register tree with the SRAM pins among its sinks and the gated
+branches balanced to it.
+
+5 Top global route and tile ECO
+===============================
+
+R25 routed the top globally in 18 minutes, with 12 extra congestion
+iterations, and ended without overflow. The layers' usage is 18.4% (M2), 38.7%
+(M3), 15.0% (M4), 33.5% (M5), 12.3% (M6) and 14.6% (M7). Setup read -356.3 ps
+at the slow corner and -252.4 ps after repair_design, and hold -268.7 ps (SS)
+and -213.5 ps (FF). Detailed routing of the top started from it (R26).
+
+The tile's ECO stage first stopped with RSZ-0074 (R23), because the routed
+database holds no global routes for incremental repair. It now routes
+globally first. In R24 setup repair took the extracted -71.2 ps to +0.1 ps
+(514 cells resized, 6 cloned) and hold repair took -11.8 ps to +10.0 ps with
+129 buffers, so 539 cells changed and 1,066 nets were routed again.

@@ -26,8 +26,10 @@ def level_inputs(level, netlist=None):
     folder = os.path.join(ROOT, "build", level)
     if netlist:
         return os.path.abspath(netlist), None, "given"
-    final = os.path.join(folder, "9_final.v")
-    spef = os.path.join(folder, "9_final.spef")
+    # An ECO on the routed database supersedes it.
+    stage = "12_eco" if os.path.isfile(os.path.join(folder, "12_eco.v")) else "9_final"
+    final = os.path.join(folder, f"{stage}.v")
+    spef = os.path.join(folder, f"{stage}.spef")
     if os.path.isfile(final):
         return final, spef if os.path.isfile(spef) else None, "routed"
     placed = os.path.join(folder, "5_place.v")

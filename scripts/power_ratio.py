@@ -46,8 +46,10 @@ MASTER = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S", re.MULTILINE)
 def level_inputs(level):
     """Final netlist and parasitics of a level, or the placed netlist without them."""
     folder = os.path.join(ROOT, "build", level)
-    final = os.path.join(folder, "9_final.v")
-    spef = os.path.join(folder, "9_final.spef")
+    # An ECO on the routed database supersedes it.
+    stage = "12_eco" if os.path.isfile(os.path.join(folder, "12_eco.v")) else "9_final"
+    final = os.path.join(folder, f"{stage}.v")
+    spef = os.path.join(folder, f"{stage}.spef")
     if os.path.isfile(final):
         return final, spef if os.path.isfile(spef) else None, "routed"
     placed = os.path.join(folder, "5_place.v")

@@ -575,7 +575,7 @@ def tool(command, work, log, timeout):
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a stitched netlist.")
     parser.add_argument("level", nargs="?", help="level under build/ (bfw_tile or bfw_top)")
-    parser.add_argument("--netlist", help="stitched netlist (default build/LEVEL/9_final.v, else 5_place.v)")
+    parser.add_argument("--netlist", help="stitched netlist (default build/LEVEL/12_eco.v, else 9_final.v, else 5_place.v)")
     parser.add_argument("--chains", help="chains table (default scan_chains.txt beside the netlist)")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hard macro in the netlist")
     parser.add_argument("--work", help="run folder (default build/scan/NAME)")
@@ -593,8 +593,10 @@ def main():
         if arguments.level:
             folder = os.path.join(ROOT, "build", arguments.level)
             if netlist is None:
-                final = os.path.join(folder, "9_final.v")
-                netlist = final if os.path.isfile(final) else os.path.join(folder, "5_place.v")
+                for stage in ("12_eco", "9_final", "5_place"):
+                    netlist = os.path.join(folder, f"{stage}.v")
+                    if os.path.isfile(netlist):
+                        break
             if arguments.level == "bfw_top" and not arguments.lef:
                 lefs = [os.path.join(ROOT, "build", "bfw_tile", "bfw_tile.lef"),
                         os.path.join(KIT, "lef", "fakeram_256x128.lef")]
