@@ -18,7 +18,6 @@ lock           PASS     2 of 2
 design         PASS     14 of 14
 size           PASS     2 of 2
 structure      FAIL     ``test_mode`` is an unread input
-bench          PASS     10 of 10
 crossings      PASS     2 of 2
 coverage       PASS     3 of 3
 equiv          PASS     5 of 5
@@ -38,9 +37,25 @@ constrained    PASS     19 of 19
 clocks         FAIL     clock slew 61.3 ps at TT against 60 ps on one
                         sample-bus flop
 sdc            PASS     20 of 20
+ir             FAIL     0.654% (VDD) and 0.648% (VSS) at 29.95 mW against
+                        the tile's 0.4% share, fed over its 27 M6 pin shapes
+bench          PASS     10 of 10 (``gatesim`` 14 of 14 on both netlists)
+rtl            PASS     5 of 5
+drc            PASS     3 of 3
+mutants        PASS     2 of 2, survivors 97 and 112 as in ``mutants.rst``
+exceptions     PASS     3 of 3
+goals          PASS     3 of 3
+record         ERROR    ``runs/signoff.csv`` has no row yet
 antenna        N/A      the kit has no antenna rules
 macros         N/A      the layout holds no macro
+levels         N/A      the tile holds no hardened block
 =============  =======  ==================================================
+
+The verdict was ``SIGNOFF FAIL bfw_tile``, with 22 checks passed and
+structure, ir, slack, clocks, electrical and record failed. The run took 57
+minutes with four jobs. Its main figures were 60,232 cells in synthesis,
+10,209 um\ :sup:`2` of cells in a 17,755 um\ :sup:`2` core, 441,780 um of
+wire and 29.95 mW at the workload.
 
 2 Diagnosis
 ===========
@@ -57,6 +72,12 @@ by long routed wires.
 ``test_mode`` is declared on the tile for the interface's test ports, but the
 tile's reset arrives registered from the top and has no synchronizer to
 bypass. It is now listed under ``[[allow]]`` with that reason.
+
+The static drop of 0.65% is above the tile's share of 0.4%, so the tile's
+M5 and M6 straps must be denser or wider, which changes the grid and the
+floorplan after RTL freeze. The flow's own estimate (``flow/ir.tcl``, 5.27%)
+spread the planned 1.6 W/mm\ :sup:`2` evenly and is far from sign-off's
+figure, so it is not used to size the grid.
 
 All three timing classes are for an ECO on the routed database. The ECO stage
 (``flow/eco.tcl``) first stopped with RSZ-0074 (run R23), because the routed

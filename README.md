@@ -21,10 +21,16 @@ and vector banks, the rotator and the sample-bus feedthrough at the east edge.
 The design is **not signed off**. RTL freeze is declared as of commit 2f34501,
 with the tile outline at 124.416 x 146.880 um and the die at 328.320 x
 648.000 um (specification, section 9). The tile is routed with no router
-markers and streamed to GDS, and its first full `signoff` run is recorded in
-`runs/signoff.rst`. The top is placed and has its clock tree, but its tree
-spreads the registers' arrival over 430 to 1,300 ps and leaves setup at
--185 ps, so it is not closed. Every open item is listed in `signoff/pending`.
+markers and streamed to GDS, and its first full `signoff` run (R19,
+`runs/signoff.rst`) passes 22 checks, DRC, LVS, equivalence and the
+gate-level bench among them, and fails on setup, hold, slew, one clock slew
+and static drop. An ECO on the routed tile (R24) repaired setup and hold on
+its own parasitics. The top is placed, has its clock tree and is routed
+globally without overflow, and its detailed route was started in R26. Its
+tree leaves the registers spread over 824 to 1,074 ps and the SRAMs earlier,
+so setup reads -252 ps and hold -269 ps at global route, and the top has no
+routed database, GDS or full sign-off run yet. Every open item is listed in
+`signoff/pending`.
 
 The table compares the targets of the specification with the measured results.
 Each figure names its run (records in `runs/`, table in `runs/runs.rst`) or the
@@ -34,25 +40,29 @@ commit and command that gave it.
 |---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, placed tile | WNS >= -45 ps at placement | -12.5 ps | R13, commit b1726c3 | met |
 | Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -131.0 ps, scan ports; -80.6 ps without them | R16, commit 2f34501 | open |
-| Setup, routed tile, extracted | WNS >= 0 | -71.2 ps (SS), +105.5 ps (FF) | R19, `build/bfw_tile/9_final_summary.txt` | open |
-| Hold, routed tile, extracted | WNS >= 0 | -7.0 ps (SS), -11.8 ps (FF) | R19 | open |
+| `signoff run` of the routed tile, all checks | SIGNOFF PASS | FAIL: 22 passed, structure, ir, slack, clocks, electrical and record failed | R19, `runs/signoff.rst` | open |
+| Setup, routed tile, sign-off | WNS >= 0 | -71.2 ps (SS, func), 114 endpoints | R19 sign-off | open (ECO R24 repaired it on its own parasitics) |
+| Hold, routed tile, sign-off | WNS >= 0 | -12.8 ps (FF), sample-bus input ports | R19 sign-off | open (ECO R24) |
+| Tile DRC, LVS, equivalence, gate-level bench | pass | pass | R19 sign-off | met |
+| Tile power at the workload | measured | 29.95 mW | R19 sign-off | recorded |
+| Tile static drop at its workload power | <= 0.4% (its share) | 0.654% | R19 sign-off | open |
 | Tile clock insertion, SS / FF | measured | 452 / 255 ps mean, spread 61 / 41 ps | R13, `6_cts_clock.txt` | recorded |
 | Tile DRC after detailed route | no markers | 0 | R19, `8_drt_summary.txt` | met |
 | Top clock tree, after hold repair | no negative slack | setup -184.6 ps, hold -29.0 ps (SS) / -43.9 ps (FF) | R21 | open |
-| Flat timing across both levels | no negative slack | not run on routed netlists | `scripts/flat_timing.py` | open |
+| Flat timing across both levels | no negative slack | func setup -13.9 ps (SS, 40 endpoints), shift setup +5,570.7 ps; routed tile with its parasitics, placed top with ideal clocks | `scripts/flat_timing.py` on R19 and R16 | open |
 | Decomposition cycles x rotators (tile) | <= 8,800 | 2,249 x 1 | tile bench `workload` | met on RTL |
 | Matrix interval x rotators (engine) | <= 1,100 | 282 x 1 | top bench `workload` | met on RTL |
 | Sample bus latency, tile / top | 1 / <= 7 cycles | 1 / 6 | both benches | met on RTL |
-| Tile utilization | 54%, within 1 point | 54.0% at the floorplan, 55.4% placed | R13, `scripts/check_floorplan.tcl` | open (placed) |
+| Tile utilization | 54%, within 1 point | 54.0% at the floorplan, 55.4% placed, 57.85% routed | R13, R19, `scripts/outline.py` | open |
 | Tile aspect | about 1.2 | 1.181 (124.416 x 146.880 um) | R13 | met |
 | Channels between tiles | <= 10 um | 9.984 um | R16 | met |
 | SLVT share, tile / top | <= 28% | 2.3% routed / 0.2% placed | R19 / R16 | met |
-| Flops behind clock gates, tile / top | >= 92% | 97.71% / 92.55% | R08 / R09 netlists, `scripts/gated_flops.py` | met (earlier netlists) |
-| Scan chains, at most 2,500 flops | every flop | tile 8 x 1,223 or 1,224 | R13, `scripts/scan_shift.py` PASS | met on the placed tile |
+| Flops behind clock gates, tile / top | >= 92% | 97.71% / 92.55% | R19 routed tile / R09 top netlist, `scripts/gated_flops.py` | met (top on an earlier netlist) |
+| Scan chains, at most 2,500 flops | every flop | tile 8 x 1,223 or 1,224 | R19 routed netlist, `scripts/scan_shift.py` PASS | met at the tile |
 | Idle standard-cell power / full load | <= 15% | 3.7% (estimate) | `scripts/power_ratio.py` on placed netlists | open (routed) |
 | Single-carrier power / full load | <= 35% | 9.7% (estimate) | `scripts/power_ratio.py` on placed netlists | open (routed) |
 | No SRAM enabled when idle | none | none | top bench `idle` assertion | met on RTL |
-| Static IR drop at 1.25 x full load, summed | <= 3% per rail | not measured | `scripts/ir_total.py` | open |
+| Static IR drop at 1.25 x full load, summed | <= 3% per rail | not measured on two routed levels | `scripts/ir_total.py` | open |
 | Tile cells (planned 30,000, bar 60,000) | estimate | 60,232 | R13 synthesis | plan corrected |
 | Top cells without tiles (planned 18,000, bar 36,000) | estimate | 44,031 | R16 synthesis | plan corrected |
 | Coverage, tile / top | >= 90% lines and branches | 100% / 100% (four reasoned exclusions at the top) | `signoff --only coverage` | met |
