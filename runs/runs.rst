@@ -258,10 +258,66 @@ placed cell area over the core.
      - 44,031
      - n/a
 
+   * - R22
+     - top
+     - R16 on the routed tile's views, no hold repair
+     - clock tree
+     - -163.5
+     - -63.5
+     - -244.3 (SS), -144.8 (FF)
+     - n/a
+     - n/a
+     - 44,031
+     - n/a
+   * - R23
+     - tile
+     - R19
+     - ECO, stopped by RSZ-0074
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 65,122 placed
+     - n/a
+   * - R24
+     - tile
+     - R19, global routes rebuilt first
+     - ECO repair, detailed route of 1,066 nets
+     - +0.1 (own parasitics, before routing)
+     - 0
+     - +10.0 (own parasitics)
+     - n/a
+     - not finished at landing
+     - 539 cells changed
+     - n/a
+   * - R25
+     - top
+     - R22
+     - global route with repair_design
+     - -252.4
+     - -129.9
+     - -268.7 (SS), -213.5 (FF)
+     - 0
+     - n/a
+     - 58,469 placed
+     - n/a
+   * - R26
+     - top
+     - R25
+     - detailed route, not finished at landing
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 10,480 in pass 0 at 50%
+     - 58,469 placed
+     - n/a
+
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and
 R05), ``top_datapath.rst`` (the Gram-Schmidt rate and the SRAM test access) and
 ``first_route.rst`` (R06, R07 and the first drop estimate),
 ``placement.rst`` (R08 and R09, the committed flow),
-``clock_tree_and_route.rst`` (R10 to R21) and ``signoff.rst`` (the first full
-sign-off run of the routed tile).
+``clock_tree_and_route.rst`` (R10 to R26) and ``signoff.rst`` (the first full
+sign-off run of the routed tile, on R19).
