@@ -88,6 +88,11 @@ other ports             west         50% of period   50% of period
 
 In ``shift`` every port has 40% of the 10 ns period for input and output delay.
 
+The budgets of synchronous ports count from the engine's mean register clock
+arrival. The asynchronous ``rst_n`` and ``ring_rst_n`` count from the clock
+edge at the engine's clock pin, and reach only their synchronizers' first
+stages within one period of their clock.
+
 The sample bus crosses the engine in 6 cycles, entry and exit registers included,
 so a sample presented at ``sbus_in`` in cycle t is at ``sbus_out`` in cycle t + 6.
 The beamformer's limit is 7 cycles.
