@@ -49,7 +49,7 @@ commit and command that gave it.
 | Tile clock insertion, SS / FF | measured | 452 / 255 ps mean, spread 61 / 41 ps | R13, `6_cts_clock.txt` | recorded |
 | Tile DRC after detailed route | no markers | 0 | R19, `8_drt_summary.txt` | met |
 | Top clock tree, after hold repair | no negative slack | setup -184.6 ps, hold -29.0 ps (SS) / -43.9 ps (FF) | R21 | open |
-| Flat timing across both levels | no negative slack | func setup -13.9 ps (SS, 40 endpoints), shift setup +5,570.7 ps; routed tile with its parasitics, placed top with ideal clocks | `scripts/flat_timing.py` on R19 and R16 | open |
+| Flat timing across both levels | no negative slack | func setup -13.9 ps (SS, 40 endpoints), func hold -8.4 ps (FF, 2,077 endpoints), shift met; routed tile with its parasitics, placed top with ideal clocks | `scripts/flat_timing.py` on R19 and R16 | open |
 | Decomposition cycles x rotators (tile) | <= 8,800 | 2,249 x 1 | tile bench `workload` | met on RTL |
 | Matrix interval x rotators (engine) | <= 1,100 | 282 x 1 | top bench `workload` | met on RTL |
 | Sample bus latency, tile / top | 1 / <= 7 cycles | 1 / 6 | both benches | met on RTL |
