@@ -132,9 +132,12 @@ Tile           Before (ps)   After (ps)   Buffers
 
 These are the figures of R22, on the routed tile's views (target 564.2 ps).
 The register tree itself is not balanced. After R22 the registers' arrival
-spreads from 824 to 1,074 ps at the slow corner, and the SRAM clock pins, hung
-on leaf nets after the tree, lie near 430 to 660 ps. Hold therefore reads
--244.3 ps (SS) and -144.8 ps (FF). In R20 and R21 hold repair placed 7,143
+spreads from 824 to 1,074 ps at the slow corner. In R17 the SRAM clock pins,
+hung on leaf nets after the tree, lay at 430 to 660 ps, since some leaves
+belonged to the tiles' branch, and an MBIST flop reading an SRAM missed hold
+by 252 ps. R21 and R22 hang the SRAM pins on register leaves only, but the
+worst hold stayed at -244.3 ps (SS) and -144.8 ps (FF), and the SRAM pins'
+arrival after that change was not measured. In R20 and R21 hold repair placed 7,143
 buffers, ran out of its buffer allowance (RSZ-0060) and left -29.0 ps and
 -43.9 ps, and the spine could not legalize them (DPL-0036). The top is
 therefore routed without hold repair until its tree is rebuilt, which is the
