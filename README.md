@@ -27,7 +27,7 @@ gate-level bench among them, and fails on setup, hold, slew, one clock slew
 and static drop. An ECO on the routed tile (R24) repaired setup and hold on
 its own parasitics. The top is placed, has its clock tree and is routed
 globally without overflow, and its detailed route was started in R26. Its
-tree leaves the registers spread over 824 to 1,074 ps and the SRAMs earlier,
+tree leaves the registers spread over 824 to 1,074 ps at the slow corner,
 so setup reads -252 ps and hold -269 ps at global route, and the top has no
 routed database, GDS or full sign-off run yet. Every open item is listed in
 `signoff/pending`.
