@@ -130,8 +130,9 @@ KIT_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 KIT_GDS        := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-# The tile's last database is its ECO on the routed tile.
-TILE_FINAL     := 12_eco
+# The tile's last database. Its ECO (12_eco) stopped in detailed routing
+# with DRT-1231 in run R24, so the routed database stays the final one.
+TILE_FINAL     := 9_final
 GDS_bfw_tile   :=
 GDS_bfw_top    := $(BUILD)/bfw_tile/$(TILE_FINAL).gds
 LEF_bfw_tile   :=

@@ -157,4 +157,8 @@ The tile's ECO stage first stopped with RSZ-0074 (R23), because the routed
 database holds no global routes for incremental repair. It now routes
 globally first. In R24 setup repair took the extracted -71.2 ps to +0.1 ps
 (514 cells resized, 6 cloned) and hold repair took -11.8 ps to +10.0 ps with
-129 buffers, so 539 cells changed and 1,066 nets were routed again.
+129 buffers, so 539 cells changed and 1,066 nets were routed again. The
+detailed route stopped after 7 minutes of its first pass with DRT-1231
+(``u_mbank.cell_17959/SE`` has no access point), a pin of a net that the ECO
+did not touch, so no ECO database exists. The next round must also remove the
+wires of the nets that DRT-1231 names and route again.

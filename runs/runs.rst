@@ -283,12 +283,12 @@ placed cell area over the core.
    * - R24
      - tile
      - R19, global routes rebuilt first
-     - ECO repair, detailed route of 1,066 nets
+     - ECO repair, detailed route stopped by DRT-1231
      - +0.1 (own parasitics, before routing)
      - 0
      - +10.0 (own parasitics)
      - n/a
-     - not finished at landing
+     - 6,687 in pass 0 at 70%
      - 539 cells changed
      - n/a
    * - R25

@@ -82,4 +82,7 @@ figure, so it is not used to size the grid.
 All three timing classes are for an ECO on the routed database. The ECO stage
 (``flow/eco.tcl``) first stopped with RSZ-0074 (run R23), because the routed
 database keeps no global routes for incremental repair, and now routes
-globally first.
+globally first. Its second round (R24) repaired setup to +0.1 ps and hold to
++10.0 ps on its own parasitics, but its detailed route stopped with DRT-1231
+on a pin of an untouched net, so no ECO database exists and no sign-off run
+of one was made.

@@ -38,16 +38,16 @@ step signoff_bfw_top  signoff run signoff/bfw_top.toml  -j "$JOBS" --out build/s
 # Scan and four-state simulation on the routed netlists
 step scan_shift_bfw_tile $PYTHON scripts/scan_shift.py bfw_tile
 step scan_shift_bfw_top  $PYTHON scripts/scan_shift.py bfw_top
-step four_state_bfw_tile $PYTHON scripts/four_state.py bfw_tile --netlist build/bfw_tile/12_eco.v
+step four_state_bfw_tile $PYTHON scripts/four_state.py bfw_tile --netlist build/bfw_tile/9_final.v
 step four_state_bfw_top  $PYTHON scripts/four_state.py bfw_top --netlist build/bfw_top/9_final.v \
-  --netlist build/bfw_tile/12_eco.v
+  --netlist build/bfw_tile/9_final.v
 
 # Outline, channels, SLVT share and gated flops
-step outline_bfw_tile    $PYTHON scripts/outline.py build/bfw_tile/12_eco.def
+step outline_bfw_tile    $PYTHON scripts/outline.py build/bfw_tile/9_final.def
 step outline_bfw_top     $PYTHON scripts/outline.py build/bfw_top/9_final.def --lef build/bfw_tile/bfw_tile.lef
-step slvt_share_bfw_tile $PYTHON scripts/slvt_share.py build/bfw_tile/12_eco.def
+step slvt_share_bfw_tile $PYTHON scripts/slvt_share.py build/bfw_tile/9_final.def
 step slvt_share_bfw_top  $PYTHON scripts/slvt_share.py build/bfw_top/9_final.def --lef build/bfw_tile/bfw_tile.lef
-step gated_flops_bfw_tile $PYTHON scripts/gated_flops.py build/bfw_tile/12_eco.v
+step gated_flops_bfw_tile $PYTHON scripts/gated_flops.py build/bfw_tile/9_final.v
 step gated_flops_bfw_top  $PYTHON scripts/gated_flops.py build/bfw_top/9_final.v --lef build/bfw_tile/bfw_tile.lef
 
 # Power, drop and flat timing

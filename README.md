@@ -25,7 +25,7 @@ markers and streamed to GDS, and its first full `signoff` run (R19,
 `runs/signoff.rst`) passes 22 checks, DRC, LVS, equivalence and the
 gate-level bench among them, and fails on setup, hold, slew, one clock slew
 and static drop. An ECO on the routed tile (R24) repaired setup and hold on
-its own parasitics. The top is placed, has its clock tree and is routed
+its own parasitics, but its detailed route stopped with DRT-1231. The top is placed, has its clock tree and is routed
 globally without overflow, and its detailed route was started in R26. Its
 tree leaves the registers spread over 824 to 1,074 ps at the slow corner,
 so setup reads -252 ps and hold -269 ps at global route, and the top has no
@@ -41,8 +41,8 @@ commit and command that gave it.
 | Setup at SS 0.63 V 100 C, placed tile | WNS >= -45 ps at placement | -12.5 ps | R13, commit b1726c3 | met |
 | Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -131.0 ps, scan ports; -80.6 ps without them | R16, commit 2f34501 | open |
 | `signoff run` of the routed tile, all checks | SIGNOFF PASS | FAIL: 22 passed, structure, ir, slack, clocks, electrical and record failed | R19, `runs/signoff.rst` | open |
-| Setup, routed tile, sign-off | WNS >= 0 | -71.2 ps (SS, func), 114 endpoints | R19 sign-off | open (ECO R24 repaired it on its own parasitics) |
-| Hold, routed tile, sign-off | WNS >= 0 | -12.8 ps (FF), sample-bus input ports | R19 sign-off | open (ECO R24) |
+| Setup, routed tile, sign-off | WNS >= 0 | -71.2 ps (SS, func), 114 endpoints | R19 sign-off | open (ECO R24 stopped in routing) |
+| Hold, routed tile, sign-off | WNS >= 0 | -12.8 ps (FF), sample-bus input ports | R19 sign-off | open |
 | Tile DRC, LVS, equivalence, gate-level bench | pass | pass | R19 sign-off | met |
 | Tile power at the workload | measured | 29.95 mW | R19 sign-off | recorded |
 | Tile static drop at its workload power | <= 0.4% (its share) | 0.654% | R19 sign-off | open |
@@ -59,8 +59,8 @@ commit and command that gave it.
 | SLVT share, tile / top | <= 28% | 2.3% routed / 0.2% placed | R19 / R16 | met |
 | Flops behind clock gates, tile / top | >= 92% | 97.71% / 92.55% | R19 routed tile / R09 top netlist, `scripts/gated_flops.py` | met (top on an earlier netlist) |
 | Scan chains, at most 2,500 flops | every flop | tile 8 x 1,223 or 1,224 | R19 routed netlist, `scripts/scan_shift.py` PASS | met at the tile |
-| Idle standard-cell power / full load | <= 15% | 3.7% (estimate) | `scripts/power_ratio.py` on placed netlists | open (routed) |
-| Single-carrier power / full load | <= 35% | 9.7% (estimate) | `scripts/power_ratio.py` on placed netlists | open (routed) |
+| Idle standard-cell power / full load | <= 15% | 3.7% of 249.6 mW (estimate) | `scripts/power_ratio.py` on the routed tile (R19, SPEF) and the placed top (R16) | met, top not routed |
+| Single-carrier power / full load | <= 35% | 9.0% (estimate) | same run | met, top not routed |
 | No SRAM enabled when idle | none | none | top bench `idle` assertion | met on RTL |
 | Static IR drop at 1.25 x full load, summed | <= 3% per rail | not measured on two routed levels | `scripts/ir_total.py` | open |
 | Tile cells (planned 30,000, bar 60,000) | estimate | 60,232 | R13 synthesis | plan corrected |
