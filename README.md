@@ -56,8 +56,8 @@ commit and command that gave it.
 | Tile utilization | 54%, within 1 point | 54.0% at the floorplan, 55.4% placed, 57.85% routed | R13, R19, `scripts/outline.py` | open |
 | Tile aspect | about 1.2 | 1.181 (124.416 x 146.880 um) | R13 | met |
 | Channels between tiles | <= 10 um | 9.984 um | R16 | met |
-| SLVT share, tile / top | <= 28% | 2.3% routed / 0.2% placed | R19 / R16 | met |
-| Flops behind clock gates, tile / top | >= 92% | 97.71% / 92.55% | R19 routed tile / R09 top netlist, `scripts/gated_flops.py` | met (top on an earlier netlist) |
+| SLVT share, tile / top | <= 28% | 2.29% routed / 0.18% placed | R19 / R16, `scripts/slvt_share.py` | met |
+| Flops behind clock gates, tile / top | >= 92% | 97.71% / 92.61% | R19 routed tile / R16 placed top, `scripts/gated_flops.py` | met |
 | Scan chains, at most 2,500 flops | every flop | tile 8 x 1,223 or 1,224 | R19 routed netlist, `scripts/scan_shift.py` PASS | met at the tile |
 | Idle standard-cell power / full load | <= 15% | 3.7% of 249.6 mW (estimate) | `scripts/power_ratio.py` on the routed tile (R19, SPEF) and the placed top (R16) | met, top not routed |
 | Single-carrier power / full load | <= 35% | 9.0% (estimate) | same run | met, top not routed |
