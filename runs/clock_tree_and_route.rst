@@ -151,7 +151,24 @@ R25 routed the top globally in 18 minutes, with 12 extra congestion
 iterations, and ended without overflow. The layers' usage is 18.4% (M2), 38.7%
 (M3), 15.0% (M4), 33.5% (M5), 12.3% (M6) and 14.6% (M7). Setup read -356.3 ps
 at the slow corner and -252.4 ps after repair_design, and hold -268.7 ps (SS)
-and -213.5 ps (FF). Detailed routing of the top started from it (R26).
+and -213.5 ps (FF). R26 routed the top in detail in 49 minutes with 12
+threads, ending with no router markers, and streamed its GDS with the routed
+tile's GDS inside. On the extracted parasitics it reads as follows.
+
+================  ==========  ==========================================
+Unit              Worst (ps)  Cause
+================  ==========  ==========================================
+``u_sbus_w``      -569.5      entry registers of the south strip, clocked
+                              late by the unbalanced tree
+scan ports        -446.8      tile chains across the die (section 3)
+``u_dispatch``    -298.6      links to the tiles
+``u_gs``          -183.0      1,217 endpoints, tree skew
+================  ==========  ==========================================
+
+Hold reads -263.3 ps (SS) and -174.5 ps (FF), since the top was routed
+without hold repair. The top therefore has a routed database and a GDS, but no
+sign-off run was started before landing, and its timing waits on a balanced
+clock tree.
 
 The tile's ECO stage first stopped with RSZ-0074 (R23), because the routed
 database holds no global routes for incremental repair. It now routes

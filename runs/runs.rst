@@ -305,12 +305,12 @@ placed cell area over the core.
    * - R26
      - top
      - R25
-     - detailed route, not finished at landing
-     - n/a
-     - n/a
-     - n/a
+     - detailed route, final, GDS
+     - -569.5 (SS extracted)
+     - -177.3
+     - -263.3 (SS), -174.5 (FF)
      - 0
-     - 10,480 in pass 0 at 50%
+     - 0
      - 58,469 placed
      - n/a
 

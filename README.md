@@ -25,11 +25,11 @@ markers and streamed to GDS, and its first full `signoff` run (R19,
 `runs/signoff.rst`) passes 22 checks, DRC, LVS, equivalence and the
 gate-level bench among them, and fails on setup, hold, slew, one clock slew
 and static drop. An ECO on the routed tile (R24) repaired setup and hold on
-its own parasitics, but its detailed route stopped with DRT-1231. The top is placed, has its clock tree and is routed
-globally without overflow, and its detailed route was started in R26. Its
-tree leaves the registers spread over 824 to 1,074 ps at the slow corner,
-so setup reads -252 ps and hold -269 ps at global route, and the top has no
-routed database, GDS or full sign-off run yet. Every open item is listed in
+its own parasitics, but its detailed route stopped with DRT-1231. The top is routed with no router markers and streamed to GDS
+with the routed tiles inside (R26). Its clock tree leaves the registers spread
+over 824 to 1,074 ps at the slow corner and it was routed without hold
+repair, so its extracted setup reads -569.5 ps and hold -263.3 ps, and no
+full sign-off run of the top has been made yet. Every open item is listed in
 `signoff/pending`.
 
 The table compares the targets of the specification with the measured results.
@@ -48,7 +48,10 @@ commit and command that gave it.
 | Tile static drop at its workload power | <= 0.4% (its share) | 0.654% | R19 sign-off | open |
 | Tile clock insertion, SS / FF | measured | 452 / 255 ps mean, spread 61 / 41 ps | R13, `6_cts_clock.txt` | recorded |
 | Tile DRC after detailed route | no markers | 0 | R19, `8_drt_summary.txt` | met |
-| Top clock tree, after hold repair | no negative slack | setup -184.6 ps, hold -29.0 ps (SS) / -43.9 ps (FF) | R21 | open |
+| Top clock tree, after hold repair | no negative slack | setup -184.6 ps, hold -29.0 ps (SS) / -43.9 ps (FF), 7,143 buffers not legal | R21 | open |
+| Top routed, extracted | WNS >= 0 | setup -569.5 ps (SS), hold -263.3 ps (SS) / -174.5 ps (FF), no hold repair | R26, `build/bfw_top/9_final_summary.txt` | open |
+| Top DRC after detailed route | no markers | 0 | R26, `8_drt_summary.txt` | met (router) |
+| `signoff run` of the top, all checks | SIGNOFF PASS | not run | none | open |
 | Flat timing across both levels | no negative slack | func setup -13.9 ps (SS, 40 endpoints), func hold -8.4 ps (FF, 2,077 endpoints), shift met; routed tile with its parasitics, placed top with ideal clocks | `scripts/flat_timing.py` on R19 and R16 | open |
 | Decomposition cycles x rotators (tile) | <= 8,800 | 2,249 x 1 | tile bench `workload` | met on RTL |
 | Matrix interval x rotators (engine) | <= 1,100 | 282 x 1 | top bench `workload` | met on RTL |
