@@ -158,9 +158,9 @@ tile's GDS inside. On the extracted parasitics it reads as follows.
 ================  ==========  ==========================================
 Unit              Worst (ps)  Cause
 ================  ==========  ==========================================
-``u_sbus_w``      -569.5      entry registers of the south strip, clocked
-                              late by the unbalanced tree
-scan ports        -446.8      tile chains across the die (section 3)
+``u_sbus_w``      -569.5      ``scan_in[64]`` into the first flop of a top
+                              chain, an entry register of the south strip
+scan ports        -446.8      ``scan_in[29]`` into tile w3 (section 3)
 ``u_dispatch``    -298.6      links to the tiles
 ``u_gs``          -183.0      1,217 endpoints, tree skew
 ================  ==========  ==========================================
