@@ -65,7 +65,7 @@ commit and command that gave it.
 | Idle standard-cell power / full load | <= 15% | 3.7% of 249.6 mW (estimate) | `scripts/power_ratio.py` on the routed tile (R19, SPEF) and the placed top (R16) | met, top not routed |
 | Single-carrier power / full load | <= 35% | 9.0% (estimate) | same run | met, top not routed |
 | No SRAM enabled when idle | none | none | top bench `idle` assertion | met on RTL |
-| Static IR drop at 1.25 x full load, summed | <= 3% per rail | not measured on two routed levels | `scripts/ir_total.py` | open |
+| Static IR drop at 1.25 x full load, summed | <= 3% per rail | 7.76% (flow estimate: top 2.47% at the tile pins, 6.50% at its own cells; tile 5.29%, against sign-off's 0.65% at 1.0 x) | `scripts/ir_total.py` on R22 and R19 | open |
 | Tile cells (planned 30,000, bar 60,000) | estimate | 60,232 | R13 synthesis | plan corrected |
 | Top cells without tiles (planned 18,000, bar 36,000) | estimate | 44,031 | R16 synthesis | plan corrected |
 | Coverage, tile / top | >= 90% lines and branches | 100% / 100% (four reasoned exclusions at the top) | `signoff --only coverage` | met |
