@@ -49,6 +49,48 @@ from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "both resets are asynchronous pins, each taken through its own two-stage synchronizer"
 
+# The ring to core handshakes (doc/interface.rst, section on the ring
+# registers): each request and each acknowledge is one register, taken
+# through a two-stage synchronizer on the other side.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.u_config_request.cell_*", "u_cdc.u_clear_request.cell_*", "u_cdc.u_mbist_request.cell_*", "u_cdc.u_access_request.cell_*"]
+to     = ["u_cdc.u_request_sync.*"]
+reason = "the request of each four-phase handshake is one ring_clk register, held until its acknowledge returns, and reaches the core through u_cdc.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.cell_*"]
+to     = ["u_cdc.u_config_request.u_ack_sync.*", "u_cdc.u_clear_request.u_ack_sync.*", "u_cdc.u_mbist_request.u_ack_sync.*", "u_cdc.u_access_request.u_ack_sync.*"]
+reason = "the acknowledge of each four-phase handshake is one clk register, held until its request falls, and reaches the ring side through the request unit's own synchronizer"
+
+# Status levels for the ring's STATUS and MBIST_RESULT registers. The MBIST
+# fail bits are last set in the cycle before done rises, and every crossing
+# path is bounded to one clk period by the constraints, so a ring sample
+# that sees done also sees the final fail bits.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.cell_*", "u_mbist.cell_*"]
+to     = ["u_cdc.u_status_sync.*"]
+reason = "quiet, overflow, configuration valid and the MBIST running, done and fail levels change at most once a handshake and are each taken through a two-stage synchronizer"
+
+# Held words of the handshakes: the configuration copy and the SRAM access
+# request are held in ring_clk registers while their request is up, and the
+# core captures them behind clock gates enabled from the synchronized
+# request. The read word is held in clk registers until the next read, and
+# the ring loads it only once the synchronized acknowledge has returned.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.cell_*", "u_cdc.cell_*"]
+to     = ["u_cdc.cell_*"]
+reason = "configuration copy and SRAM access word, captured in the core by u_cdc.u_config_gate and u_cdc.u_capture_gate, whose enables follow from u_cdc.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.cell_*"]
+to     = ["u_ring.cell_*"]
+reason = "SRAM read word, held by u_cdc.u_read_gate and loaded by the ring only when the access request's synchronized acknowledge has returned"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
