@@ -21,19 +21,31 @@ module fakeram_256x128 (
   // Stuck bit
   // +sram_fault=N makes bit 77 of word 10h read as 1 in SRAM N, numbered as
   // for MBIST and ring access. The instance is matched on the end of its
-  // path, which the RTL and the flat netlists share.
+  // path. A flat netlist names it with an escaped identifier, which a
+  // flattening tool may also prefix (\u_u_cov_store.g_sram[6]...), so the
+  // path is compared without its backslashes and spaces and without the
+  // separator before the unit's name.
   int    fault_index;
   string fault_path;
   string own_path;
+  string raw_path;
   bit    faulty = 1'b0;
 
+  // %m is read at module level: inside a block that declares a variable it
+  // would name the block too.
   initial begin
-    own_path = $sformatf("%m");
+    raw_path = $sformatf("%m");
+    own_path = "";
+    for (int i = 0; i < raw_path.len(); i++) begin
+      if (raw_path[i] != "\\" && raw_path[i] != " ") begin
+        own_path = {own_path, raw_path.substr(i, i)};
+      end
+    end
     if ($value$plusargs("sram_fault=%d", fault_index)) begin
       if (fault_index < 8) begin
-        fault_path = $sformatf(".u_cov_store.g_sram[%0d].u_sram.u_macro", fault_index);
+        fault_path = $sformatf("u_cov_store.g_sram[%0d].u_sram.u_macro", fault_index);
       end else begin
-        fault_path = $sformatf(".u_ev_store.g_sram[%0d].u_sram.u_macro", fault_index - 8);
+        fault_path = $sformatf("u_ev_store.g_sram[%0d].u_sram.u_macro", fault_index - 8);
       end
       if (own_path.len() > fault_path.len()) begin
         faulty = own_path.substr(own_path.len() - fault_path.len(), own_path.len() - 1) == fault_path;
