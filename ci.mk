@@ -57,6 +57,7 @@ ci-own-bad: ci-flow
 	$(call expect_fail,$(PYTHON) -m model.check_gram_schmidt --duplicate)
 	$(call expect_fail,CHECK_DIRS=build/bfw_tile CHECK_SETTINGS=tests/cases/check_floorplan_bad_settings.tcl openroad -exit -no_init scripts/check_floorplan.tcl)
 	$(call expect_fail,$(PYTHON) scripts/gated_flops.py tests/cases/checks/gated_flops_bad.v)
+	$(call expect_fail,$(PYTHON) scripts/scan_ports.py tests/cases/checks/scan_ports_bad.v)
 	$(call expect_fail,$(PYTHON) scripts/slvt_share.py tests/cases/checks/slvt_share_bad.def)
 	$(call expect_fail,$(PYTHON) scripts/outline.py tests/cases/checks/outline_tile_bad.def)
 	$(call expect_fail,$(PYTHON) scripts/outline.py tests/cases/checks/outline_top_bad.def --lef tests/cases/checks/tile_abstract.lef)

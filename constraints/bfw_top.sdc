@@ -96,8 +96,12 @@ set sbus_outputs [get_ports {sbus_out_data* sbus_out_valid*}]
 set reset_ports [expr {$mode eq "shift" ? {rst_n ring_rst_n} : {}}]
 
 # Register ring and its chain, west edge
-set ring_inputs  [get_ports [list {*}[lrange $reset_ports 1 1] ring_in_valid ring_in_data* {scan_in[69]}]]
-set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[69]}]
+set ring_inputs  [get_ports [list {*}[lrange $reset_ports 1 1] ring_in_valid ring_in_data*]]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+
+# The ring_clk chain's ports are other ports: half the ring_clk period in func
+set ring_test_inputs  [get_ports {scan_in[69]}]
+set ring_test_outputs [get_ports {scan_out[69]}]
 
 # Core reset and test, west edge
 set clk_chains {}
@@ -113,6 +117,7 @@ if {$mode eq "func"} {
     ev   365  core \
     sbus 455  core \
     ring 2000 ring \
+    ring_test [expr {0.5 * $ring_clk_period}] ring \
     test 455  core]
 } else {
   set budgets [list \
@@ -120,6 +125,7 @@ if {$mode eq "func"} {
     ev   [expr {0.4 * $clk_period}]      core \
     sbus [expr {0.4 * $clk_period}]      core \
     ring [expr {0.4 * $ring_clk_period}] ring \
+    ring_test [expr {0.4 * $ring_clk_period}] ring \
     test [expr {0.4 * $clk_period}]      core]
 }
 foreach {group budget domain} $budgets {
@@ -152,6 +158,23 @@ if {$mode eq "func"} {
   set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_clk_period
   # No hold check on the asynchronous ring_rst_n: the synchronizer resolves it.
   set_false_path -hold -from [get_ports ring_rst_n]
+}
+
+# ----------------------------------------------------------------------------
+# Scan ports in func
+# ----------------------------------------------------------------------------
+
+if {$mode eq "func"} {
+  # scan_in and scan_out carry data in shift only (integration notes,
+  # section 3). In func scan_en is held 0, so the SI pins that the scan_in
+  # ports reach are deselected, and nothing outside samples scan_out. That
+  # each scan_in port reaches only SI pins and tile scan_in pins, each
+  # scan_out port only a chain's last flop or a tile's scan_out pin, and
+  # every SE pin scan_en, is checked on the netlist by scripts/scan_ports.py.
+  # Their setup is left out in func; their hold is kept.
+  set_false_path -setup -from [get_ports scan_in*]
+  # The same reason holds for the outputs: scan_out shows a chain's last flop.
+  set_false_path -setup -to [get_ports scan_out*]
 }
 
 # ----------------------------------------------------------------------------

@@ -88,6 +88,11 @@ other ports             west         50% of period   50% of period
 
 In ``shift`` every port has 40% of the 10 ns period for input and output delay.
 
+``scan_in*`` and ``scan_out*`` carry data only in ``shift``. In ``func``
+``scan_en`` is held 0, so the chains' scan inputs are deselected and nothing
+outside samples ``scan_out*``: their setup is not constrained there, and their
+hold with the 0 ps minimum delay still is.
+
 The budgets of synchronous ports count from the engine's mean register clock
 arrival. The asynchronous ``rst_n`` and ``ring_rst_n`` count from the clock
 edge at the engine's clock pin, and reach only their synchronizers' first

@@ -47,6 +47,8 @@ step outline_bfw_tile    $PYTHON scripts/outline.py build/bfw_tile/9_final.def
 step outline_bfw_top     $PYTHON scripts/outline.py build/bfw_top/9_final.def --lef build/bfw_tile/bfw_tile.lef
 step slvt_share_bfw_tile $PYTHON scripts/slvt_share.py build/bfw_tile/9_final.def
 step slvt_share_bfw_top  $PYTHON scripts/slvt_share.py build/bfw_top/9_final.def --lef build/bfw_tile/bfw_tile.lef
+step scan_ports_bfw_tile  $PYTHON scripts/scan_ports.py build/bfw_tile/9_final.v
+step scan_ports_bfw_top   $PYTHON scripts/scan_ports.py build/bfw_top/9_final.v --lef build/bfw_tile/bfw_tile.lef
 step gated_flops_bfw_tile $PYTHON scripts/gated_flops.py build/bfw_tile/9_final.v
 step gated_flops_bfw_top  $PYTHON scripts/gated_flops.py build/bfw_top/9_final.v --lef build/bfw_tile/bfw_tile.lef
 
