@@ -933,7 +933,9 @@ to cut leakage.
 -------------------------
 
 The tile grid has M1 and M2 rails and M5 and M6 straps, with its M6 straps as
-pins. The top adds M7 straps across tiles and spine, joined to the tiles' M6
+pins. The M5 straps stand 2.7 um apart and the M6 straps 5.4 um: each rail
+reaches M5 through a single-cut via stack at every M5 strap, and those stacks
+carry most of the tile's drop, which halved when the M5 pitch was halved. The top adds M7 straps across tiles and spine, joined to the tiles' M6
 pins, and an M8 and M9 mesh fed from a bump array at 50 um pitch over the whole
 die.
 

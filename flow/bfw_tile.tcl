@@ -33,9 +33,12 @@ set pin_depth           0.4
 # Power grid
 # ----------------------------------------------------------------------------
 
-# M6 straps are the tile's supply pins, which the top joins from M7.
+# M6 straps are the tile's supply pins, which the top joins from M7. The
+# rails reach M5 through single-cut via stacks at each strap, which carried
+# most of the drop: with M5 at 5.4 um sign-off read 0.654% (run R19) against
+# the tile's 0.4% share, with M5 at 2.7 um 0.285% (run R32).
 set rail_width     0.018
-set strap_m5       {width 0.12  spacing 0.072 pitch 5.4 offset 0.300}
+set strap_m5       {width 0.12  spacing 0.072 pitch 2.7 offset 0.300}
 set strap_m6       {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set grid_straps    [list M5 $strap_m5 M6 $strap_m6]
 set grid_connects  {{M1 M2} {M2 M5} {M5 M6}}
