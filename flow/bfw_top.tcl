@@ -76,16 +76,18 @@ set repair_passes     100
 set max_wire_length   70
 
 # Setup repair after the tree made no first pass in 15 minutes on the top
-# (run R17), whose tree spreads the registers over 430 to 1,300 ps, so the
-# top repairs only hold after the tree and at global route.
-set late_setup_repair   0
+# in run R17, whose tree spread the registers over 430 to 1,300 ps. With the
+# tree balanced (cts.tcl) the top repairs setup after the tree and at global
+# route again.
+set late_setup_repair   1
 set global_route_repair 1
 
 # Hold repair after the tree placed 7,143 buffers and still missed, and the
-# spine could not legalize them (DPL-0036, run R21), because the tree spreads
-# the registers over 430 to 1,300 ps. Until the tree is balanced the top is
-# routed without hold repair.
-set hold_repair         0
+# spine could not legalize them (DPL-0036, run R21), while the tree spread
+# the registers over 824 to 1,074 ps. The tree now builds the registers'
+# branch without the tiles and gives the tiles their own (cts.tcl), and hold
+# is repaired again.
+set hold_repair         1
 
 # Tiles whose clock pins are balanced against their views' insertion delay
 set insertion_macros  {bfw_tile}
@@ -99,6 +101,15 @@ set clock_wire_layer      M5
 set register_tree_macros  {fakeram_256x128}
 set macro_clock_pin       clk
 set hold_margin           10
+
+# Input ports need up to 160 ps of hold at the slow corner (the SDC counts
+# them from the registers' mean arrival of about 820 ps, both clock paths
+# derated by 5%), and repair with buffers alone placed 7,114 BUFx2 that the
+# die could not legalize (DPL-0036 after the balanced tree). Hold repair may
+# use the kit's LVT delay cells. With the RVT ones too it chose HB4xp67_R,
+# which gave 130 to 170 ps each at SS for the hold it needed at FF, and the
+# snapshot inputs then missed setup by 158 ps.
+set hold_cells            {HB*xp67_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
 # Routing and fill

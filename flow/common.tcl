@@ -128,6 +128,44 @@ proc check_constraints {report} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# A level may name delay cells (hold_cells) for hold repair alone, since the
+# dont-use list bars every *xp* cell elsewhere. A repair that runs out of
+# buffers keeps those it has placed, and the remaining misses stand in the
+# stage's summary.
+proc repair_hold {} {
+  global hold_margin hold_cells
+  # Repair prunes its buffer list to a few drive strengths, which leaves the
+  # delay cells out (7,115 BUFx2 on the top's tree in a trial, against 2,388
+  # HB4xp67 with pruning off).
+  set cells [expr {[info exists hold_cells] ? $hold_cells : {}}]
+  if {[llength $cells]} {
+    unset_dont_use [get_lib_cells $cells]
+    set_opt_config -disable_buffer_pruning true
+  }
+  set status [catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]
+  if {[llength $cells]} {
+    set_dont_use [get_lib_cells $cells]
+    set_opt_config -disable_buffer_pruning false
+  }
+  if {$status} {
+    puts "hold repair stopped: $message"
+  }
+}
+
+# Legalization searches 500 sites by 100 rows (about 27 um) by default. A
+# cell that finds no site there (one accumulator cell after the top's repair,
+# DPL-0036) is searched for again over 100 um.
+proc legalize {} {
+  if {[catch {detailed_placement} message]} {
+    puts "legalization retried over 100 um: $message"
+    detailed_placement -max_displacement {100 100}
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
 

@@ -31,6 +31,24 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# Tile clock pins leave the net as well. Left on it, they made the tree
+# builder clock every register branch late by the tiles' insertion delay
+# through chains of up to 16 delay buffers, unevenly, so that the registers
+# spread over 824 to 1,074 ps and an SRAM gate was clocked at 447 ps (run
+# R22). The tiles get a tree of their own after the registers' one.
+if {![info exists insertion_macros]} {
+  set insertion_macros {}
+}
+set tile_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $insertion_macros} {
+    continue
+  }
+  set iterm [$inst findITerm $macro_clock_pin]
+  lappend tile_pins $iterm [$iterm getNet]
+  $iterm disconnect
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -109,6 +127,66 @@ foreach {iterm net} $detached {
   $iterm connect $best
 }
 
+# The tile pins join the register tree's root net through a tree of their
+# own.
+set sta_pins {}
+if {[llength $tile_pins]} {
+  # The register tree's root buffer and the net that feeds it
+  set root [$block findInst clkbuf_0_clk]
+  if {$root eq "NULL"} {
+    error "no register tree root clkbuf_0_clk"
+  }
+  set root_net [[$root findITerm A] getNet]
+  set root_box [$root getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set root_location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
+
+  foreach {iterm net} $tile_pins {
+    $iterm connect $root_net
+    lappend sta_pins [get_pins [[$iterm getInst] getName]/$macro_clock_pin]
+  }
+  # A binary tree of clock buffers on the spine's axis, built from the
+  # tile pins upwards: one buffer for each pair of pins at nearly the same
+  # height (a west and an east tile), one for each pair of those, and a
+  # root. A second run of the tree builder here stopped with CTS-0065.
+  set level {}
+  set xs {}
+  foreach pin $sta_pins {
+    set box [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm $macro_clock_pin] getBBox]
+    lappend level [list $pin [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    lappend xs [expr {[$box xMin] / double($dbu)}]
+  }
+  set x_axis [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set depth 0
+  set count 0
+  while {[llength $level] > 1} {
+    set level [lsort -real -index 2 $level]
+    set next {}
+    for {set k 0} {$k < [llength $level]} {incr k 2} {
+      set group [lrange $level $k [expr {$k + 1}]]
+      set y 0.0
+      set loads {}
+      foreach member $group {
+        lappend loads [lindex $member 0]
+        set y [expr {$y + [lindex $member 2]}]
+      }
+      set y [expr {$y / [llength $group]}]
+      set name clk_tiles_${depth}_$count
+      insert_buffer -buffer_cell $clock_buffer -load_pins $loads \
+        -buffer_name $name -net_name $name -location [list $x_axis $y]
+      incr count
+      # The buffer's name may have a number appended: it is found as the
+      # driver of its loads.
+      set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction==output"]
+      set buffer [get_full_name [get_cells -of_objects $driver]]
+      lappend next [list [get_pins $buffer/A] $x_axis $y]
+    }
+    set level $next
+    incr depth
+  }
+  set tiles_root_pin [lindex $level 0 0]
+}
+
 connect_supplies
 detailed_placement
 estimate_parasitics -placement
@@ -140,11 +218,12 @@ if {[llength [get_cells -quiet u_tile_*]]} {
 # Tile clock pins
 # ----------------------------------------------------------------------------
 
-# The tree clocked the tile pins up to 650 ps before the top's registers
-# (run R17), against a tile insertion of about 440 ps, so the links into
-# the tiles missed setup by up to 189 ps. Each tile pin gets clock buffers
-# in front of it until its arrival plus the tile's own insertion (its view's
-# max_clock_tree_path at the slow corner) reaches the registers' mean.
+# The tiles' registers are clocked at the tile pin plus the tile's own
+# insertion delay (its view's max_clock_tree_path at the slow corner). The
+# tile pins get a tree of their own from the register tree's root net, and
+# whichever side is early is delayed: the tile pins each by a chain of clock
+# buffers, or the whole register tree by one chain at its root, until the
+# tiles' registers meet the top registers' mean.
 proc view_insertion {lib_file} {
   set channel [open $lib_file]
   set text [read $channel]
@@ -162,39 +241,75 @@ proc pin_arrival {pin scene} {
   return [dict get $found clk $scene]
 }
 
-if {![info exists insertion_macros]} {
-  set insertion_macros {}
-}
-set balanced {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $insertion_macros} {
-    lappend balanced $inst
-  }
-}
-if {[llength $balanced]} {
-  set insertion [view_insertion [string map {CORNER SS} [lindex $macro_libs 0]]]
-  estimate_parasitics -placement
-  lassign [::clock_arrival::measure clk] name pins means
+proc slow_scene {means} {
   set scene [lindex [dict keys $means] 0]
   foreach key [dict keys $means] {
-    if {[string match slow* $key] || $key eq "slow"} {
+    if {[string match slow* $key]} {
       set scene $key
     }
   }
+  return $scene
+}
+
+if {[llength $tile_pins]} {
+  set insertion [view_insertion [string map {CORNER SS} [lindex $macro_libs 0]]]
+  lassign [::clock_arrival::measure clk] name pins means
+  set scene [slow_scene $means]
   set target [expr {[dict get $means $scene] - $insertion}]
-  set dbu [$block getDbUnitsPerMicron]
+
   set channel [open $results/6_cts_macro_clock.txt w]
+  puts $channel [format "%-22s %10.1f" "register mean (ps)" [expr {1e12 * [dict get $means $scene]}]]
+  puts $channel [format "%-22s %10.1f" "tile insertion (ps)" [expr {1e12 * $insertion}]]
+  puts $channel [format "%-22s %10.1f" "tile pin target (ps)" [expr {1e12 * $target}]]
+
+  # Tile pins later on average than the target: every branch of the root
+  # net but the tiles' (the tree builder's register tree and its tree of
+  # clock gates) is delayed by one chain, a buffer at a time, measured after
+  # each, until the gap is under 12 ps (a stage is about 24 ps).
+  proc tile_mean {pins scene} {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [pin_arrival $pin $scene]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+  }
+  set root_buffers 0
+  set tiles_at [tile_mean $sta_pins $scene]
+  puts $channel [format "%-22s %10.1f" "tile pin mean (ps)" [expr {1e12 * $tiles_at}]]
+  if {$tiles_at > $target + 12e-12} {
+    set root_pin {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $tiles_root_pin] -filter "direction==input"] {
+      if {[get_full_name $pin] ne [get_full_name $tiles_root_pin]} {
+        lappend root_pin $pin
+      }
+    }
+    puts "register tree root loads: [lmap pin $root_pin {get_full_name $pin}]"
+    while {$root_buffers < 40 && $tiles_at > $target + 12e-12} {
+      insert_buffer -buffer_cell $clock_buffer -load_pins $root_pin \
+        -buffer_name clk_regs_delay_$root_buffers -net_name clk_regs_delay_$root_buffers -location $root_location
+      incr root_buffers
+      lassign [::clock_arrival::measure clk] name pins means
+      set target [expr {[dict get $means $scene] - $insertion}]
+      set tiles_at [tile_mean $sta_pins $scene]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure clk] name pins means
+    set target [expr {[dict get $means $scene] - $insertion}]
+  }
+  puts $channel [format "%-22s %10d" "register root buffers" $root_buffers]
+  puts $channel [format "%-22s %10.1f" "register mean (ps)" [expr {1e12 * [dict get $means $scene]}]]
+  puts $channel [format "%-22s %10.1f" "tile pin target (ps)" [expr {1e12 * $target}]]
+
+  # Tile pins earlier than the target each get a chain of their own. One
+  # buffer measures a stage's delay, and the rest follow unmeasured.
   puts $channel [format "%-12s %12s %12s %8s" instance "before (ps)" "after (ps)" buffers]
-  foreach inst $balanced {
-    set name [$inst getName]
-    set pin [get_pins $name/clk]
-    set box [[$inst findITerm clk] getBBox]
+  foreach pin $sta_pins {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set box [[[$block findInst $name] findITerm $macro_clock_pin] getBBox]
     set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     set before [pin_arrival $pin $scene]
     set count 0
-    set step 0.0
-
-    # One buffer measures a stage's delay, and the rest follow unmeasured.
     if {$before < $target - 10e-12} {
       insert_buffer -buffer_cell $clock_buffer -load_pins [list $pin] \
         -buffer_name ${name}_clock_delay_0 -net_name ${name}_clock_delay_0 -location $location
@@ -212,11 +327,65 @@ if {[llength $balanced]} {
     puts $channel [format "%-12s %12.1f %12.1f %8d" $name [expr {1e12 * $before}] \
       [expr {1e12 * [pin_arrival $pin $scene]}] $count]
   }
-  puts $channel [format "%-12s %12.1f" "target" [expr {1e12 * $target}]]
   close $channel
   detailed_placement
   estimate_parasitics -placement
 }
+
+# Each clock gate's arrival and the spread of the registers behind it, at
+# the slow corner, before any repair.
+proc gate_report {file} {
+  set block [ord::get_db_block]
+  lassign [::clock_arrival::measure clk] name pins means
+  set scene [slow_scene $means]
+  set channel [open $file w]
+  puts $channel [format "%-52s %10s %8s %10s %10s" gate "CLK (ps)" sinks "min (ps)" "max (ps)"]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set found [::clock_arrival::at_vertex [lindex [[get_pins $name/CLK] vertices] 0] rise]
+    if {![dict exists $found clk $scene]} {
+      continue
+    }
+    set arrival [dict get $found clk $scene]
+    set pending [list [[$inst findITerm GCLK] getNet]]
+    set times {}
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+          lappend pending [[[$iterm getInst] findITerm Y] getNet]
+        } elseif {[$master isBlock] || [string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
+          set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+          if {[dict exists $at clk $scene]} {
+            lappend times [dict get $at clk $scene]
+          }
+        }
+      }
+    }
+    if {[llength $times]} {
+      puts $channel [format "%-52s %10.1f %8d %10.1f %10.1f" $name [expr {1e12 * $arrival}] [llength $times] \
+        [expr {1e12 * [tcl::mathfunc::min {*}$times]}] [expr {1e12 * [tcl::mathfunc::max {*}$times]}]]
+    } else {
+      puts $channel [format "%-52s %10.1f %8d" $name [expr {1e12 * $arrival}] 0]
+    }
+  }
+  close $channel
+}
+gate_report $results/6_cts_gates.txt
+write_checkpoint 6_cts_tree
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $results/6_cts_tree_hold.txt
 
 set summary $results/6_cts_summary.txt
 timing_summary_header $summary
@@ -229,15 +398,13 @@ timing_summary $summary "setup repair"
 # A repair that runs out of buffers keeps those it has placed, and the
 # remaining misses stand in the summary.
 if {![info exists hold_repair] || $hold_repair} {
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
-    puts "hold repair stopped: $message"
-  }
+  repair_hold
 }
 timing_summary $summary "hold repair"
 puts "SLVT cells returned to LVT: [limit_slvt_share]"
 connect_supplies
 
-detailed_placement
+legalize
 check_placement -verbose
 check_supplies
 estimate_parasitics -placement

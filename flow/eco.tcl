@@ -38,7 +38,56 @@ remove_fillers
 global_route -allow_congestion
 global_route -start_incremental
 set_dont_use [get_lib_cells $dont_use_cells]
-repair_design
+
+# Clock sinks whose slew at the slow corner is over the bound get a
+# stronger driver. Sign-off holds clock slew to 60 ps at the typical
+# corner; the slow corner reads about 1.18 times that (u_sbus.cell_774:
+# 72.6 ps slow for 61.3 ps typical in run R19), so 62 ps slow leaves about
+# 8 ps of margin.
+set ladders {
+  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
+  {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+proc upsize_clock_drivers {bound ladders} {
+  set drivers {}
+  foreach pin [get_pins */CLK] {
+    if {[get_property $pin slew_max] <= $bound} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set resized 0
+  foreach inst [dict keys $drivers] {
+    set master [get_property [get_cells $inst] ref_name]
+    if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(.*)$} $master -> base vt]} {
+      continue
+    }
+    foreach ladder $ladders {
+      set index [lsearch -exact $ladder $base]
+      if {$index >= 0 && $index < [llength $ladder] - 1} {
+        replace_cell $inst [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$vt
+        incr resized
+        puts "eco: clock driver $inst $master -> [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$vt"
+      }
+    }
+  }
+  return $resized
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set resized [upsize_clock_drivers 62 $ladders]
+  puts "eco: clock round $round, $resized drivers upsized"
+  if {!$resized} {
+    break
+  }
+}
+
+# Slew is repaired with a margin, since sign-off's slow corner read up to
+# 0.374 ns where the flow had read under the 0.32 ns limit (run R19).
+repair_design -slew_margin 15
 repair_timing -setup -repair_tns 100 -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 puts "SLVT cells returned to LVT: [limit_slvt_share]"
@@ -78,12 +127,93 @@ foreach inst $changed {
     }
   }
 }
+# Neighbours of the changed cells get new access points, and a net of theirs
+# that keeps its old wire may then end on a point that no longer exists
+# (DRT-1231 on u_mbank.cell_17959/SE in run R24). The nets of the cells within
+# 0.5 um in the same row are rerouted as well: with 2 um and the rows above
+# and below, 10,551 more nets were rerouted and the router still met
+# DRT-1231 (run R31).
+set margin [expr {[[ord::get_db_tech] getLefUnits] / 2}]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set changed_names {}
+foreach inst $changed {
+  dict set changed_names [$inst getName] 1
+}
+set neighbours {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach {y members} $rows {
+    if {$y != [$box yMin]} {
+      continue
+    }
+    foreach other $members {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] + $margin >= [$box xMin] && [$other_box xMin] - $margin <= [$box xMax]
+          && ![dict exists $changed_names [$other getName]]} {
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+proc reroute_net {net} {
+  upvar rerouted rerouted
+  if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
+    return 0
+  }
+  dict set rerouted [$net getName] 1
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  return 1
+}
+set neighbour_nets 0
+foreach {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr neighbour_nets [reroute_net [$iterm getNet]]
+  }
+}
+puts "eco: [dict size $neighbours] neighbours, $neighbour_nets more nets rerouted"
+
 global_route -end_incremental -verbose
 puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets rerouted"
 
-detailed_route \
-  -output_drc $results/12_eco_drc.rpt \
-  -verbose 1
+# A pin that still has no access point stops the router with DRT-1231; the
+# wire of its net is destroyed and the router runs again, at most five
+# times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $results/12_eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  # The error's text names only its number; the pin is read from the log.
+  flush stdout
+  set text $message
+  if {[file exists $results/logs/12_eco.log]} {
+    set channel [open $results/logs/12_eco.log]
+    set text [read $channel]
+    close $channel
+  }
+  set found [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]
+  if {$attempt >= 5 || ![string match *DRT-1231* $message] || ![llength $found]} {
+    error "eco: detailed route stopped: $message"
+  }
+  lassign [lrange $found end-2 end] -> inst_name pin_name
+  set inst [$block findInst $inst_name]
+  set net [[$inst findITerm $pin_name] getNet]
+  puts "eco: DRT-1231 on $inst_name/$pin_name, net [$net getName] rerouted, attempt [expr {$attempt + 1}]"
+  if {![reroute_net $net] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set fillers {}
 foreach cell $fill_cells {
   foreach vt {L R SL} {

@@ -49,18 +49,27 @@ timing_summary $summary "global route"
 # first pass, so the repair here is a level setting.
 if {$global_route_repair} {
   global_route -start_incremental
+  # test_mode is held by case analysis in every mode, so repair_design would
+  # leave its net alone, while sign-off judges its slew (2.5 ns at the top's
+  # reset synchronizers, which it reaches unbuffered from the west edge, run
+  # R26). Its case is lifted for repair_design and set again after.
+  set held [get_ports -quiet test_mode]
+  if {[llength $held]} {
+    unset_case_analysis $held
+  }
   repair_design
+  if {[llength $held]} {
+    set_case_analysis 0 $held
+  }
   if {$late_setup_repair} {
     repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes
   }
   if {![info exists hold_repair] || $hold_repair} {
-    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
-      puts "hold repair stopped: $message"
-    }
+    repair_hold
   }
   puts "SLVT cells returned to LVT: [limit_slvt_share]"
   connect_supplies
-  detailed_placement
+  legalize
   global_route -end_incremental -allow_congestion -verbose \
     -congestion_report_file $results/7_grt_congestion.rpt
   check_placement -verbose

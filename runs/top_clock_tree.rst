@@ -1,0 +1,160 @@
+=========================================================
+The top's first sign-off run and its clock tree rebuilt
+=========================================================
+
+Runs R27 to R35 and the tile runs R31 and R32 of the same session. Timing is
+at SS with 5% OCV and 27 ps setup uncertainty unless a corner is named; the
+flow's figures are its own (placement or global-route parasitics), the
+sign-off figures are ``signoff``'s.
+
+
+1 R27: the first full sign-off run of the top
+=============================================
+
+``signoff run signoff/bfw_top.toml --record`` on the routed top of R26 with the
+routed tile of R19 (a copy of both build folders, so that the flow could go on
+in the main one), commit 6f8c908, ``-j 5``. The checks in the order they ended:
+
+=============  ======  ==================================================================
+Check          Result  Figure or first failing item
+=============  ======  ==================================================================
+lock, design   PASS
+size           PASS
+structure      PASS    6 of 6
+equiv          PASS    6 of 6
+bench          PASS    16 of 16
+crossings      FAIL    386 crossings between ``clk`` and ``ring_clk`` with no entry
+coverage       PASS    57 of 57
+grid           PASS    7 of 7
+gatesim        FAIL    22 of 24: ``ring_mbist`` with ``+sram_fault=6`` read
+                       ``MBIST_RESULT`` 0 for 40h, on the synthesized and on the final
+                       netlist
+parasitics     PASS
+electrical     FAIL    slew 2.507 ns at SS on ``u_rst.u_core_sync.cell_3/B``
+                       (``test_mode``, unbuffered from the west edge), 105 pins over
+slack          FAIL    setup -601.7 ps (``scan_in[64]`` to a sample-bus strip flop's SI),
+                       output setup -394.6 ps (tile ``scan_out`` to ``scan_out[39]``),
+                       hold -263.3 ps (SRAM ``rd_out`` to MBIST), pulse width -96.6 ps
+                       (``u_mbist.cell_2339/CLK``)
+corners        PASS    11 of 11
+placement      PASS
+lvs            PASS    7 of 7
+rtl            PASS    6 of 6
+mutants        PASS    2 of 2
+power          PASS    4 of 4
+exceptions     PASS    3 of 3
+clocks         FAIL    port skew 182.8 ps at SS against 45.45 ps (691 of 1,410 port
+                       registers over); clock slew 407 ps at TT on ``u_mbist.cell_2339/CLK``
+constrained    PASS    19 of 19
+sdc            FAIL    ``scan_in[69]`` and ``scan_out[69]`` had 2.0 ns in ``func``, where
+                       other ports need half the period (2.5 ns of ``ring_clk``)
+macros         PASS    11 of 11
+ir             PASS    2 of 2, on the M9 bump shapes
+routing        PASS    6 of 6
+drc            PASS    3 of 3, 12,589 s
+levels         FAIL    the tile's own report (R19) says FAIL
+goals          PASS    2 of 2
+faults         N/A     no fault is listed
+record         N/A     23 figures written to ``runs/signoff.csv``
+=============  ======  ==================================================================
+
+The verdict was ``SIGNOFF FAIL bfw_top``: 22 passed; gatesim, crossings,
+slack, clocks, electrical, sdc and levels failed. The run took about 3 h 30
+min, set by DRC (12,589 s). Its figures: 44,208
+cells in synthesis, 9,297.9 um\ :sup:`2` of cells in a 210,930 um\ :sup:`2`
+core, 1,132,200 um of wire, 263.14 mW at the workload, setup -601.7 ps and
+hold -263.3 ps.
+
+What followed from each failure:
+
+* crossings: the four handshakes of ``u_cdc`` (requests, acknowledges), the
+  status levels into ``u_cdc.u_status_sync`` and the held words (configuration
+  copy, SRAM access word, read word) are listed in ``signoff/bfw_top.toml`` by
+  scheme. ``signoff run --only crossings`` on the same database then passed 8 of
+  8 (commit 1a81e80).
+* gatesim: the SRAM model found its instance by the end of its path, which the
+  flat netlist writes as an escaped name that the flattening also prefixes
+  (``\u_u_cov_store.g_sram[6].u_sram.u_macro``), so no SRAM carried the fault.
+  The model now compares the path without backslashes and spaces. The first
+  version read ``%m`` inside a block that declared a variable, which named the
+  block too (``...u_macro.unnamedblk1``) and failed the RTL bench; it reads it
+  at module level now (commit 8acf1ef). The RTL run passes again (Verilator,
+  the sign-off build command).
+* electrical: ``test_mode`` is held by case analysis, so neither
+  ``buffer_ports`` nor ``repair_design`` touched its net. Global routing now
+  lifts its case for ``repair_design`` (``flow/global_route.tcl``).
+* slack, scan ports: the scan ports carry data in ``shift`` only. The func
+  constraints now leave their setup out, with hold kept, and
+  ``scripts/scan_ports.py`` checks the netlist facts that this rests on (each
+  ``scan_in`` reaches only SI and tile ``scan_in`` pins, each ``scan_out`` comes
+  from a chain's last flop or a tile's ``scan_out``, every SE comes from
+  ``scan_en``): PASS on the routed tile (8 in, 8 out, 9,786 flops) and top (70
+  in, 70 out, 8,580 flops), FAIL on ``tests/cases/checks/scan_ports_bad.v``.
+* sdc: the ``ring_clk`` chain's ports have their own group with half the
+  ``ring_clk`` period in ``func``.
+* slack (hold), clocks: the tree, below.
+
+
+2 Why the tree spread
+=====================
+
+A probe of R22's tree (``6_cts_gates.txt`` is now written by every tree run)
+showed the clock gates' CLK pins arriving from 447 to 981 ps. The tree
+builder had put the tile pins, with their 405 ps of insertion from the views,
+on its macro tree, and then delayed the register branches behind them by
+chains of up to 16 ``delaybuf`` cells, unevenly: the MBIST flops came at
+1,102 ps, the SRAM wrapper gate of ``g_sram[5]`` at 570 ps, and our own
+buffers in front of the tile pins then pushed the tiles later again. The SRAM
+to MBIST hold of -263 ps is that SRAM gate against those flops.
+
+
+3 The tree as built now (``flow/cts.tcl``)
+==========================================
+
+* The tile clock pins leave the net before the tree, as the SRAM pins did.
+* The tree builder builds the registers' and gates' tree alone.
+* The tile pins join the root net through a binary tree of ``BUFx12`` on the
+  spine's axis, from the pins upwards: one buffer for each pair of pins at
+  the same height (a west and an east tile), one for each pair of those, and
+  a root. A second run of the tree builder for them stopped three ways: with
+  EST-0104 once parasitics had been estimated (R28), CTS-0056 on the net name
+  that ``insert_buffer`` had numbered, and CTS-0065 in its characterization.
+* Every branch of the root net but the tiles' is delayed by one chain at the
+  root, a buffer at a time, until the tiles' registers (pin plus insertion)
+  meet the registers' mean within 12 ps. In R29 the chain went in front of
+  ``clkbuf_0_clk`` alone, which is the builder's tree of gates: its separate
+  tree of ungated registers (``clk_regs``) stayed 250 ps early, and hold read
+  -231 ps with a TNS of -440 ns.
+
+R30 onwards: register mean 605.3 ps before the chain, tile pins 397 to 419
+ps, nine root buffers, register mean 816.7 ps, tile target 411.9 ps. The
+registers spread over 761 to 909 ps at SS and 485 to 584 ps at FF, against
+824 to 1,074 and 536 to 685 in R22.
+
+
+4 Hold at the ports
+===================
+
+Before repair the tree left 1,693 endpoints under hold at FF. By startpoint,
+from the tree checkpoint (``6_cts_tree.odb``): 512 ``sbus_in_data`` ports,
+514 tile ``sbus_out`` pins into the north strip, 192 ``snap_data`` ports,
+and about 470 register paths inside the spine. A port's hold counts from the
+register nearest the mean (765.5 ps late-derated early at SS) with 0 ps of
+minimum delay, against its capture flop late-derated (891.5 ps for
+``u_accum.cell_13397``), so an input needs about 130 ps at SS and 70 ps at FF
+whatever its wire.
+
+* R30: repair with buffers placed 7,114 ``BUFx2_ASAP7_75t_R``, stopped at its
+  buffer limit (RSZ-0060) and could not legalize them (DPL-0036, 718 cells).
+* Probes on the tree checkpoint: with the delay cells freed from dont-use the
+  repair still chose ``BUFx2_ASAP7_75t_R`` (7,115), because it prunes its
+  buffer list; with pruning off as well (``set_opt_config
+  -disable_buffer_pruning true``) it chose 2,388 ``HB4xp67_ASAP7_75t_R`` and
+  left -25.3 ps.
+* R33 and R34: setup repair after the tree came back (-104.2 to -10.5 ps),
+  and hold repair with the delay cells left -29.0 ps at FF. One accumulator
+  cell found no site within 27 um (DPL-0036); legalization now tries again
+  over 100 um (``legalize`` in ``flow/common.tcl``). But the repair had chosen
+  ``HB4xp67_R``, three in front of each snapshot input, 133 to 171 ps each at
+  SS, and those inputs then missed setup by 158 ps.
+* R35: the delay cells are the LVT ones only.
