@@ -77,7 +77,9 @@ proc upsize_clock_drivers {bound ladders} {
   }
   return $resized
 }
-for {set round 1} {$round <= 3} {incr round} {
+# One step a driver: three steps took a leaf driver of the ungated registers
+# to BUFx24 in run R37 (see reroute_net below).
+for {set round 1} {$round <= 1} {incr round} {
   set resized [upsize_clock_drivers 62 $ladders]
   puts "eco: clock round $round, $resized drivers upsized"
   if {!$resized} {
@@ -164,6 +166,13 @@ foreach inst $changed {
 proc reroute_net {net} {
   upvar rerouted rerouted
   if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
+    return 0
+  }
+  # Clock wires stay. In run R37 the neighbours' clock nets were rerouted and
+  # a leaf driver upsized three steps; after it the scheduler's select
+  # register was clocked 164 ps after its capture flops, and setup read
+  # -286.5 ps where the routed tile had read -75.8 ps.
+  if {[$net getSigType] eq "CLOCK"} {
     return 0
   }
   dict set rerouted [$net getName] 1

@@ -313,11 +313,145 @@ placed cell area over the core.
      - 0
      - 58,469 placed
      - n/a
+   * - R27
+     - top
+     - R26, commit 6f8c908
+     - full sign-off run
+     - -601.7 (sign-off)
+     - -176.4
+     - -263.3 (SS)
+     - 0
+     - 0 (sign-off DRC)
+     - 44,208 synthesis
+     - n/a
+   * - R28
+     - top
+     - R16 placement
+     - tree, second tree build for the tiles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R29
+     - top
+     - R16 placement
+     - tree, root chain on the gate tree only
+     - -334.9
+     - -28.6
+     - -231.5 (SS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R30
+     - top
+     - R16 placement
+     - tree, hold repair with buffers (DPL-0036)
+     - -98.9
+     - -21.9
+     - +18.7 (SS), -6.4 (FF), 7,114 buffers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R31
+     - tile
+     - R19
+     - ECO, stopped in detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,075
+     - n/a
+     - n/a
+   * - R32
+     - tile
+     - commit 6f8c908, M5 at 2.7 um
+     - detailed route, final, GDS
+     - -75.8 (SS extracted)
+     - -4.6
+     - -6.8 (SS), -10.7 (FF)
+     - 0
+     - 0
+     - 65,240 placed
+     - n/a
+   * - R33
+     - top
+     - R16 placement
+     - tree, setup and hold repair (DPL-0036)
+     - -10.5
+     - -0.01
+     - +18.7 (SS), -29.0 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R34
+     - top
+     - R16 placement
+     - tree, wider legalization, HB4xp67_R
+     - -158.0
+     - -3.3
+     - +18.7 (SS), -28.6 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R35
+     - top
+     - R16 placement
+     - tree, LVT delay cells, 876
+     - -142.6
+     - -4.2
+     - +18.7 (SS), -10.7 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R36
+     - top
+     - R35
+     - global route, stopped (overflow after 25 extra iterations)
+     - n/a
+     - n/a
+     - n/a
+     - open
+     - n/a
+     - n/a
+     - n/a
+   * - R37
+     - tile
+     - R32
+     - ECO (clock upsizing, neighbours, DRT-1231 retry)
+     - -286.5 (SS extracted)
+     - -25.3
+     - -3.9 (SS), -34.1 (FF)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - R38
+     - tile
+     - R32, commit d447f1e
+     - full sign-off run
+     - -75.8 (sign-off)
+     - -4.5
+     - -12.3 (FF)
+     - 0
+     - 0 (sign-off DRC)
+     - 60,232 synthesis
+     - 57.90%
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and
 R05), ``top_datapath.rst`` (the Gram-Schmidt rate and the SRAM test access) and
 ``first_route.rst`` (R06, R07 and the first drop estimate),
 ``placement.rst`` (R08 and R09, the committed flow),
-``clock_tree_and_route.rst`` (R10 to R26) and ``signoff.rst`` (the first full
-sign-off run of the routed tile, on R19).
+``clock_tree_and_route.rst`` (R10 to R26), ``signoff.rst`` (the first full
+sign-off run of the routed tile, on R19) and ``top_clock_tree.rst`` (R27 to
+R38: the first full sign-off run of the top, its clock tree rebuilt, the
+tile's ECO and its denser grid).

@@ -158,3 +158,101 @@ whatever its wire.
   ``HB4xp67_R``, three in front of each snapshot input, 133 to 171 ps each at
   SS, and those inputs then missed setup by 158 ps.
 * R35: the delay cells are the LVT ones only.
+
+After legalization the snapshot inputs missed setup by 142.6 ps at SS in
+R35 too: four ``HB4xp67_L`` in front of each snapshot input gave 92 to 132
+ps each at SS once legalization had spread them. The accumulator's input
+registers and their gate (``u_accum.u_input_gate`` at x = 64 um) sit in the
+10 um channel between two west tiles, next to the snapshot ports, and the
+delay cells for 192 inputs do not fit there: one cell found no site within
+27 um, and the wider search moved cells up to 100 um.
+
+* R36: global routing of R35 needed more than 25 extra iterations to remove
+  overflow (12 in R25), each taking up to 3.5 minutes, and was stopped by hand
+  after 52 minutes. The top is therefore not routed with the new tree yet,
+  and R26 stays its routed database.
+
+What follows for the top: keep the accumulator's input registers out of the
+west channels (a placement blockage over the channels, or a region in the
+spine), so that their delay cells have room, and then route. The port hold
+itself (about 130 ps at SS and 70 ps at FF for an input at the registers'
+mean) follows from the tree's 817 ps of latency under 5% derates; a shorter
+tile insertion (405 ps from the views) would shorten it.
+
+
+5 The tile: ECO and a denser grid
+=================================
+
+* R31: the ECO (``flow/eco.tcl``) on the routed tile of R19, with clock
+  driver upsizing (``clkbuf_1_1__f_clk_regs`` to ``BUFx24``), the nets of every
+  cell within 2 um of a changed cell and in the rows above and below
+  rerouted (10,551 more nets, 11,778 in all), and a retry after DRT-1231.
+  The router met DRT-1231 again (``g_rotator[0].u_rot.cell_37564/D``), and its
+  second attempt was at 8,075 markers after two passes when it was stopped
+  by hand to free the cores for R32. The neighbours are now those within
+  0.5 um in the same row.
+* R32: the tile again from synthesis with M5 straps at 2.7 um in place of
+  5.4 um (``flow/bfw_tile.tcl``), so that each rail has twice the via stacks
+  to M5. Placed -0.8 ps; after the tree +0.6 ps setup, +16.7 ps (SS) and +10.0
+  ps (FF) hold, clock spread 35.3 ps at FF; global route -1.9 ps, no overflow;
+  detailed route with no markers; extracted -75.8 ps setup at SS, hold -6.8
+  ps (SS) and -10.7 ps (FF). ``signoff run --only ir`` on it: 0.266% (VDD)
+  and 0.285% (VSS) against 0.4%, from 0.654% and 0.648% in R19.
+* R37: the ECO on R32 (neighbours within 0.5 um in the same row: 921 cells,
+  2,369 more nets, 3,590 in all; the router met DRT-1231 on
+  ``u_mbank.cell_16634/SE``, destroyed that net's wire and routed again to no
+  markers). Its own extracted timing was worse than the routed tile's:
+  setup -286.5 ps at SS and hold -34.1 ps at FF, against -75.8 and -10.7 ps.
+  The worst path launches from the scheduler's select register clocked at
+  578.1 ps into a rotator flop clocked at 413.8 ps. The ECO had rerouted the
+  clock nets of the neighbouring cells and upsized a leaf driver of the
+  ungated registers three steps to ``BUFx24``; it now leaves clock wires
+  alone and upsizes a driver one step. The routed tile of R32, not its ECO,
+  is the tile's final database (``TILE_FINAL`` stays ``9_final``), and its
+  full sign-off run is R38.
+
+
+6 R38: full sign-off run of the tile R32
+========================================
+
+``signoff run signoff/bfw_tile.toml -j 6 --record`` on the routed tile of R32
+(its build folder copied into ``build/bfw_tile``, the stamps made again from
+the committed settings), 42 minutes. The verdict was ``SIGNOFF FAIL
+bfw_tile``: 24 passed, slack and electrical open, and clocks failed only on
+its pending row, since the clock checks themselves passed (clock slew 53.6 ps
+at TT against 60, port skew 40.3 ps at SS against 45.45); the row is removed.
+
+=============  ======  ==============================================================
+Check          Result  Figure
+=============  ======  ==============================================================
+structure      PASS    7 of 7 (``test_mode`` under ``[[allow]]``)
+ir             PASS    0.266% (VDD), 0.285% (VSS) against 0.4%, at 30.06 mW
+slack          open    setup -75.8 ps at SS, 153 endpoints (4.48 ns), scheduler select
+                       register into the rotator; hold -12.3 ps at FF on
+                       ``sbus_in_data`` inputs, 21 endpoints
+electrical     open    361 pins over 0.32 ns at SS, worst 0.378 ns on vector-bank
+                       multiplexer inputs; one output 0.1 to 0.3 fF over 23.04 fF
+drc, lvs       PASS    3 of 3, 7 of 7
+gatesim        PASS    14 of 14
+equiv, rtl     PASS    5 of 5 each
+mutants        PASS    2 of 2
+record         N/A     16 figures written to ``runs/signoff.csv``
+=============  ======  ==============================================================
+
+Other figures: 60,232 cells in synthesis, 10,218 um\ :sup:`2` of cells in a
+17,755 um\ :sup:`2` core, 443,920 um of wire. The own checks on the same
+database: ``outline.py`` 57.90% (FAIL against 54% within 1 point),
+``slvt_share.py`` 2.03%, ``gated_flops.py`` 97.71%, ``scan_shift.py`` 8
+chains and 9,786 flops flushed, ``scan_ports.py`` PASS, and
+``check_floorplan.tcl`` all pass on the placed tile.
+
+
+7 Flat timing on the routed tile R32 and the routed top R26
+===========================================================
+
+``scripts/flat_timing.py`` with both routed netlists and every copy's SPEF
+(the top of R26 still has the old tree): func setup at SS -1,156.7 ps
+(3,862 endpoints, 687.4 ns in all), func hold at FF -764.1 ps (2,974
+endpoints), shift setup at SS met; 9.7 GB and 12.5 minutes a corner. These
+follow the old tree (tile pins clocked up to 650 ps before the top's
+registers, SRAM gates 530 ps early) and say nothing of the rebuilt one.
