@@ -882,6 +882,17 @@ counted from the mean clock arrival at the port registers. ``ring_clk`` has a
 small tree of its own. The tile's insertion delay and the skew of both levels are
 measured after clock tree synthesis.
 
+The top's tree is built in three parts. The tree builder builds the registers'
+and clock gates' tree with the tile and SRAM clock pins taken off the net. The
+eight tile pins hang on a binary buffer tree of their own on the spine's axis:
+a buffer for each west and east pair at one height, one for each two pairs and
+a root, all from the root net. Every other branch of the root net is then
+delayed by one chain of clock buffers at the root until the tiles' registers
+(the tile pin plus the tile's insertion delay from its view, about 405 ps at
+SS) meet the mean arrival of the top's registers. The SRAM clock pins join
+their wrapper gates' outputs again. In the first such tree (run R35) the
+registers arrive within 761 to 909 ps at SS around a mean of 817 ps.
+
 9.7 Port budgets of the tile
 ----------------------------
 
