@@ -92,6 +92,13 @@ What followed from each failure:
   in, 70 out, 8,580 flops), FAIL on ``tests/cases/checks/scan_ports_bad.v``.
 * sdc: the ``ring_clk`` chain's ports have their own group with half the
   ``ring_clk`` period in ``func``.
+
+Checks run alone afterwards: ``--only crossings`` on R26, 8 of 8;
+``--only gatesim`` on R26 with the mended model, 24 of 24 (474 s);
+``--only bench``, 16 of 16; ``--early`` on the top's synthesized netlist with
+the new constraints, sdc 21 of 21, exceptions 3 of 3, constrained 19 of 19.
+``scripts/scan_shift.py bfw_top`` on R26 flushed its 6 chains and the 64 tile
+chains through the tile pins (8,580 top flops).
 * slack (hold), clocks: the tree, below.
 
 

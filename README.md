@@ -35,7 +35,9 @@ old clock tree and without hold repair. Its first full `signoff` run (R27)
 passed 22 checks, DRC and LVS among them, and failed gatesim, crossings,
 slack, clocks, electrical, sdc and levels. Crossings (listed by scheme),
 gatesim (the SRAM fault model), sdc (the ring chain's budget), the scan ports'
-setup in `func` and the `test_mode` slew have been mended since. The top's
+setup in `func` and the `test_mode` slew have been mended since; crossings
+(8 of 8), gatesim (24 of 24) and sdc (21 of 21, early run) pass again in
+runs of those checks alone. The top's
 clock tree was rebuilt (R35: registers within 761 to 909 ps at SS, tile
 registers at the registers' mean, hold repairable with 876 delay cells), but
 global routing of that database did not converge (R36), because the
@@ -77,7 +79,7 @@ commit and command that gave it.
 | Channels between tiles | <= 10 um | 9.984 um | R16 | met |
 | SLVT share, tile / top | <= 28% | 2.03% routed / 0.18% placed | R32 / R16, `scripts/slvt_share.py` | met |
 | Flops behind clock gates, tile / top | >= 92% | 97.71% / 92.61% | R32 routed tile / R16 placed top, `scripts/gated_flops.py` | met |
-| Scan chains, at most 2,500 flops | every flop | tile 8 chains, 9,786 flops | R32 routed netlist, `scripts/scan_shift.py` PASS | met at the tile |
+| Scan chains, at most 2,500 flops | every flop | tile 8 chains, 9,786 flops; top 6 chains, 8,580 flops, and the 64 tile chains through the tile pins | R32 and R26 routed netlists, `scripts/scan_shift.py` PASS | met |
 | Scan ports reach only the chains (the basis of the func scan-port exception) | pass | tile 8 in and 8 out, top 70 and 70 | R32 and R26 netlists, `scripts/scan_ports.py` | met |
 | Idle standard-cell power / full load | <= 15% | 3.7% of 249.6 mW (estimate) | `scripts/power_ratio.py` on the routed tile (R19, SPEF) and the placed top (R16) | met, top not routed |
 | Single-carrier power / full load | <= 35% | 9.0% (estimate) | same run | met, top not routed |
