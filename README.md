@@ -25,8 +25,11 @@ with the tile outline at 124.416 x 146.880 um and the die at 328.320 x
 
 The tile was laid out again with M5 straps at 2.7 um (R32), which brought its
 static drop under its 0.4% share (0.285%), and was routed with no router
-markers. Its full `signoff` run on that database is R38 (`runs/signoff.csv`,
-`runs/top_clock_tree.rst`). An ECO on it (R37) routed clean but read worse
+markers. Its full `signoff` run on that database (R38, `runs/signoff.csv`,
+`runs/top_clock_tree.rst`) passes 24 checks, DRC, LVS, IR, clocks and the
+gate-level bench among them; setup (-75.8 ps at SS), hold (-12.3 ps at FF on
+sample-bus inputs) and slew (361 pins over 0.32 ns) stay open. An ECO on it
+(R37) routed clean but read worse
 timing than the routed tile, so the routed database stays the tile's final
 one, and the ECO is being reworked.
 
