@@ -445,6 +445,17 @@ placed cell area over the core.
      - 0 (sign-off DRC)
      - 60,232 synthesis
      - 57.90%
+   * - R39
+     - tile
+     - R32
+     - ECO again (clock wires kept), stopped in detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,141
+     - n/a
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and
@@ -453,5 +464,5 @@ R05), ``top_datapath.rst`` (the Gram-Schmidt rate and the SRAM test access) and
 ``placement.rst`` (R08 and R09, the committed flow),
 ``clock_tree_and_route.rst`` (R10 to R26), ``signoff.rst`` (the first full
 sign-off run of the routed tile, on R19) and ``top_clock_tree.rst`` (R27 to
-R38: the first full sign-off run of the top, its clock tree rebuilt, the
+R39: the first full sign-off run of the top, its clock tree rebuilt, the
 tile's ECO and its denser grid).

@@ -263,3 +263,15 @@ chains and 9,786 flops flushed, ``scan_ports.py`` PASS, and
 endpoints), shift setup at SS met; 9.7 GB and 12.5 minutes a corner. These
 follow the old tree (tile pins clocked up to 650 ps before the top's
 registers, SRAM gates 530 ps early) and say nothing of the rebuilt one.
+
+
+8 R39: the reworked ECO, stopped
+================================
+
+The ECO on R32 again, with clock wires left alone and one upsizing step
+(``clkbuf_1_1__f_clk_regs`` to ``BUFx12f``): 920 neighbours and 2,207 more
+nets rerouted. The router met DRT-1231 on ``u_mbank.cell_16634/SE`` (net
+``net1494``) as in R37, destroyed that net's wire and routed again; the second
+attempt was at 3,141 markers in its third pass when it was stopped by hand at
+the end of the session. Its timing is therefore not known, and the tile's
+open setup, hold and slew items wait for it.

@@ -31,7 +31,8 @@ gate-level bench among them; setup (-75.8 ps at SS), hold (-12.3 ps at FF on
 sample-bus inputs) and slew (361 pins over 0.32 ns) stay open. An ECO on it
 (R37) routed clean but read worse
 timing than the routed tile, so the routed database stays the tile's final
-one, and the ECO is being reworked.
+one. The reworked ECO (R39) was stopped in detailed routing at the end of
+the session.
 
 The top is routed with no router markers and streamed to GDS (R26), with the
 old clock tree and without hold repair. Its first full `signoff` run (R27)
