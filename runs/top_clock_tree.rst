@@ -260,7 +260,8 @@ chains and 9,786 flops flushed, ``scan_ports.py`` PASS, and
 ``scripts/flat_timing.py`` with both routed netlists and every copy's SPEF
 (the top of R26 still has the old tree): func setup at SS -1,156.7 ps
 (3,862 endpoints, 687.4 ns in all), func hold at FF -764.1 ps (2,974
-endpoints), shift setup at SS met; 9.7 GB and 12.5 minutes a corner. These
+endpoints), shift hold at FF -707.3 ps (157 endpoints), shift setup at SS
+met; up to 9.9 GB and 12.5 minutes a corner, 2,558 s in all. These
 follow the old tree (tile pins clocked up to 650 ps before the top's
 registers, SRAM gates 530 ps early) and say nothing of the rebuilt one.
 

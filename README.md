@@ -74,7 +74,7 @@ commit and command that gave it.
 | `signoff run` of the top, all checks | SIGNOFF PASS | FAIL: 22 passed (DRC, LVS, equivalence, IR among them); gatesim, crossings, slack, clocks, electrical, sdc, levels failed | R27 on R26, `runs/top_clock_tree.rst` | open |
 | Top static drop at its workload power | <= 2.0% (its share) | 0.883% (VDD), 0.891% (VSS) at 263.14 mW | R27 sign-off | met |
 | Top DRC and LVS, sign-off | pass | pass | R27 sign-off | met |
-| Flat timing across both levels | no negative slack | func setup -1,156.7 ps (SS), func hold -764.1 ps (FF), shift setup met; both routed with every copy's parasitics, the top with its old tree | `scripts/flat_timing.py` on R32 and R26 | open |
+| Flat timing across both levels | no negative slack | func setup -1,156.7 ps (SS), func hold -764.1 ps (FF), shift hold -707.3 ps (FF, 157 endpoints), shift setup met; both routed with every copy's parasitics, the top with its old tree | `scripts/flat_timing.py` on R32 and R26 | open |
 | Decomposition cycles x rotators (tile) | <= 8,800 | 2,249 x 1 | tile bench `workload` | met on RTL |
 | Matrix interval x rotators (engine) | <= 1,100 | 282 x 1 | top bench `workload` | met on RTL |
 | Sample bus latency, tile / top | 1 / <= 7 cycles | 1 / 6 | both benches | met on RTL |
