@@ -65,4 +65,5 @@ ci-own-bad: ci-flow
 	$(call expect_fail,$(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan/swapped_chains.v --chains tests/cases/scan/swapped_chains.txt)
 	$(call expect_fail,$(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan/inverted_clock.v --chains tests/cases/scan/inverted_clock.txt)
 	$(call expect_fail,$(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan/gate_test_low.v --chains tests/cases/scan/gate_test_low.txt)
-	$(call expect_fail,$(PYTHON) scripts/ir_total.py --tile tests/cases/ir/tile_x125_bad.txt --top tests/cases/ir/top_x125_bad.txt)
+	$(call expect_fail,$(PYTHON) scripts/ir_total.py --tile tests/cases/ir/tile_report_bad.json --top tests/cases/ir/top_report_bad.json --no-freshness)
+	$(call expect_fail,$(PYTHON) scripts/ir_total.py --tile tests/cases/ir/tile_report_bad.json --top tests/cases/ir/top_report_bad.json)

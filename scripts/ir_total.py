@@ -1,11 +1,23 @@
 #!/usr/bin/env python3
 # ============================================================================
-# ir_total.py : static drop summed over tile and top
+# ir_total.py : static drop summed over tile and top, from the sign-off runs
 # ============================================================================
 
+# Each level's worst static drop comes from its sign-off run (the figure
+# ir_drop_pct of report.json), which loads the level with the power of its
+# bench's full-load workload and feeds it as the limits file states. Drop in
+# a resistive grid is linear in the load, so both figures are scaled to 1.25
+# times full load and added, as if the tile's worst point sat under the
+# top's worst tile pin.
+#
+# The flow's own drop runs (flow/ir.tcl) stay estimates for the floorplan:
+# a tile there is fed by the analysis's default sources rather than by the
+# top's M7 straps at every M6 pin, and reads about 18 times sign-off's drop.
+
 import argparse
+import hashlib
+import json
 import os
-import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -14,53 +26,59 @@ from readers import CheckError, read_text, run_check, verdict
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LIMIT_PCT = 3.0
 LOAD_SCALE = 1.25
-LINE = re.compile(r"^worst drop (VDD|VSS), ([\w ]+?)\s+(-?[\d.]+) mV\s+(-?[\d.]+)% \(level share [\d.]+%\)$")
 
 
-def read_summary(path):
-    """Load scale and worst drop (percent) by rail and kind from flow/ir.tcl's summary."""
-    scale = None
-    drops = {}
-    for line in read_text(path).splitlines():
-        line = line.strip()
-        if line.startswith("load scale"):
-            scale = float(line.split()[-1])
-        elif line.startswith("worst drop"):
-            match = LINE.match(line)
-            if not match:
-                raise CheckError(f"unparsed line in {path}: {line}")
-            drops[(match.group(1), match.group(2))] = float(match.group(4))
-    if scale is None:
-        raise CheckError(f"{path} gives no load scale")
-    if abs(scale - LOAD_SCALE) > 1e-6:
-        raise CheckError(f"{path} was run at {scale} times full load, not {LOAD_SCALE}")
-    return drops
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_report(path, level, fresh):
+    """Worst drop (percent) of one level's sign-off report."""
+    try:
+        report = json.loads(read_text(path))
+    except json.JSONDecodeError as error:
+        raise CheckError(f"{path} is not JSON: {error}")
+    if report.get("name") != level:
+        raise CheckError(f"{path} is the report of '{report.get('name')}', not {level}")
+    figures = report.get("figures") or {}
+    if "ir_drop_pct" not in figures:
+        raise CheckError(f"{path} has no figure ir_drop_pct (was the ir check left out?)")
+    drop = float(figures["ir_drop_pct"])
+    # The report must describe the layout as it is now: every input that it
+    # hashed must still have that hash.
+    if fresh:
+        inputs = report.get("inputs") or {}
+        if not inputs:
+            raise CheckError(f"{path} names no inputs")
+        for name, digest in inputs.items():
+            full = os.path.join(ROOT, name)
+            if not os.path.isfile(full):
+                raise CheckError(f"{path}: input {name} is missing")
+            if sha256(full) != digest:
+                raise CheckError(f"{path}: input {name} changed since the run")
+    return drop
 
 
 def main():
     parser = argparse.ArgumentParser(description="Static drop of tile and top added, at 1.25 times full load.")
-    parser.add_argument("--tile", default=os.path.join(ROOT, "build", "bfw_tile", "11_ir_x125_summary.txt"))
-    parser.add_argument("--top", default=os.path.join(ROOT, "build", "bfw_top", "11_ir_x125_summary.txt"))
+    parser.add_argument("--tile", default=os.path.join(ROOT, "build", "signoff", "bfw_tile", "report.json"))
+    parser.add_argument("--top", default=os.path.join(ROOT, "build", "signoff", "bfw_top", "report.json"))
+    parser.add_argument("--no-freshness", action="store_true",
+                        help="skip the comparison of the reports' input hashes (for the bad-input case)")
     arguments = parser.parse_args()
 
     def body():
-        tile = read_summary(arguments.tile)
-        top = read_summary(arguments.top)
-        worst = 0.0
-        parts = []
-        for rail in ("VDD", "VSS"):
-            for key in ((rail, "tile pins"), (rail, "cells")):
-                if key not in top:
-                    raise CheckError(f"{arguments.top} has no line for {key[0]}, {key[1]}")
-            if (rail, "cells") not in tile:
-                raise CheckError(f"{arguments.tile} has no line for {rail}, cells")
-            summed = top[(rail, "tile pins")] + tile[(rail, "cells")]
-            own = top[(rail, "cells")]
-            parts.append(f"{rail} {summed:.2f}% in a tile ({top[(rail, 'tile pins')]:.2f}% + "
-                         f"{tile[(rail, 'cells')]:.2f}%), {own:.2f}% at the top's cells")
-            worst = max(worst, summed, own)
-        verdict(worst <= LIMIT_PCT, "ir_drop_total", f"{worst:.2f}%",
-                f"against {LIMIT_PCT}% at {LOAD_SCALE} times full load: " + "; ".join(parts))
+        fresh = not arguments.no_freshness
+        tile = read_report(arguments.tile, "bfw_tile", fresh)
+        top = read_report(arguments.top, "bfw_top", fresh)
+        summed = LOAD_SCALE * (tile + top)
+        verdict(summed <= LIMIT_PCT, "ir_drop_total", f"{summed:.2f}%",
+                f"against {LIMIT_PCT}% at {LOAD_SCALE} times full load: {LOAD_SCALE} x "
+                f"({tile:.3f}% in the tile + {top:.3f}% in the top's grid), from the sign-off reports")
 
     run_check(lambda: "ir_drop_total", body)
 
