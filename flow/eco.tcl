@@ -39,53 +39,11 @@ global_route -allow_congestion
 global_route -start_incremental
 set_dont_use [get_lib_cells $dont_use_cells]
 
-# Clock sinks whose slew at the slow corner is over the bound get a
-# stronger driver. Sign-off holds clock slew to 60 ps at the typical
-# corner; the slow corner reads about 1.18 times that (u_sbus.cell_774:
-# 72.6 ps slow for 61.3 ps typical in run R19), so 62 ps slow leaves about
-# 8 ps of margin.
-set ladders {
-  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
-  {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
-}
-proc upsize_clock_drivers {bound ladders} {
-  set drivers {}
-  foreach pin [get_pins */CLK] {
-    if {[get_property $pin slew_max] <= $bound} {
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
-  }
-  set resized 0
-  foreach inst [dict keys $drivers] {
-    set master [get_property [get_cells $inst] ref_name]
-    if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(.*)$} $master -> base vt]} {
-      continue
-    }
-    foreach ladder $ladders {
-      set index [lsearch -exact $ladder $base]
-      if {$index >= 0 && $index < [llength $ladder] - 1} {
-        replace_cell $inst [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$vt
-        incr resized
-        puts "eco: clock driver $inst $master -> [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$vt"
-      }
-    }
-  }
-  return $resized
-}
-# One step a driver: three steps took a leaf driver of the ungated registers
-# to BUFx24 in run R37 (see reroute_net below).
-for {set round 1} {$round <= 1} {incr round} {
-  set resized [upsize_clock_drivers 62 $ladders]
-  puts "eco: clock round $round, $resized drivers upsized"
-  if {!$resized} {
-    break
-  }
-}
+# The clock tree is left as routed. Sign-off passed the tile's clock slew
+# (53.6 ps at the typical corner against 60 ps, run R38), and upsizing a
+# leaf driver of the ungated registers three steps, to BUFx24, loaded its
+# parent and moved half the tree: after it the scheduler's select register
+# was clocked 164 ps after its capture flops (run R37).
 
 # Slew is repaired with a margin, since sign-off's slow corner read up to
 # 0.374 ns where the flow had read under the 0.32 ns limit (run R19).
@@ -168,13 +126,10 @@ proc reroute_net {net} {
   if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
     return 0
   }
-  # Clock wires stay. In run R37 the neighbours' clock nets were rerouted and
-  # a leaf driver upsized three steps; after it the scheduler's select
-  # register was clocked 164 ps after its capture flops, and setup read
-  # -286.5 ps where the routed tile had read -75.8 ps.
-  if {[$net getSigType] eq "CLOCK"} {
-    return 0
-  }
+  # Clock leaf nets of neighbours are rerouted too. Keeping their wires
+  # (run R39) left pins whose old access points the moved cells had taken
+  # (DRT-1231 on u_mbank.cell_16634/SE again and again) and 3,141 markers
+  # after the third pass; with them rerouted, run R37 routed clean.
   dict set rerouted [$net getName] 1
   set wire [$net getWire]
   if {$wire ne "NULL"} {
