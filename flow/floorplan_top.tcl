@@ -134,6 +134,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The channels between tiles carry the snapshot, ring and precoder wires to
+# the spine, where their registers belong. Soft blockages keep global
+# placement out of them, while repeaters and hold cells may still be
+# legalized there. Without them the accumulator's input registers and their
+# delay cells sat in the channel between the west tiles, 60 to 120 um from
+# the spine, missed setup by 142.6 ps after legalization (run R35) and did
+# not route globally (run R36).
+set channel_blockages 0
+foreach column [list $west_tiles $east_tiles] {
+  for {set row 1} {$row < 4} {incr row} {
+    set box [[$block findInst [lindex $column $row]] getBBox]
+    set below [[$block findInst [lindex $column [expr {$row - 1}]]] getBBox]
+    set x_low [expr {[lindex $column 0] in $west_tiles ? round($margin_x * $dbu) : [$box xMin]}]
+    set x_high [expr {[lindex $column 0] in $west_tiles ? [$box xMax] : round(($width - $margin_x) * $dbu)}]
+    set blockage [odb::dbBlockage_create $block $x_low [$below yMax] $x_high [$box yMin]]
+    $blockage setSoft
+    incr channel_blockages
+  }
+}
+if {$channel_blockages != 6} {
+  error "expected 6 channel blockages, made $channel_blockages"
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
