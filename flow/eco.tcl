@@ -151,9 +151,51 @@ puts "eco: [dict size $neighbours] neighbours, $neighbour_nets more nets reroute
 global_route -end_incremental -verbose
 puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets rerouted"
 
-# A pin that still has no access point stops the router with DRT-1231; the
-# wire of its net is destroyed and the router runs again, at most five
-# times.
+# A pin that still has no access point stops the router with DRT-1231.
+# Destroying the wire of that pin's net alone did not help: the same pin
+# (u_mbank.cell_16634/SE) stopped the router again and again in runs R39
+# and R40, since the kept wires of other nets cover its access points. So
+# the wires of every net on the cells around the pin's cell are destroyed,
+# within 2 um at the first stop and 2 um more at each stop on the same pin,
+# and the router runs again, at most five times.
+proc reroute_around {inst reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set margin [expr {round($reach * $dbu)}]
+  set x0 [expr {[$box xMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  set nets 0
+  set cells 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+      continue
+    }
+    if {[[$other getMaster] isFiller] || [[$other getMaster] isBlock]} {
+      continue
+    }
+    incr cells
+    foreach iterm [$other getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr nets
+      }
+    }
+  }
+  return [list $cells $nets]
+}
+set stops {}
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $results/12_eco_drc.rpt -verbose 1} message]} {
     break
@@ -171,12 +213,10 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco: detailed route stopped: $message"
   }
   lassign [lrange $found end-2 end] -> inst_name pin_name
-  set inst [$block findInst $inst_name]
-  set net [[$inst findITerm $pin_name] getNet]
-  puts "eco: DRT-1231 on $inst_name/$pin_name, net [$net getName] rerouted, attempt [expr {$attempt + 1}]"
-  if {![reroute_net $net] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+  dict incr stops $inst_name/$pin_name
+  set reach [expr {2.0 * [dict get $stops $inst_name/$pin_name]}]
+  lassign [reroute_around [$block findInst $inst_name] $reach] cells nets
+  puts "eco: DRT-1231 on $inst_name/$pin_name, wires of $nets nets on $cells cells within $reach um destroyed, attempt [expr {$attempt + 1}]"
 }
 set fillers {}
 foreach cell $fill_cells {
