@@ -59,7 +59,12 @@ set macro_grids    {
 # Placement and scan
 # ----------------------------------------------------------------------------
 
-set place_density     0.55
+# At 0.55 the accumulator filled the 26 um between the covariance SRAM
+# columns to 60 to 86% of each 10 um bin, and its 1,199 hold cells could only
+# be legalized up to 36 um away, which cost 110.8 ps of setup (run R41). The
+# spine's logic covers about 28% of the free area, so 0.40 still leaves it
+# compact.
+set place_density     0.40
 set routing_layers    {M2 M7}
 set clock_layers      {M4 M7}
 set scan_chains       {clk 5 ring_clk 1}
@@ -101,6 +106,11 @@ set clock_wire_layer      M5
 set register_tree_macros  {fakeram_256x128}
 set macro_clock_pin       clk
 set hold_margin           10
+
+# Registers on port paths later than the mean by more than this (ps) climb
+# their branch of the tree (cts.tcl). Sign-off allows 45.45 ps at every
+# corner; 30 leaves room for routing.
+set port_register_window  30
 
 # Input ports need up to 160 ps of hold at the slow corner (the SDC counts
 # them from the registers' mean arrival of about 820 ps, both clock paths

@@ -332,6 +332,87 @@ if {[llength $tile_pins]} {
   estimate_parasitics -placement
 }
 
+# ----------------------------------------------------------------------------
+# Registers on port paths
+# ----------------------------------------------------------------------------
+
+# Sign-off holds the registers on port paths within 5% of the period of the
+# registers' mean arrival, at every corner. The tree builder left a few
+# ungated ones late: the sample-bus valid flops at the strips' corners, the
+# reset synchronizer and some snapshot-valid registers, up to 184 ps after
+# the mean at the slow corner (run R41). A level that sets
+# port_register_window (ps) moves each port register that is later than
+# the mean by more than that up its branch: its clock pin joins the input
+# net of the clock buffer that drives it, a level a round. Clock gates stop
+# the climb, so a gated register keeps its gate. A buffer left without loads
+# is removed.
+if {[info exists port_register_window]} {
+  source [file dirname [info script]]/port_paths.tcl
+  set port_registers [port_path_registers]
+  set window [expr {$port_register_window * 1e-12}]
+  set channel [open $results/6_cts_port_moves.txt w]
+  puts $channel [format "%-8s %-56s %12s %12s %-s" round register "slow (ps)" "fast (ps)" "new net"]
+  for {set round 1} {$round <= 4} {incr round} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set moves {}
+    dict for {pin corners} $pins {
+      set inst [get_full_name [get_cells -of_objects $pin]]
+      if {![dict exists $port_registers $inst]} {
+        continue
+      }
+      set late 0
+      set offsets {}
+      dict for {scene time} $corners {
+        set offset [expr {$time - [dict get $means $scene]}]
+        lappend offsets [expr {1e12 * $offset}]
+        if {$offset > $window} {
+          set late 1
+        }
+      }
+      if {!$late} {
+        continue
+      }
+      set iterm [[$block findInst $inst] findITerm [get_property $pin lib_pin_name]]
+      set driver "NULL"
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lappend moves $iterm [[[$driver getInst] findITerm A] getNet] $offsets
+    }
+    if {![llength $moves]} {
+      break
+    }
+    foreach {iterm net offsets} $moves {
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      puts $channel [format "%-8d %-56s %12.1f %12.1f %-s" $round [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+        {*}[lrange [concat $offsets 0] 0 1] [$net getName]]
+      # A buffer whose last load left is removed with its net.
+      set loads 0
+      set source "NULL"
+      foreach other [$old getITerms] {
+        if {[$other isOutputSignal]} {
+          set source [$other getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {!$loads && $source ne "NULL"} {
+        odb::dbInst_destroy $source
+        odb::dbNet_destroy $old
+      }
+    }
+    estimate_parasitics -placement
+  }
+  close $channel
+}
+
 # Each clock gate's arrival and the spread of the registers behind it, at
 # the slow corner, before any repair.
 proc gate_report {file} {

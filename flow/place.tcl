@@ -16,6 +16,41 @@ set block [ord::get_db_block]
 
 global_placement -density $place_density
 
+# Soft blockages (the top's channels between tiles) keep the placer's
+# density out, yet it still put registers there: the accumulator's input
+# registers and a clone of their clock gate at the mouth of a west channel,
+# the reset synchronizers at another, 120 um from the logic that they feed
+# (run R41). Every cell in a soft blockage moves to the blockage's inner
+# edge, the one away from the die's boundary; legalization spreads them
+# from there. Port buffers and repeaters, placed after this, may still be
+# legalized inside.
+set evacuated 0
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  # The inner edge is the one farther from the die's boundary.
+  set to_west [expr {([$box xMin] - [$die xMin]) > ([$die xMax] - [$box xMax])}]
+  set x [expr {$to_west ? [$box xMin] - 2 * $dbu : [$box xMax] + 1 * $dbu}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ni {PLACED}} {
+      continue
+    }
+    set inst_box [$inst getBBox]
+    set cx [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
+    set cy [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]
+    if {$cx > [$box xMin] && $cx < [$box xMax] && $cy > [$box yMin] && $cy < [$box yMax]} {
+      $inst setLocation $x [$inst_box yMin]
+      incr evacuated
+    }
+  }
+}
+puts "place: $evacuated cells moved out of soft blockages"
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
