@@ -107,11 +107,6 @@ set register_tree_macros  {fakeram_256x128}
 set macro_clock_pin       clk
 set hold_margin           10
 
-# Registers on port paths later than the mean by more than this (ps) climb
-# their branch of the tree (cts.tcl). Sign-off allows 45.45 ps at every
-# corner; 30 leaves room for routing.
-set port_register_window  30
-
 # Input ports need up to 160 ps of hold at the slow corner (the SDC counts
 # them from the registers' mean arrival of about 820 ps, both clock paths
 # derated by 5%), and repair with buffers alone placed 7,114 BUFx2 that the

@@ -186,7 +186,11 @@ foreach {column bottom top offset} [list west u_tile_w0 u_tile_w3 0 east u_tile_
 }
 
 # Snapshot, ring, clock, reset and scan pins enter through the mouths of
-# the west channels, precoder pins leave through the east channels.
+# the west channels, precoder pins leave through the east channels. The
+# snapshot and precoder pins take the lowest channels (row 1), which face
+# the open south half of the spine: beside the channels of rows 2 and 3 the
+# covariance SRAM columns leave only a 7 um corridor, where the snapshot
+# registers crowded and global routing overflowed (run R42).
 proc channel_region {side row} {
   global column_y tile_height tile_channel
   set low [expr {$column_y + $row * ($tile_height + $tile_channel) - $tile_channel}]
@@ -201,10 +205,10 @@ foreach bterm [$block getBTerms] {
 set snap_pins [lsearch -all -inline $pins snap_*]
 set ev_pins   [lsearch -all -inline $pins ev_*]
 set rest      [lsearch -all -inline -not [lsearch -all -inline -not $pins snap_*] ev_*]
-set_io_pin_constraint -pin_names $snap_pins -region [channel_region left 2]
-set_io_pin_constraint -pin_names [lrange [lsort -dictionary $rest] 0 [expr {[llength $rest] / 2 - 1}]] -region [channel_region left 1]
+set_io_pin_constraint -pin_names $snap_pins -region [channel_region left 1]
+set_io_pin_constraint -pin_names [lrange [lsort -dictionary $rest] 0 [expr {[llength $rest] / 2 - 1}]] -region [channel_region left 2]
 set_io_pin_constraint -pin_names [lrange [lsort -dictionary $rest] [expr {[llength $rest] / 2}] end] -region [channel_region left 3]
-set_io_pin_constraint -pin_names $ev_pins -region [channel_region right 2]
+set_io_pin_constraint -pin_names $ev_pins -region [channel_region right 1]
 place_pins -hor_layers $pin_layers -ver_layers $feedthrough_layer -min_distance 1 -min_distance_in_tracks
 
 # ----------------------------------------------------------------------------
