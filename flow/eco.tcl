@@ -126,10 +126,15 @@ proc reroute_net {net} {
   if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
     return 0
   }
-  # Clock leaf nets of neighbours are rerouted too. Keeping their wires
-  # (run R39) left pins whose old access points the moved cells had taken
-  # (DRT-1231 on u_mbank.cell_16634/SE again and again) and 3,141 markers
-  # after the third pass; with them rerouted, run R37 routed clean.
+  # Clock wires stay. Rerouted with their neighbours in runs R37 and R43,
+  # the tree's upper nets came back with up to twice their capacitance
+  # (clknet_0_core_clk_regs 14.1 to 30.7 fF), the scheduler's select
+  # register was clocked 170 ps after its capture flops, and setup read
+  # -268.7 ps where the routed tile had read -75.8 ps. A pin left without
+  # access by a kept clock wire is handled below (DRT-1231).
+  if {[$net getSigType] eq "CLOCK"} {
+    return 0
+  }
   dict set rerouted [$net getName] 1
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -156,8 +161,19 @@ puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets rerouted
 # (u_mbank.cell_16634/SE) stopped the router again and again in runs R39
 # and R40, since the kept wires of other nets cover its access points. So
 # the wires of every net on the cells around the pin's cell are destroyed,
-# within 2 um at the first stop and 2 um more at each stop on the same pin,
-# and the router runs again, at most five times.
+# within 2 um at the first stop and 2 um more at each stop on the same pin
+# (of the clock nets only the leaves), and the router runs again, at most
+# five times.
+# A clock net is a leaf when it drives registers only: no clock buffer,
+# inverter or gate hangs on it. Only leaves near a stopped pin are rerouted.
+proc leaf_clock {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
 proc reroute_around {inst reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -183,7 +199,7 @@ proc reroute_around {inst reach} {
         continue
       }
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
+      if {$net eq "NULL" || [$net isSpecial] || ([$net getSigType] eq "CLOCK" && ![leaf_clock $net])} {
         continue
       }
       set wire [$net getWire]
