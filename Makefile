@@ -100,7 +100,7 @@ $(BUILD)/%/5_place.odb: $(BUILD)/%/4_pdn.odb flow/place.tcl $$(STAGE_FILES)
 # From the clock tree on, every repair sees the slow and fast corners.
 TWO_CORNERS = CORNERS="slow fast"
 
-$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/cts.tcl $$(STAGE_FILES)
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/cts.tcl flow/port_paths.tcl $$(STAGE_FILES)
 	$(RUN) $(TWO_CORNERS) $(OPENROAD) flow/cts.tcl > $(BUILD)/$*/logs/6_cts.log 2>&1 || (tail -20 $(BUILD)/$*/logs/6_cts.log; exit 1)
 	@cat $(BUILD)/$*/6_cts_summary.txt $(BUILD)/$*/6_cts_clock.txt
 

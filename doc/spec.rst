@@ -849,11 +849,19 @@ their whole area. The tile links cross the SRAM columns on M6 and M7. The four
 tiles of a column bring at most 920 link wires, which use about 17% of the M6
 tracks over the 348 um of a covariance SRAM column.
 
-The snapshot, ring and scan pins (366) enter through the mouths of the three west
-channels and the two strips, and reach ``u_accum`` and the ring node in the
-middle of the spine. That is about 73 wires a mouth against 364 horizontal tracks
-on M4 and M6 in a 10 um channel, a fifth of them. The precoder pins (141) leave
-through the east channels in the same way.
+The snapshot pins (202) enter through the mouth of the lowest west channel,
+between the first and second tiles, which faces the open south half of the
+spine; the ring, clock, reset and scan pins share the two channels above it. The
+precoder pins (141) leave through the lowest east channel, near the eigenvector
+store. A 10 um mouth has 364 horizontal tracks on M4 and M6, so the snapshot
+wires use 55% of them. Beside the channels of the upper two rows the covariance
+SRAM columns leave only a 7 um corridor, where the snapshot registers crowded
+and global routing overflowed when their pins entered there (run R42). Soft
+placement blockages cover every channel between tiles, and the flow moves any
+cell that global placement leaves in one to the spine's side of it, so that
+only port buffers, repeaters and delay cells are legalized in the channels
+(run R41 had put the accumulator's input registers 60 to 120 um into a
+channel).
 
 9.4 Layers
 ----------

@@ -107,6 +107,11 @@ set register_tree_macros  {fakeram_256x128}
 set macro_clock_pin       clk
 set hold_margin           10
 
+# Ungated registers on port paths later than the registers' mean by more
+# than this (ps) get a branch of their own from the nearest clock gate's
+# input (cts.tcl). Sign-off allows 45.45 ps at every corner.
+set port_register_window  35
+
 # Input ports need up to 160 ps of hold at the slow corner (the SDC counts
 # them from the registers' mean arrival of about 820 ps, both clock paths
 # derated by 5%), and repair with buffers alone placed 7,114 BUFx2 that the

@@ -332,6 +332,132 @@ if {[llength $tile_pins]} {
   estimate_parasitics -placement
 }
 
+# ----------------------------------------------------------------------------
+# Ungated registers on port paths
+# ----------------------------------------------------------------------------
+
+# Sign-off holds the registers on port paths within 5% of the period of the
+# registers' mean arrival, at every corner. The sample-bus valid flops run on
+# the free clock and sit at the strips' outer corners, 200 um from the tree,
+# which reached them over repeated wire up to 184 ps after the mean (run
+# R41); moving them up that branch made them later still (run R42). A level
+# that sets port_register_window (ps) gives each ungated port register that
+# is later than the mean by more than that a branch of its own: its clock
+# pin joins the clock input of the nearest clock gate, whose gated registers
+# the tree has balanced, and clock buffers are added at the register, one at
+# a time and measured, until it reaches the mean. The wires and buffers that
+# fed it alone are removed.
+proc ungated {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver "NULL"
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 0
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return 0
+}
+proc remove_dangling {net} {
+  # A net left without loads loses its driving buffer, and so on upwards.
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set loads 0
+    set source "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set source [$other getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $source eq "NULL" || ![string match BUF* [[$source getMaster] getName]]} {
+      return
+    }
+    set next [[$source findITerm A] getNet]
+    odb::dbInst_destroy $source
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+if {[info exists port_register_window]} {
+  set dbu [$block getDbUnitsPerMicron]
+  source [file dirname [info script]]/port_paths.tcl
+  set port_registers [port_path_registers]
+  set window [expr {$port_register_window * 1e-12}]
+  lassign [::clock_arrival::measure clk] name pins means
+  set scene [slow_scene $means]
+  # Gates of the core clock only: a ring gate's input carries ring_clk.
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] &&
+        ![catch {pin_arrival [get_pins [$inst getName]/CLK] $scene}]} {
+      lappend gates $inst
+    }
+  }
+  set late {}
+  dict for {pin corners} $pins {
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $port_registers $inst]} {
+      continue
+    }
+    set offset [expr {[dict get $corners $scene] - [dict get $means $scene]}]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$offset > $window && [ungated $iterm]} {
+      lappend late $pin $iterm $offset
+    }
+  }
+  set channel [open $results/6_cts_port_branches.txt w]
+  puts $channel [format "%-44s %-44s %10s %10s %8s" register "clock gate" "before (ps)" "after (ps)" buffers]
+  foreach {pin iterm offset} $late {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest "NULL"
+    set best 1e30
+    foreach gate $gates {
+      lassign [$gate getLocation] gx gy
+      set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $gate
+      }
+    }
+    if {$nearest eq "NULL"} {
+      continue
+    }
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm CLK] getNet]
+    remove_dangling $old
+    estimate_parasitics -placement
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set name [get_full_name [get_cells -of_objects $pin]]
+    regsub -all {[^A-Za-z0-9_]} $name _ tag
+    set count 0
+    set mean [dict get $means $scene]
+    while {$count < 12 && [pin_arrival $pin $scene] < $mean - 10e-12} {
+      insert_buffer -buffer_cell $clock_buffer -load_pins [list $pin] \
+        -buffer_name port_branch_${count}_$tag -net_name port_branch_${count}_$tag -location $location
+      incr count
+      estimate_parasitics -placement
+    }
+    puts $channel [format "%-44s %-44s %10.1f %10.1f %8d" $name [$nearest getName] [expr {1e12 * $offset}] \
+      [expr {1e12 * ([pin_arrival $pin $scene] - $mean)}] $count]
+  }
+  close $channel
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Each clock gate's arrival and the spread of the registers behind it, at
 # the slow corner, before any repair.
 proc gate_report {file} {
