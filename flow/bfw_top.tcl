@@ -108,9 +108,11 @@ set macro_clock_pin       clk
 set hold_margin           10
 
 # Ungated registers on port paths later than the registers' mean by more
-# than this (ps) get a branch of their own from the nearest clock gate's
-# input (cts.tcl). Sign-off allows 45.45 ps at every corner.
-set port_register_window  35
+# than port_register_window (ps) can get a branch of their own from the
+# nearest clock gate's input (cts.tcl). Left unset: in run R45 the search
+# for the port registers had not ended 15 minutes into the tree stage, where
+# the same search took about 3 minutes on a stored tree, and the run was
+# stopped.
 
 # Input ports need up to 160 ps of hold at the slow corner (the SDC counts
 # them from the registers' mean arrival of about 820 ps, both clock paths
@@ -126,7 +128,11 @@ set hold_cells            {HB*xp67_ASAP7_75t_L}
 # ----------------------------------------------------------------------------
 
 set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Over the tiles only M7 is free, and the column reset nets run 640 um from
+# strip to strip there, each with its repeaters stacked at one x: in run R45
+# five of them overflowed one gcell column over the whole die height (one
+# track each, 1,307 gcells in a five-pass probe). M7 is derated less.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.10}
 
 # The platform gives M8 and M9 no resistance, which stops extraction and
 # drop analysis. The values are the extraction rules'.
