@@ -87,6 +87,9 @@ set max_wire_length   70
 set late_setup_repair   1
 set global_route_repair 1
 
+# Repair at global route keeps its buffers (global_route.tcl, run R45).
+set grt_skip_buffer_removal 1
+
 # Hold repair after the tree placed 7,143 buffers and still missed, and the
 # spine could not legalize them (DPL-0036, run R21), while the tree spread
 # the registers over 824 to 1,074 ps. The tree now builds the registers'

@@ -61,8 +61,13 @@ if {$global_route_repair} {
   if {[llength $held]} {
     set_case_analysis 0 $held
   }
+  # A level may keep repair from removing buffers here: at the top, the
+  # incremental route after a repair that had removed 104 buffers stopped
+  # with GRT-0229 (an edge's usage read 65535) at the snapshot repeaters in
+  # a channel mouth (run R45).
+  set removal [expr {[info exists grt_skip_buffer_removal] && $grt_skip_buffer_removal ? "-skip_buffer_removal" : ""}]
   if {$late_setup_repair} {
-    repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes
+    repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes {*}$removal
   }
   if {![info exists hold_repair] || $hold_repair} {
     repair_hold
