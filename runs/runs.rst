@@ -456,6 +456,61 @@ placed cell area over the core.
      - 3,141
      - n/a
      - n/a
+   * - R40
+     - tile
+     - R32, commit dd5ce5b
+     - ECO without clock upsizing; stopped at DRT-1231
+     - +0.3 (flow, before routing)
+     - n/a
+     - +10.0 (flow, before routing)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R41
+     - top
+     - commit bfa9ea0
+     - channels softly blocked; clock tree; global route stopped
+     - -2.2 placed; -110.8 after the tree
+     - -3.7
+     - +11.0 (SS), -31.6 (FF)
+     - left after 11 extra iterations
+     - n/a
+     - n/a
+     - n/a
+   * - R42
+     - top
+     - commit 34d14d4
+     - cells moved out of channels, density 0.40; clock tree; five-pass route probe
+     - -68.1 placed; -123.9 after the tree
+     - -1.2
+     - +16.4 (SS), -53.0 (FF)
+     - 3,024 gcells (probe)
+     - n/a
+     - n/a
+     - n/a
+   * - R43
+     - tile
+     - R32, commit 03a966a
+     - ECO routed (neighbours' clock nets rerouted)
+     - -268.7 (SS extracted)
+     - -50.8
+     - -113.8 (SS), -120.5 (FF)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - R45
+     - top
+     - commits b6aa5a8 to 5d15073
+     - pins to the row-1 channels; clock tree; global route and repair; stopped with GRT-0229
+     - -97.7 placed; -58.9 after the tree; -59.8 after repair at global route
+     - -0.8 after the tree
+     - +24.7 (SS), -30.3 (FF) after the tree
+     - 0 after 12 extra iterations
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and
@@ -465,4 +520,5 @@ R05), ``top_datapath.rst`` (the Gram-Schmidt rate and the SRAM test access) and
 ``clock_tree_and_route.rst`` (R10 to R26), ``signoff.rst`` (the first full
 sign-off run of the routed tile, on R19) and ``top_clock_tree.rst`` (R27 to
 R39: the first full sign-off run of the top, its clock tree rebuilt, the
-tile's ECO and its denser grid).
+tile's ECO and its denser grid) and ``closure.rst`` (R40 to R47: the tile's
+ECO and why it lost its clock tree, the top's channels, pins and M7 derating).

@@ -1,0 +1,122 @@
+======================================================
+The tile's ECO and the top's channels, strips and tree
+======================================================
+
+Runs R40 to R45. Timing is at SS with 5% OCV and 27 ps setup uncertainty
+unless a corner is named; the flow's figures are its own (placement or
+global-route parasitics, or its own extraction after routing).
+
+
+1 The tile's ECO (R40, R43)
+===========================
+
+``flow/eco.tcl`` repairs the routed tile on its extracted parasitics and
+routes the changes. R37 had routed clean but upsized a leaf driver of the
+ungated registers three steps, to BUFx24, which loaded its parent and moved
+half the tree (setup -286.5 ps after it); R39, with the clock wires kept and
+one upsizing step, stopped on DRT-1231.
+
+- R40 (commit dd5ce5b) leaves the clock drivers alone, since sign-off passed
+  the tile's clock slew (53.6 ps at TT against 60 ps, R38), and reroutes the
+  neighbours' clock leaf nets again. Repair on the extracted parasitics:
+  565 cells resized, 2 cloned, 1 buffer, setup -75.8 to +0.3 ps; 108 hold
+  buffers, hold -17.6 to +10.0 ps; 633 cells changed, 3,578 nets rerouted. The
+  router stopped on DRT-1231 at ``u_mbank.cell_16634/SE`` (as in R39), and the
+  old retry, which destroyed only that pin's net, was stopped.
+- R43 (commit 03a966a) destroys, at each DRT-1231, the wires of every net on
+  the cells within 2 um of the stopped pin (179 nets on 83 cells). The router
+  then ran through: 28,950 markers after the first pass, 2,921 after the
+  second, 348, 68, 21, 4, 4 and 0 after the later ones, at 6 threads and
+  about 18 minutes a pass (1 h 50 min in all). Its own extraction then read
+  setup -268.7 ps at SS and hold -113.8 ps (SS) and -120.5 ps (FF): the
+  scheduler's select register ``u_sched.cell_891`` was clocked at 582.8 ps,
+  170 ps after its capture flops. Comparing the clock nets' capacitance in
+  the two SPEF files showed why: the upper nets of the tree, rerouted because
+  a neighbour of theirs had changed, came back with up to twice their
+  capacitance (``clknet_0_core_clk_regs`` 14.1 to 30.7 fF,
+  ``clknet_0_clk_regs`` 9.3 to 17.2 fF). R37 had the same cause, not only
+  its upsized driver.
+- R46 (commit 584c01a) keeps every clock wire again and, at a DRT-1231,
+  reroutes only the clock leaves among the nets near the stopped pin.
+
+RESULT_ECO
+
+
+2 The top's channels and strips (R41, R42, R45)
+===============================================
+
+R35 had built the top's balanced tree, but its accumulator input registers
+and their delay cells sat in the 10 um channel between the west tiles, and
+global routing of that database (R36) did not converge.
+
+- R41 (commit bfa9ea0): soft placement blockages over the six channels
+  between tiles. Placed WNS -2.2 ps. Global placement still left the
+  accumulator's input registers, a clone of their clock gate and the core
+  reset synchronizer at the channel mouths. The accumulator filled the 26 um
+  between the covariance SRAM columns to 60 to 86% of each 10 um bin, hold
+  repair placed 1,199 delay cells, legalization moved them up to 36 um and
+  setup fell from +0.1 to -110.8 ps (snapshot inputs). Global routing was
+  stopped in its overflow iterations.
+- R42 (commit 34d14d4): cells that global placement leaves in a soft
+  blockage move to its inner edge (515 cells), placement density 0.40, and
+  port registers later than the mean by 30 ps climb their clock branch.
+  Placed WNS -68.1 ps (the reset synchronizer to a column reset register).
+  The climb failed: the sample-bus valid flops at the strips' corners hang
+  200 um from the tree, and without their repeaters they got later
+  (``u_sbus_e.cell_1545`` +132 to +168 ps), while the reset synchronizer's
+  clock pin reached 299.5 ps of slew; the climb was taken out. A five-pass
+  global route of that database (a probe, ``-allow_congestion``) overflowed
+  in 3,024 gcells, 4,400 of the overflow in a 40 x 40 um window beside the
+  mouth of the snapshot channel, where the evacuated registers crowded the
+  7 um corridor between the tiles and the west covariance SRAM column.
+- R45 (commits b6aa5a8 to 5d15073): the snapshot pins move to the lowest
+  west channel and the precoder pins to the lowest east channel, both facing
+  the open south half of the spine; 288 cells moved out of the channels.
+  Placed WNS -97.7 ps (a dispatcher control register's fan-out, the snapshot
+  valid input). The tree put the registers at 704.8 to 984.5 ps at SS (mean
+  761.4) and 437.1 to 652.8 ps at FF (mean 468.1); repair after it reached
+  -58.9 ps of setup (the snapshot valid input into the accumulator) and
+  +24.7 ps (SS) and -30.3 ps (FF, one endpoint: ``sbus_in_valid[0]``) of hold
+  with 880 delay cells, and legalization cost nothing. A five-pass probe of
+  global routing overflowed in 1,307 gcells, all but a few on M7 in one gcell
+  column over each tile column: five column reset nets, 640 um from strip to
+  strip, with their repeaters stacked at one x. With M7 derated 0.10 in place
+  of 0.25, global routing ended with no overflow after 12 extra iterations
+  (setup -133.8 ps, hold -79.7 ps at FF before repair). Repair on the global
+  routes reached -59.8 ps (175 endpoints) and placed 9 more delay cells, but
+  the incremental route after it stopped with GRT-0229 (an edge's usage read
+  65535) at gcell (88, 301), the snapshot repeaters in the channel mouth; the
+  repair had removed 104 buffers. No database was written.
+- R47 (this commit's flow): the same global route, with repair kept from
+  removing buffers.
+
+RESULT_TOP
+
+
+3 The registers on port paths
+=============================
+
+``flow/port_registers.tcl`` lists, for each clock and corner, the registers
+that a data port reaches or drives, against the mean arrival of all the
+clock's registers, as sign-off's clocks check counts port skew (5% of the
+period, 45.45 ps). On the tree of R41 (placement parasitics, M5 clock wires)
+every port group but four lay within the window at both corners:
+
+==================  =========  =================  =================
+Group               Registers  SS offset (ps)     FF offset (ps)
+==================  =========  =================  =================
+``sbus_in_data``    512        -1.2 to +5.0       +18.7 to +21.7
+``sbus_out_data``   512        -0.5 to +22.8      +19.7 to +42.8
+``snap_data``       192        -3.3 to +7.1       +22.7 to +30.8
+``ev_rsp_data``     128        -2.1 to +9.4       within
+``sbus_in_valid``   2          +92.3 to +116.7    +80.9 to +97.5
+``sbus_out_valid``  2          +80.5 to +184.1    +61.6 to +149.8
+``snap_valid``      18         +3.7 to +50.7      +4.2 to +38.8
+``rst_n``           1          +62.9              over
+==================  =========  =================  =================
+
+The four valid flops of the sample bus run on the free clock (a valid gated
+by itself would stick), and sit at the strips' outer corners, where the tile's
+feedthrough corridor brings the bus; the tree reaches them over 200 um of
+repeated wire. A branch of their own, balanced like the tile pins' chains, is
+the fix that this record leaves open.
