@@ -962,7 +962,12 @@ The static drop limit is 3% per rail at 1.25 times full-load power. The drops of
 the two levels add, so the limit is shared as 0.4% for the tile and 2.0% for the
 top at full-load power. Together they give 2.4% at full load, and static drop
 scales with current, so 1.25 x 2.4% = 3.0% at the limit. At 0.63 V the shares
-are 2.5 mV and 12.6 mV.
+are 2.5 mV and 12.6 mV. The summed check (``scripts/ir_total.py``) takes each
+level's worst drop from its sign-off report, scales the sum to 1.25 times full
+load and fails if a report is missing or describes other files than those
+built. The flow's own drop runs stay estimates for the floorplan: they feed a
+tile from the analysis's default sources rather than from the top's M7 straps
+at every M6 pin, and read about 18 times sign-off's drop there.
 
 VDD and VSS bumps alternate in a checkerboard. Each rail's nearest bumps are
 therefore 50 x sqrt(2) = 70.7 um apart, and a rail has one bump per

@@ -37,9 +37,24 @@ one upsizing step, stopped on DRT-1231.
   ``clknet_0_clk_regs`` 9.3 to 17.2 fF). R37 had the same cause, not only
   its upsized driver.
 - R46 (commit 584c01a) keeps every clock wire again and, at a DRT-1231,
-  reroutes only the clock leaves among the nets near the stopped pin.
+  reroutes only the clock leaves among the nets near the stopped pin. It
+  stopped once more at ``u_mbank.cell_16634/SE``, ran through after the
+  retry (28,347 markers after the first pass, 0 after the eighth; 1 h 48 min)
+  and read setup -299.8 ps at SS and hold -28.9 ps (SS) and -48.0 ps (FF).
+  The clock structure of ``u_sched.cell_891`` is the same in both netlists
+  (``clkbuf_leaf_33_core_clk_regs`` under ``clkbuf_2_2_0_core_clk_regs``),
+  yet it was clocked at 580.8 ps against 415.7 ps for its capture flop, and
+  ``clknet_0_core_clk_regs`` read 31.1 fF against 14.1 fF again although no
+  clock wire had been destroyed: the router's repair passes rip up and
+  reroute kept wires too, and the tree's upper nets came back longer.
 
-RESULT_ECO
+Four routed attempts (R37, R39, R43, R46) have missed, so the tile's setup,
+hold and slew stay open on R32 (sign-off R38), which stays the tile's final
+database. The ECO's repair itself closes all three on the extracted
+parasitics; what limits it is the routing of the change. The next attempt
+would keep the router off the clock tree (its nets made special, so that
+the router treats them as fixed, for the length of the ECO's routing) and
+route the 633 changed cells' nets around it.
 
 
 2 The top's channels and strips (R41, R42, R45)
@@ -87,10 +102,14 @@ global routing of that database (R36) did not converge.
   the incremental route after it stopped with GRT-0229 (an edge's usage read
   65535) at gcell (88, 301), the snapshot repeaters in the channel mouth; the
   repair had removed 104 buffers. No database was written.
-- R47 (this commit's flow): the same global route, with repair kept from
-  removing buffers.
-
-RESULT_TOP
+- R47 (commit b1c9b98): the same global route, with repair kept from
+  removing buffers. No overflow (12 extra iterations); repair on the global
+  routes reached setup -63.2 ps at SS (38 accumulator endpoints, 12 of them
+  under -45 ps; 130 strip endpoints of ``u_sbus_e`` down to -37.7 ps) and
+  hold +22.7 ps (SS) and +1.4 ps (FF) with 12 more delay cells, and the
+  incremental route after it passed with no overflow. SLVT cells 1,988 of
+  62,914 (3.2%). Detailed routing was started at the end of the session; its
+  result is not part of this record.
 
 
 3 The registers on port paths

@@ -511,6 +511,28 @@ placed cell area over the core.
      - n/a
      - n/a
      - n/a
+   * - R46
+     - tile
+     - R32, commit 584c01a
+     - ECO routed (clock wires kept)
+     - -299.8 (SS extracted)
+     - -41.6
+     - -28.9 (SS), -48.0 (FF)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - R47
+     - top
+     - R45's tree, commit b1c9b98
+     - global route and repair (buffers kept)
+     - -63.2 (global route)
+     - -2.7
+     - +22.7 (SS), +1.4 (FF)
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and

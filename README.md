@@ -15,7 +15,9 @@ eleven 256x128 SRAMs.
 The picture is the routed tile of run R32 (`runs/top_clock_tree.rst`): the
 vectoring CORDIC and link logic along the west interface edge, the matrix and
 vector banks, the rotator and the sample-bus feedthrough at the east edge.
-The routed top of run R26 is in `runs/bfw_top_route.png`.
+The routed top of run R26 is in `runs/bfw_top_route.png`, and the placed top
+of run R45 (snapshot pins in the lowest west channel, accumulator in red, the
+Gram-Schmidt unit in blue) in `runs/bfw_top_place.png`.
 
 ## Status
 
@@ -28,25 +30,33 @@ static drop under its 0.4% share (0.285%), and was routed with no router
 markers. Its full `signoff` run on that database (R38, `runs/signoff.csv`,
 `runs/top_clock_tree.rst`) passes 24 checks, DRC, LVS, IR, clocks and the
 gate-level bench among them; setup (-75.8 ps at SS), hold (-12.3 ps at FF on
-sample-bus inputs) and slew (361 pins over 0.32 ns) stay open. An ECO on it
-(R37) routed clean but read worse
-timing than the routed tile, so the routed database stays the tile's final
-one. The reworked ECO (R39) was stopped in detailed routing at the end of
-the session.
+sample-bus inputs) and slew (361 pins over 0.32 ns) stay open, so R32 stays
+the tile's final database. Its ECO on the extracted parasitics repairs all
+three in the flow (setup +0.3 ps, hold +10.0 ps), but three routed attempts
+missed (R37, R43: routed clean, then setup -286.5 and -268.7 ps; R39: stopped
+in routing). R43 showed the cause: rerouting the neighbours of changed cells
+also rerouted upper clock nets, which came back with up to twice their
+capacitance and clocked the scheduler's select register 170 ps late. R46 kept every
+clock wire and still read -299.8 ps: the router's repair passes rerouted the
+kept upper clock nets as well. After four misses the tile's timing stays
+open on R32 (`runs/closure.rst`).
 
 The top is routed with no router markers and streamed to GDS (R26), with the
 old clock tree and without hold repair. Its first full `signoff` run (R27)
 passed 22 checks, DRC and LVS among them, and failed gatesim, crossings,
-slack, clocks, electrical, sdc and levels. Crossings (listed by scheme),
-gatesim (the SRAM fault model), sdc (the ring chain's budget), the scan ports'
-setup in `func` and the `test_mode` slew have been mended since; crossings
-(8 of 8), gatesim (24 of 24) and sdc (21 of 21, early run) pass again in
-runs of those checks alone. The top's
-clock tree was rebuilt (R35: registers within 761 to 909 ps at SS, tile
-registers at the registers' mean, hold repairable with 876 delay cells), but
-global routing of that database did not converge (R36), because the
-accumulator's input registers and their delay cells sit in a 10 um channel
-between west tiles. Every open item is listed in `signoff/pending`.
+slack, clocks, electrical, sdc and levels. Crossings, gatesim, sdc, the scan
+ports' setup in `func` and the `test_mode` slew have been mended since, and
+pass in runs of those checks alone. The top's balanced clock tree (R35) did not
+route until its floorplan was mended (`runs/closure.rst`): soft blockages over
+the channels between tiles, cells that global placement leaves there moved to
+the spine, the snapshot and precoder pins moved to the channels that face the
+open south half of the spine, placement density 0.40 and M7 derated less over
+the tiles. R45 placed with 880 delay cells for hold and routed globally with no
+overflow; with repair kept from removing buffers (R47) the global route after
+repair stands at setup -63.2 ps (SS, accumulator registers) and hold +22.7 ps
+(SS) and +1.4 ps (FF), with no overflow. Its detailed routing was started at
+the end of the session and is not recorded. Every open item is listed in
+`signoff/pending`.
 
 The table compares the targets of the specification with the measured results.
 Each figure names its run (records in `runs/`, table in `runs/runs.rst`) or the
@@ -55,9 +65,10 @@ commit and command that gave it.
 | Target | Limit | Result | Source | State |
 |---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, placed tile | WNS >= -45 ps at placement | -12.5 ps | R13, commit b1726c3 | met |
-| Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -131.0 ps, scan ports (their func setup is now left out); -80.6 ps without them | R16, commit 2f34501 | open |
+| Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -97.7 ps (a dispatcher control register's fan-out, the snapshot valid input); R41, with the snapshot pins one channel higher, placed at -2.2 ps but did not route | R45, commits b6aa5a8 to 5d15073; R41, commit bfa9ea0 | open |
 | `signoff run` of the routed tile, all checks | SIGNOFF PASS | FAIL: 24 passed (DRC, LVS, IR, equivalence, gate-level bench, clocks' own items among them), slack and electrical open, clocks failed on a stale pending row (removed) | R38 on R32, `runs/top_clock_tree.rst` | open |
-| Setup, routed tile, sign-off | WNS >= 0 | -75.8 ps (SS, func), 153 endpoints | R38 sign-off | open (ECO R37 read -286.5 ps, being reworked) |
+| Setup, routed tile, sign-off | WNS >= 0 | -75.8 ps (SS, func), 153 endpoints | R38 sign-off | open |
+| Tile ECO, routed, its own extraction | WNS >= 0, hold >= 0 | R43: 0 router markers, setup -268.7 ps, hold -120.5 ps (FF): rerouted upper clock nets doubled their capacitance; R46 (clock wires kept): 0 markers, setup -299.8 ps, hold -48.0 ps (FF), the router rerouted the kept clock nets | R43, commit 03a966a; R46, commit 584c01a; `runs/closure.rst` | open |
 | Hold, routed tile, sign-off | WNS >= 0 | -12.3 ps (FF), sample-bus input ports, 21 endpoints | R38 sign-off | open |
 | Slew and capacitance, routed tile | within Liberty's limits | 361 pins over 0.32 ns at SS (worst 0.378 ns), one output 0.3 fF over | R38 sign-off | open |
 | Clock slew and port skew, routed tile | <= 60 ps at TT, <= 45.45 ps | 53.6 ps, 40.3 ps | R38 sign-off | met |
@@ -66,9 +77,10 @@ commit and command that gave it.
 | Tile static drop at its workload power | <= 0.4% (its share) | 0.266% (VDD), 0.285% (VSS), M5 straps at 2.7 um | R38 sign-off | met |
 | Tile clock insertion, SS / FF | measured | 457.7 / 258.5 ps, mean register arrival | R38 sign-off | recorded |
 | Tile DRC after detailed route | no markers | 0 | R32, `8_drt_summary.txt` | met |
-| Top clock tree, after hold repair | no negative slack | setup -142.6 ps (SS, snapshot inputs behind delay cells; -10.5 ps before legalization), hold +18.7 ps (SS) / -10.7 ps (FF), 876 delay cells | R35, `runs/top_clock_tree.rst` | open |
-| Top register clock arrival, SS / FF | measured | 761 to 909 ps (mean 816.7) / 485 to 584 ps (mean 513.4) | R35, `6_cts_clock.txt` | recorded |
-| Top global route with the rebuilt tree | no overflow | overflow left after 25 extra iterations, stopped | R36 | open |
+| Top clock tree, after hold repair | no negative slack | setup -58.9 ps (SS, snapshot valid input), hold +24.7 ps (SS) / -30.3 ps (FF, `sbus_in_valid[0]`), 880 delay cells, nothing lost to legalization | R45, `runs/closure.rst` | open |
+| Top register clock arrival, SS / FF | measured | 704.8 to 984.5 ps (mean 761.4) / 437.1 to 652.8 ps (mean 468.1) | R45, `6_cts_clock.txt` | recorded |
+| Top port registers within 5% of the period of the mean | <= 45.45 ps at every corner | on the tree of R41: every port group but the four sample-bus valid flops (up to +184.1 ps), the reset synchronizer (+62.9 ps) and 13 snapshot-valid registers (up to +50.7 ps) | R41, `flow/port_registers.tcl`, `runs/closure.rst` | open |
+| Top global route with the rebuilt tree | no overflow | 0 after 12 extra iterations with M7 derated 0.10 (R45); the incremental route after repair then stopped with GRT-0229; R47, with repair keeping its buffers, ends with no overflow at setup -63.2 ps (SS), hold +22.7 ps (SS) / +1.4 ps (FF) | R45, R47 (commit b1c9b98), `7_grt_summary.txt`, `runs/closure.rst` | met (global route); detailed route open |
 | Top routed, extracted | WNS >= 0 | setup -569.5 ps (SS), hold -263.3 ps (SS) / -174.5 ps (FF), no hold repair | R26, `build/bfw_top/9_final_summary.txt` | open |
 | Top DRC after detailed route | no markers | 0 | R26, `8_drt_summary.txt` | met (router) |
 | `signoff run` of the top, all checks | SIGNOFF PASS | FAIL: 22 passed (DRC, LVS, equivalence, IR among them); gatesim, crossings, slack, clocks, electrical, sdc, levels failed | R27 on R26, `runs/top_clock_tree.rst` | open |
@@ -88,7 +100,7 @@ commit and command that gave it.
 | Idle standard-cell power / full load | <= 15% | 3.7% of 249.6 mW (estimate) | `scripts/power_ratio.py` on the routed tile (R19, SPEF) and the placed top (R16) | met, top not routed |
 | Single-carrier power / full load | <= 35% | 9.0% (estimate) | same run | met, top not routed |
 | No SRAM enabled when idle | none | none | top bench `idle` assertion | met on RTL |
-| Static IR drop at 1.25 x full load, summed | <= 3% per rail | own check 7.76% on the flow's estimates (R22, R19); sign-off's figures, 0.285% (tile R32) and 0.891% (top R27), sum to 1.47% at 1.25 x | `scripts/ir_total.py`; R32 and R27 sign-off | open (own check) |
+| Static IR drop at 1.25 x full load, summed | <= 3% per rail | sign-off's figures, 0.285% (tile R38) and 0.891% (top R27), sum to 1.47% at 1.25 x; `scripts/ir_total.py` now reads them from the sign-off reports, and cannot run until the top's next sign-off run, since R27's report is not kept | R38 and R27 sign-off | open (own check) |
 | Tile cells (planned 30,000, bar 60,000) | estimate | 60,232 | R13 synthesis | plan corrected |
 | Top cells without tiles (planned 18,000, bar 36,000) | estimate | 44,031 | R16 synthesis | plan corrected |
 | Coverage, tile / top | >= 90% lines and branches | 100% / 100% (four reasoned exclusions at the top) | `signoff --only coverage` | met |
@@ -113,7 +125,7 @@ docutils, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: installs the packages, then runs `make ci` |
-| `make ci` | Model checks, documents, `signoff --only lock,design,bench,mutants,coverage` at both levels, the tile through placement, the floorplan check, `signoff --early` at both levels, and every own check on its bad input (about 50 minutes on 15 cores) |
+| `make ci` | Model checks, documents, `signoff --only lock,design,bench,mutants,coverage` at both levels, the tile through placement, the floorplan check, `signoff --early` at both levels, and every own check on its bad input (about an hour on 15 cores; 3,642 s at the last landing) |
 | `make place-bfw_tile` | One level to one stage (`synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `drt`, `final`, `gds`, `eco`) |
 | `make abstract-bfw_tile` | The tile's LEF and Liberty views, one session a corner, from the routed tile (`TILE_VIEW_STAGE=5_place` or `6_cts` for earlier views) |
 | `make ir-bfw_tile`, `make ir-bfw_top` | Static drop of a level at full load and at 1.25 times full load |
