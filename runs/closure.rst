@@ -2,7 +2,7 @@
 The tile's ECO and the top's channels, strips and tree
 ======================================================
 
-Runs R40 to R45. Timing is at SS with 5% OCV and 27 ps setup uncertainty
+Runs R40 to R48. Timing is at SS with 5% OCV and 27 ps setup uncertainty
 unless a corner is named; the flow's figures are its own (placement or
 global-route parasitics, or its own extraction after routing).
 
@@ -139,3 +139,17 @@ by itself would stick), and sit at the strips' outer corners, where the tile's
 feedthrough corridor brings the bus; the tree reaches them over 200 um of
 repeated wire. A branch of their own, balanced like the tile pins' chains, is
 the fix that this record leaves open.
+
+
+4 The summed static drop (R48)
+==============================
+
+``scripts/ir_total.py`` now takes each level's worst static drop from its
+sign-off report (``ir_drop_pct`` in ``report.json``), checks that every input
+the report hashed is unchanged, and scales the sum to 1.25 times full load.
+The top's report of R27 was no longer kept, so R48 ran
+``signoff run signoff/bfw_top.toml --only ir`` on the routed top R26 (2,101 s):
+PASS, 0.894% at the top's cells, fed over the 51 M9 bump shapes of each rail.
+With the tile's R38 report (0.285%) the check reads 1.25 x 1.179% = 1.47%
+against 3%: PASS. Its two bad inputs (a sum over the limit, and stale input
+hashes) fail as they should.

@@ -533,6 +533,17 @@ placed cell area over the core.
      - n/a
      - n/a
      - n/a
+   * - R48
+     - top
+     - R26, commit 166ed37
+     - signoff --only ir
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and
@@ -542,5 +553,5 @@ R05), ``top_datapath.rst`` (the Gram-Schmidt rate and the SRAM test access) and
 ``clock_tree_and_route.rst`` (R10 to R26), ``signoff.rst`` (the first full
 sign-off run of the routed tile, on R19) and ``top_clock_tree.rst`` (R27 to
 R39: the first full sign-off run of the top, its clock tree rebuilt, the
-tile's ECO and its denser grid) and ``closure.rst`` (R40 to R47: the tile's
+tile's ECO and its denser grid) and ``closure.rst`` (R40 to R48: the tile's
 ECO and why it lost its clock tree, the top's channels, pins and M7 derating).

@@ -32,9 +32,9 @@ markers. Its full `signoff` run on that database (R38, `runs/signoff.csv`,
 gate-level bench among them; setup (-75.8 ps at SS), hold (-12.3 ps at FF on
 sample-bus inputs) and slew (361 pins over 0.32 ns) stay open, so R32 stays
 the tile's final database. Its ECO on the extracted parasitics repairs all
-three in the flow (setup +0.3 ps, hold +10.0 ps), but three routed attempts
-missed (R37, R43: routed clean, then setup -286.5 and -268.7 ps; R39: stopped
-in routing). R43 showed the cause: rerouting the neighbours of changed cells
+three in the flow (setup +0.3 ps, hold +10.0 ps), but its routed attempts
+missed: R37 and R43 routed clean and then read setup -286.5 and -268.7 ps,
+and R39 stopped in routing. R43 showed the cause: rerouting the neighbours of changed cells
 also rerouted upper clock nets, which came back with up to twice their
 capacitance and clocked the scheduler's select register 170 ps late. R46 kept every
 clock wire and still read -299.8 ps: the router's repair passes rerouted the
@@ -44,9 +44,11 @@ open on R32 (`runs/closure.rst`).
 The top is routed with no router markers and streamed to GDS (R26), with the
 old clock tree and without hold repair. Its first full `signoff` run (R27)
 passed 22 checks, DRC and LVS among them, and failed gatesim, crossings,
-slack, clocks, electrical, sdc and levels. Crossings, gatesim, sdc, the scan
-ports' setup in `func` and the `test_mode` slew have been mended since, and
-pass in runs of those checks alone. The top's balanced clock tree (R35) did not
+slack, clocks, electrical, sdc and levels. Crossings, gatesim and sdc have
+been mended since and pass in runs of those checks alone (8 of 8, 24 of 24,
+and 21 of 21 in an early run); the scan ports' setup in `func` and the
+`test_mode` slew are mended in the constraints and the flow, but not yet
+judged on a routed top. The top's balanced clock tree (R35) did not
 route until its floorplan was mended (`runs/closure.rst`): soft blockages over
 the channels between tiles, cells that global placement leaves there moved to
 the spine, the snapshot and precoder pins moved to the channels that face the
@@ -100,7 +102,7 @@ commit and command that gave it.
 | Idle standard-cell power / full load | <= 15% | 3.7% of 249.6 mW (estimate) | `scripts/power_ratio.py` on the routed tile (R19, SPEF) and the placed top (R16) | met, top not routed |
 | Single-carrier power / full load | <= 35% | 9.0% (estimate) | same run | met, top not routed |
 | No SRAM enabled when idle | none | none | top bench `idle` assertion | met on RTL |
-| Static IR drop at 1.25 x full load, summed | <= 3% per rail | sign-off's figures, 0.285% (tile R38) and 0.891% (top R27), sum to 1.47% at 1.25 x; `scripts/ir_total.py` now reads them from the sign-off reports, and cannot run until the top's next sign-off run, since R27's report is not kept | R38 and R27 sign-off | open (own check) |
+| Static IR drop at 1.25 x full load, summed | <= 3% per rail | 1.47%: 1.25 x (0.285% in the tile + 0.894% in the top's grid), from the sign-off reports | `scripts/ir_total.py` PASS on the tile's R38 report and the top's R48 report (`signoff --only ir` on R26) | met |
 | Tile cells (planned 30,000, bar 60,000) | estimate | 60,232 | R13 synthesis | plan corrected |
 | Top cells without tiles (planned 18,000, bar 36,000) | estimate | 44,031 | R16 synthesis | plan corrected |
 | Coverage, tile / top | >= 90% lines and branches | 100% / 100% (four reasoned exclusions at the top) | `signoff --only coverage` | met |
