@@ -28,6 +28,10 @@ LIMIT_PCT = 3.0
 LOAD_SCALE = 1.25
 
 
+class StaleReport(Exception):
+    pass
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -57,9 +61,9 @@ def read_report(path, level, fresh):
         for name, digest in inputs.items():
             full = os.path.join(ROOT, name)
             if not os.path.isfile(full):
-                raise CheckError(f"{path}: input {name} is missing")
+                raise StaleReport(f"{path}: input {name} is missing")
             if sha256(full) != digest:
-                raise CheckError(f"{path}: input {name} changed since the run")
+                raise StaleReport(f"{path}: input {name} changed since the run")
     return drop
 
 
@@ -73,8 +77,12 @@ def main():
 
     def body():
         fresh = not arguments.no_freshness
-        tile = read_report(arguments.tile, "bfw_tile", fresh)
-        top = read_report(arguments.top, "bfw_top", fresh)
+        # A report of other files than those built fails the check.
+        try:
+            tile = read_report(arguments.tile, "bfw_tile", fresh)
+            top = read_report(arguments.top, "bfw_top", fresh)
+        except StaleReport as error:
+            verdict(False, "ir_drop_total", "n/a", f"stale sign-off report: {error}")
         summed = LOAD_SCALE * (tile + top)
         verdict(summed <= LIMIT_PCT, "ir_drop_total", f"{summed:.2f}%",
                 f"against {LIMIT_PCT}% at {LOAD_SCALE} times full load: {LOAD_SCALE} x "
