@@ -137,8 +137,32 @@ Group               Registers  SS offset (ps)     FF offset (ps)
 The four valid flops of the sample bus run on the free clock (a valid gated
 by itself would stick), and sit at the strips' outer corners, where the tile's
 feedthrough corridor brings the bus; the tree reaches them over 200 um of
-repeated wire. A branch of their own, balanced like the tile pins' chains, is
-the fix that this record leaves open.
+repeated wire. Two fixes were tried in the tree stage: moving late port
+registers up their branch (R42) made the corner flops later still and gave
+the reset synchronizer's clock pin 299.5 ps of slew, and a measured branch of
+their own from the nearest clock gate's input (R45) was stopped when its port
+search had not ended after 15 minutes; both are out of the flow.
+
+On the tree of R45, after the global route and repair of R47 (placement
+parasitics, M5 clock wires), the sample bus's data registers (1,024), the
+eigenvector store's response registers (128) and every ring register lie
+within 45.45 ps of the mean at both corners, but these do not:
+
+==============================================  ==========  ===============  ===============
+Group                                           Registers   SS offset (ps)   FF offset (ps)
+==============================================  ==========  ===============  ===============
+``ev_req_*``                                    41          +79.8 to +80.6   +62.4 to +63.1
+``snap_data``                                   102 of 192  down to -56.5    within
+``snap_valid``, ``snap_close``, ``snap_ready``  14          +42.6 to +73.6   up to +52.5
+``snap_slot``                                   6           within           +46.3 to +48.0
+``sbus_in_valid``, ``sbus_out_valid``           4           +78.4 to +223.0  +61.0 to +184.5
+``rst_n``                                       1           +98.3            +65.9
+==============================================  ==========  ===============  ===============
+
+With the snapshot and precoder pins now at the lowest channels, their
+registers sit at the ends of the register tree's branches, so the port skew
+that R41's tree had nearly met is open again: balancing the port registers'
+branches against the mean is the tree work that the top still needs.
 
 
 4 The summed static drop (R48)

@@ -81,7 +81,7 @@ commit and command that gave it.
 | Tile DRC after detailed route | no markers | 0 | R32, `8_drt_summary.txt` | met |
 | Top clock tree, after hold repair | no negative slack | setup -58.9 ps (SS, snapshot valid input), hold +24.7 ps (SS) / -30.3 ps (FF, `sbus_in_valid[0]`), 880 delay cells, nothing lost to legalization | R45, `runs/closure.rst` | open |
 | Top register clock arrival, SS / FF | measured | 704.8 to 984.5 ps (mean 761.4) / 437.1 to 652.8 ps (mean 468.1) | R45, `6_cts_clock.txt` | recorded |
-| Top port registers within 5% of the period of the mean | <= 45.45 ps at every corner | on the tree of R41: every port group but the four sample-bus valid flops (up to +184.1 ps), the reset synchronizer (+62.9 ps) and 13 snapshot-valid registers (up to +50.7 ps) | R41, `flow/port_registers.tcl`, `runs/closure.rst` | open |
+| Top port registers within 5% of the period of the mean | <= 45.45 ps at every corner | R45's tree (after R47's global route): sample-bus data, eigenvector responses and ring within; precoder requests +80.6 ps, 102 snapshot data registers -56.5 ps, snapshot controls +73.6 ps, the four valid flops up to +223.0 ps, the reset synchronizer +98.3 ps (SS); R41's tree had only the valid flops, the synchronizer and 13 snapshot-valid registers over | R45/R47 and R41, `flow/port_registers.tcl`, `runs/closure.rst` | open |
 | Top global route with the rebuilt tree | no overflow | 0 after 12 extra iterations with M7 derated 0.10 (R45); the incremental route after repair then stopped with GRT-0229; R47, with repair keeping its buffers, ends with no overflow at setup -63.2 ps (SS), hold +22.7 ps (SS) / +1.4 ps (FF) | R45, R47 (commit b1c9b98), `7_grt_summary.txt`, `runs/closure.rst` | met (global route); detailed route open |
 | Top routed, extracted | WNS >= 0 | setup -569.5 ps (SS), hold -263.3 ps (SS) / -174.5 ps (FF), no hold repair | R26, `build/bfw_top/9_final_summary.txt` | open |
 | Top DRC after detailed route | no markers | 0 | R26, `8_drt_summary.txt` | met (router) |
