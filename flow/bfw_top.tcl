@@ -110,12 +110,11 @@ set register_tree_macros  {fakeram_256x128}
 set macro_clock_pin       clk
 set hold_margin           10
 
-# Ungated registers on port paths later than the registers' mean by more
-# than port_register_window (ps) can get a branch of their own from the
-# nearest clock gate's input (cts.tcl). Left unset: in run R45 the search
-# for the port registers had not ended 15 minutes into the tree stage, where
-# the same search took about 3 minutes on a stored tree, and the run was
-# stopped.
+# Port registers are balanced to 30 ps of the registers' mean on placement
+# parasitics, which leaves 15 ps of sign-off's 45.45 ps for routing.
+# Late groups tap the tree higher with a repeater every 60 um (cts.tcl).
+set port_register_window  30
+set port_branch_repeat    60
 
 # Input ports need up to 160 ps of hold at the slow corner (the SDC counts
 # them from the registers' mean arrival of about 820 ps, both clock paths

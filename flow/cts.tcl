@@ -10,6 +10,13 @@ set_parasitics
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
+# Registers on port paths, found before the tree: on a built tree the same
+# search took minutes (run R45).
+if {[info exists port_register_window]} {
+  source [file dirname [info script]]/port_paths.tcl
+  set port_registers [port_path_registers]
+}
+
 # The platform's clock wire estimate (51 ohm/um) is far above M5's, on
 # which the trunks run.
 set_wire_rc -clock -layer $clock_wire_layer
@@ -333,125 +340,341 @@ if {[llength $tile_pins]} {
 }
 
 # ----------------------------------------------------------------------------
-# Ungated registers on port paths
+# Registers on port paths
 # ----------------------------------------------------------------------------
 
 # Sign-off holds the registers on port paths within 5% of the period of the
-# registers' mean arrival, at every corner. The sample-bus valid flops run on
-# the free clock and sit at the strips' outer corners, 200 um from the tree,
-# which reached them over repeated wire up to 184 ps after the mean (run
-# R41); moving them up that branch made them later still (run R42). A level
-# that sets port_register_window (ps) gives each ungated port register that
-# is later than the mean by more than that a branch of its own: its clock
-# pin joins the clock input of the nearest clock gate, whose gated registers
-# the tree has balanced, and clock buffers are added at the register, one at
-# a time and measured, until it reaches the mean. The wires and buffers that
-# fed it alone are removed.
-proc ungated {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver "NULL"
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver $other
-      }
+# registers' mean arrival, at every corner. Where a level sets
+# port_register_window (ps, on placement parasitics, inside sign-off's limit
+# to leave room for routing), the port registers outside it are balanced by
+# clock net. Each group gets a branch buffer of its own. A late group's
+# branch taps the tree higher, with a repeater every port_branch_repeat um,
+# and an early group gets clock buffers in front of it. The choice is
+# predicted from the taps' arrivals and a stage delay, then corrected by a
+# buffer or a tap in measured rounds, all groups at once, since a timing
+# update of the top takes about a minute. The repeaters that
+# -repair_clock_nets adds after balancing had made the precoder request
+# registers 80 ps and the strip corners' valid flops 223 ps later than the
+# mean (run R45).
+proc group_offsets {pins means} {
+  set low 1.0
+  set high -1.0
+  foreach pin $pins {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {corner time} [dict get $found clk] {
+      set offset [expr {$time - [dict get $means $corner]}]
+      set low [expr {min($low, $offset)}]
+      set high [expr {max($high, $offset)}]
     }
-    if {$driver eq "NULL"} {
-      return 1
-    }
-    set master [[[$driver getInst] getMaster] getName]
-    if {[string match ICG* $master]} {
-      return 0
-    }
-    if {![string match BUF* $master]} {
-      return 0
-    }
-    set iterm [[$driver getInst] findITerm A]
   }
-  return 0
+  return [list $low $high]
 }
-proc remove_dangling {net} {
-  # A net left without loads loses its driving buffer, and so on upwards.
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set loads 0
-    set source "NULL"
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set source [$other getInst]
-      } else {
-        incr loads
-      }
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
-    if {$loads || $source eq "NULL" || ![string match BUF* [[$source getMaster] getName]]} {
-      return
-    }
-    set next [[$source findITerm A] getNet]
-    odb::dbInst_destroy $source
-    odb::dbNet_destroy $net
-    set net $next
   }
+  return "NULL"
 }
+
+proc location_of {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc tap_stages {location tap} {
+  global port_branch_repeat
+  lassign [location_of [dict get $tap inst]] tx ty
+  lassign $location bx by
+  return [expr {int((abs($bx - $tx) + abs($by - $ty)) / $port_branch_repeat)}]
+}
+
+# A clock buffer in front of the pins, returned as its instance
+proc add_clock_buffer {pins location} {
+  global clock_buffer port_buffer_count
+  incr port_buffer_count
+  set name port_branch_$port_buffer_count
+  insert_buffer -buffer_cell $clock_buffer -load_pins $pins -buffer_name $name -net_name $name -location $location
+  return [net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]]
+}
+
+# Repeaters in front of the branch, spread from the tap's driver towards
+# it, the first nearest the tap
+proc add_repeaters {branch tap} {
+  global port_branch_repeat
+  lassign [location_of [dict get $tap inst]] tx ty
+  lassign [location_of $branch] bx by
+  set stages [tap_stages [location_of $branch] $tap]
+  set repeaters {}
+  for {set k 1} {$k <= $stages} {incr k} {
+    set point [list [expr {$tx + ($bx - $tx) * $k / ($stages + 1.0)}] [expr {$ty + ($by - $ty) * $k / ($stages + 1.0)}]]
+    lappend repeaters [add_clock_buffer [list [get_pins [$branch getName]/A]] $point]
+  }
+  return $repeaters
+}
+
+# Edits after the insertions go through the timer's network commands, and
+# the estimate is made again once they are all done: a buffer inserted on
+# a stale estimate stops with EST-0104.
+# Tap nets can carry escaped names, so the timer's objects are passed.
+proc remove_clock_buffer {inst} {
+  set name [$inst getName]
+  set input_pin [get_pins $name/A]
+  set output_pin [get_pins $name/Y]
+  set input [get_nets -of_objects $input_pin]
+  set output [get_nets -of_objects $output_pin]
+  foreach pin [get_pins -quiet -of_objects $output] {
+    if {[get_full_name [get_cells -of_objects $pin]] ne $name} {
+      disconnect_pin $output $pin
+      connect_pin $input $pin
+    }
+  }
+  disconnect_pin $input $input_pin
+  disconnect_pin $output $output_pin
+  delete_instance [get_cells $name]
+  delete_net $output
+}
+
+proc move_input {inst tap} {
+  set pin [get_pins [$inst getName]/A]
+  disconnect_pin [get_nets -of_objects $pin] $pin
+  connect_pin [dict get $tap net] $pin
+}
+
 if {[info exists port_register_window]} {
-  set dbu [$block getDbUnitsPerMicron]
-  source [file dirname [info script]]/port_paths.tcl
-  set port_registers [port_path_registers]
   set window [expr {$port_register_window * 1e-12}]
+  set port_buffer_count 0
   lassign [::clock_arrival::measure clk] name pins means
   set scene [slow_scene $means]
-  # Gates of the core clock only: a ring gate's input carries ring_clk.
-  set gates {}
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] &&
-        ![catch {pin_arrival [get_pins [$inst getName]/CLK] $scene}]} {
-      lappend gates $inst
-    }
+
+  # Stage delays at each corner, scaled from the slow one's: a clock buffer
+  # beside its registers, and a repeater with its share of wire
+  set buffer_step {}
+  set repeater_step {}
+  dict for {corner mean} $means {
+    dict set buffer_step $corner [expr {23e-12 * $mean / [dict get $means $scene]}]
+    dict set repeater_step $corner [expr {32e-12 * $mean / [dict get $means $scene]}]
   }
-  set late {}
+
+  set groups {}
   dict for {pin corners} $pins {
-    set inst [get_full_name [get_cells -of_objects $pin]]
-    if {![dict exists $port_registers $inst]} {
+    if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
       continue
     }
-    set offset [expr {[dict get $corners $scene] - [dict get $means $scene]}]
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$offset > $window && [ungated $iterm]} {
-      lappend late $pin $iterm $offset
-    }
-  }
-  set channel [open $results/6_cts_port_branches.txt w]
-  puts $channel [format "%-44s %-44s %10s %10s %8s" register "clock gate" "before (ps)" "after (ps)" buffers]
-  foreach {pin iterm offset} $late {
-    lassign [[$iterm getInst] getLocation] x y
-    set nearest "NULL"
-    set best 1e30
-    foreach gate $gates {
-      lassign [$gate getLocation] gx gy
-      set distance [expr {abs($gx - $x) + abs($gy - $y)}]
-      if {$distance < $best} {
-        set best $distance
-        set nearest $gate
+    dict for {corner time} $corners {
+      if {abs($time - [dict get $means $corner]) > $window} {
+        dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+        break
       }
     }
-    if {$nearest eq "NULL"} {
+  }
+
+  # Clock gate inputs, which lie early and spread over the die, are taps
+  # for every late group
+  set gate_taps {}
+  foreach cell [get_cells -filter "ref_name =~ ICG*"] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $found clk]} {
+      lappend gate_taps [dict create net [get_nets -of_objects $pin] pin $pin inst [sta::sta_to_db_inst $cell] \
+        arrival [dict get $found clk]]
+    }
+  }
+
+  # The predicted offsets of a group at each corner on a tap (-1 for its
+  # own net) with a number of delay buffers, the stages scaled by factor
+  proc predicted_offsets {entry tap extra factor} {
+    global means buffer_step repeater_step
+    set found {}
+    dict for {corner mean} $means {
+      set delay [expr {$factor * ((1 + $extra) * [dict get $buffer_step $corner])}]
+      if {$tap < 0} {
+        set base [dict get $entry centre $corner]
+      } else {
+        set candidate [lindex [dict get $entry taps] $tap]
+        set delay [expr {$delay + $factor * [tap_stages [dict get $entry location] $candidate] * [dict get $repeater_step $corner]}]
+        set base [expr {[dict get $candidate arrival $corner] - $mean}]
+      }
+      dict set found $corner [expr {$base + $delay}]
+    }
+    return $found
+  }
+  proc best_choice {entry factor} {
+    set best_cost 1e30
+    set choice {-1 0}
+    set candidates -1
+    if {[dict get $entry late]} {
+      set candidates {}
+      for {set k 0} {$k < [llength [dict get $entry taps]]} {incr k} {
+        lappend candidates $k
+      }
+    }
+    foreach tap $candidates {
+      for {set extra 0} {$extra <= 6} {incr extra} {
+        set cost 0.0
+        dict for {corner offset} [predicted_offsets $entry $tap $extra $factor] {
+          set cost [expr {max($cost, abs($offset) + [dict get $entry spread] / 2)}]
+        }
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set choice [list $tap $extra]
+        }
+      }
+    }
+    return $choice
+  }
+  proc group_centre {pins means} {
+    set found {}
+    foreach pin $pins {
+      dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
+        dict lappend found $corner [expr {$time - [dict get $means $corner]}]
+      }
+    }
+    return [dict map {corner values} $found {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  }
+
+  set dbu [$block getDbUnitsPerMicron]
+  set state {}
+  dict for {net_name group} $groups {
+    lassign [group_offsets $group $means] low high
+    set sx 0.0
+    set sy 0.0
+    foreach pin $group {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found ix iy
+      set sx [expr {$sx + $ix / double($dbu)}]
+      set sy [expr {$sy + $iy / double($dbu)}]
+    }
+    set location [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+
+    # Taps up the tree through clock buffers, then the clock gate inputs
+    set taps {}
+    set net [get_nets -of_objects [lindex $group 0]]
+    for {set depth 0} {$depth < 10} {incr depth} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {![llength $driver] || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        break
+      }
+      set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]]
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {![llength $driver]} {
+        break
+      }
+      set found [::clock_arrival::at_vertex [lindex [$driver vertices] 0] rise]
+      lappend taps [dict create net $net pin $driver inst [sta::sta_to_db_inst [get_cells -of_objects $driver]] \
+        arrival [dict get $found clk]]
+    }
+    set entry [dict create group $group location $location taps [concat $taps $gate_taps] \
+      late [expr {$high > $window}] spread [expr {$high - $low}] centre [group_centre $group $means] \
+      branch NULL delays {} repeaters {} tap -1 extra 0 before [list $low $high]]
+    if {[dict get $entry late] && ![llength [dict get $entry taps]]} {
       continue
     }
-    set old [$iterm getNet]
-    $iterm disconnect
-    $iterm connect [[$nearest findITerm CLK] getNet]
-    remove_dangling $old
-    estimate_parasitics -placement
-    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    set name [get_full_name [get_cells -of_objects $pin]]
-    regsub -all {[^A-Za-z0-9_]} $name _ tag
-    set count 0
-    set mean [dict get $means $scene]
-    while {$count < 12 && [pin_arrival $pin $scene] < $mean - 10e-12} {
-      insert_buffer -buffer_cell $clock_buffer -load_pins [list $pin] \
-        -buffer_name port_branch_${count}_$tag -net_name port_branch_${count}_$tag -location $location
-      incr count
-      estimate_parasitics -placement
+    lassign [best_choice $entry 1.0] tap extra
+    dict set entry tap $tap
+    dict set entry extra $extra
+    dict set state $net_name $entry
+  }
+
+  # Insertions first, then the taps joined, then one estimate
+  dict for {net_name entry} $state {
+    set group [dict get $entry group]
+    set location [dict get $entry location]
+    set branch [add_clock_buffer $group $location]
+    set delays {}
+    for {set k 0} {$k < [dict get $entry extra]} {incr k} {
+      lappend delays [add_clock_buffer $group $location]
     }
-    puts $channel [format "%-44s %-44s %10.1f %10.1f %8d" $name [$nearest getName] [expr {1e12 * $offset}] \
-      [expr {1e12 * ([pin_arrival $pin $scene] - $mean)}] $count]
+    set repeaters {}
+    if {[dict get $entry tap] >= 0} {
+      set repeaters [add_repeaters $branch [lindex [dict get $entry taps] [dict get $entry tap]]]
+    }
+    dict set state $net_name branch $branch
+    dict set state $net_name delays $delays
+    dict set state $net_name repeaters $repeaters
+  }
+  dict for {net_name entry} $state {
+    if {[dict get $entry tap] >= 0} {
+      set head [lindex [concat [dict get $entry repeaters] [dict get $entry branch]] 0]
+      move_input $head [lindex [dict get $entry taps] [dict get $entry tap]]
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+
+  # Corrections, all groups at once: an early group gains a delay buffer,
+  # a late one loses one, or moves to the tap that its measured stage delay
+  # now predicts best
+  for {set round 1} {$round <= 3} {incr round} {
+    dict for {net_name entry} $state {
+      dict set state $net_name after [group_offsets [dict get $entry group] $means]
+      dict set state $net_name measured [group_centre [dict get $entry group] $means]
+    }
+    set retaps {}
+    set removals {}
+    set changed 0
+    dict for {net_name entry} $state {
+      lassign [dict get $entry after] low high
+      if {$low < -$window && $high <= $window} {
+        dict lappend state $net_name delays [add_clock_buffer [dict get $entry group] [dict get $entry location]]
+        incr changed
+      } elseif {$high > $window && $low >= -$window} {
+        if {[llength [dict get $entry delays]]} {
+          lappend removals [lindex [dict get $entry delays] end]
+          dict set state $net_name delays [lrange [dict get $entry delays] 0 end-1]
+          incr changed
+        } elseif {[dict get $entry tap] >= 0} {
+          set predicted [dict get [predicted_offsets $entry [dict get $entry tap] 0 1.0] $scene]
+          set base [expr {[dict get [lindex [dict get $entry taps] [dict get $entry tap]] arrival $scene] - [dict get $means $scene]}]
+          set factor [expr {max(0.7, min(2.0, ([dict get $entry measured $scene] - $base) / ($predicted - $base)))}]
+          lassign [best_choice $entry $factor] tap extra
+          if {$tap != [dict get $entry tap]} {
+            set repeaters [add_repeaters [dict get $entry branch] [lindex [dict get $entry taps] $tap]]
+            set delays {}
+            for {set k 0} {$k < $extra} {incr k} {
+              lappend delays [add_clock_buffer [dict get $entry group] [dict get $entry location]]
+            }
+            dict set state $net_name delays $delays
+            lappend retaps $net_name $tap $repeaters
+            incr changed
+          }
+        }
+      }
+    }
+    foreach {net_name tap repeaters} $retaps {
+      set head [lindex [concat $repeaters [dict get $state $net_name branch]] 0]
+      move_input $head [lindex [dict get $state $net_name taps] $tap]
+      foreach repeater [lreverse [dict get $state $net_name repeaters]] {
+        remove_clock_buffer $repeater
+      }
+      dict set state $net_name repeaters $repeaters
+      dict set state $net_name tap $tap
+    }
+    foreach inst $removals {
+      remove_clock_buffer $inst
+    }
+    if {!$changed} {
+      break
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+
+  set channel [open $results/6_cts_port_branches.txt w]
+  puts $channel [format "%-40s %9s %10s %10s %10s %10s %-28s %7s %10s" "clock net" registers \
+    "low (ps)" "high (ps)" "low after" "high after" tap delays repeaters]
+  dict for {net_name entry} $state {
+    lassign [dict get $entry before] low_before high_before
+    lassign [group_offsets [dict get $entry group] $means] low high
+    set tap_name -
+    if {[dict get $entry tap] >= 0} {
+      set tap_name [get_full_name [dict get [lindex [dict get $entry taps] [dict get $entry tap]] net]]
+    }
+    puts $channel [format "%-40s %9d %10.1f %10.1f %10.1f %10.1f %-28s %7d %10d" $net_name [llength [dict get $entry group]] \
+      [expr {1e12 * $low_before}] [expr {1e12 * $high_before}] [expr {1e12 * $low}] [expr {1e12 * $high}] \
+      $tap_name [llength [dict get $entry delays]] [llength [dict get $entry repeaters]]]
   }
   close $channel
   detailed_placement
