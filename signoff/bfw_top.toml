@@ -91,6 +91,15 @@ from   = ["u_cdc.cell_*"]
 to     = ["u_ring.cell_*"]
 reason = "SRAM read word, held by u_cdc.u_read_gate and loaded by the ring only when the access request's synchronized acknowledge has returned"
 
+# The func SDC leaves the scan inputs' setup untimed, so the scan inputs
+# that pass straight to the tiles' scan pins count as asynchronous there.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_tile_e*.scan_in", "u_tile_w*.scan_in"]
+modes  = ["func"]
+reason = "in func scan_en is held 0, so the tiles' scan flops load their functional inputs and scan_in carries no data; each scan_in port reaches only scan inputs (scripts/scan_ports.py), and the chains are timed in shift"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
