@@ -389,7 +389,7 @@ proc tap_stages {location tap} {
   global port_branch_repeat
   lassign [location_of [dict get $tap inst]] tx ty
   lassign $location bx by
-  return [expr {int((abs($bx - $tx) + abs($by - $ty)) / $port_branch_repeat)}]
+  return [expr {1 + int((abs($bx - $tx) + abs($by - $ty)) / $port_branch_repeat)}]
 }
 
 # A clock buffer in front of the pins, returned as its instance
@@ -402,15 +402,16 @@ proc add_clock_buffer {pins location} {
 }
 
 # Repeaters in front of the branch, spread from the tap's driver towards
-# it, the first nearest the tap
+# it. The first stands at the driver, so that the tap net gains one input
+# and no long wire, and the other registers behind the tap keep their
+# arrival.
 proc add_repeaters {branch tap} {
-  global port_branch_repeat
   lassign [location_of [dict get $tap inst]] tx ty
   lassign [location_of $branch] bx by
   set stages [tap_stages [location_of $branch] $tap]
   set repeaters {}
-  for {set k 1} {$k <= $stages} {incr k} {
-    set point [list [expr {$tx + ($bx - $tx) * $k / ($stages + 1.0)}] [expr {$ty + ($by - $ty) * $k / ($stages + 1.0)}]]
+  for {set k 0} {$k < $stages} {incr k} {
+    set point [list [expr {$tx + ($bx - $tx) * $k / double($stages)}] [expr {$ty + ($by - $ty) * $k / double($stages)}]]
     lappend repeaters [add_clock_buffer [list [get_pins [$branch getName]/A]] $point]
   }
   return $repeaters
