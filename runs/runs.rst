@@ -544,6 +544,61 @@ placed cell area over the core.
      - n/a
      - n/a
      - n/a
+   * - R47
+     - top
+     - R45's tree, commit b1c9b98
+     - detailed route and extraction (continued)
+     - -85.2 (extracted)
+     - -10.9
+     - +7.1 (SS), -16.5 (FF)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - R50
+     - top
+     - R47, commit af6968a
+     - signoff, every check but bench, coverage, mutants, DRC
+     - -85.2 (sign-off)
+     - n/a
+     - -29.8 (FF), -187.5 (SS, shift)
+     - n/a
+     - n/a
+     - 44,208
+     - n/a
+   * - R50x
+     - top
+     - R47, commit a9b4ccd
+     - signoff --only crossings
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R51
+     - top
+     - R45's placement, commit 9e3a817
+     - clock tree with port registers balanced; global route stopped
+     - -110.0 after the tree
+     - -1.1
+     - +21.5 (SS), +9.9 (FF)
+     - 119 after 50 extra iterations
+     - n/a
+     - n/a
+     - n/a
+   * - R52
+     - top
+     - R45's placement, commit 364f040
+     - clock tree, repeater at each tap; global route
+     - -112.3 after the tree
+     - -0.8
+     - +21.5 (SS), +10.0 (FF)
+     - see runs/top_route.rst
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and
@@ -553,5 +608,7 @@ R05), ``top_datapath.rst`` (the Gram-Schmidt rate and the SRAM test access) and
 ``clock_tree_and_route.rst`` (R10 to R26), ``signoff.rst`` (the first full
 sign-off run of the routed tile, on R19) and ``top_clock_tree.rst`` (R27 to
 R39: the first full sign-off run of the top, its clock tree rebuilt, the
-tile's ECO and its denser grid) and ``closure.rst`` (R40 to R48: the tile's
-ECO and why it lost its clock tree, the top's channels, pins and M7 derating).
+tile's ECO and its denser grid), ``closure.rst`` (R40 to R48: the tile's
+ECO and why it lost its clock tree, the top's channels, pins and M7 derating)
+and ``top_route.rst`` (R47's detailed route, its sign-off run R50, the own
+checks on it, and the port registers balanced in the tree stage, R51 and R52).

@@ -65,6 +65,9 @@ puts "FLAT leaves $leaves"
 
 {spef}
 set ::env(SIGNOFF_MODE) {mode}
+# The port budgets count from the registers' mean arrival only on a built
+# tree: without this the ports were timed from an ideal clock edge.
+set ::clock_tree_built {built}
 read_sdc {sdc}
 {propagate}
 
@@ -91,6 +94,7 @@ def session(work, corner, mode, netlists, parasitics, routed, timeout):
                                         top=netlists["bfw_top"], tiles=" ".join(TILES), spef="\n".join(spef),
                                         mode=mode, sdc=os.path.join(ROOT, "constraints", "bfw_top.sdc"),
                                         propagate="set_propagated_clock [all_clocks]" if routed else "",
+                                        built=1 if routed else 0,
                                         check=check, report=os.path.join(work, f"{stem}_paths.txt")))
         handle.write("exit\n")
     started = time.time()

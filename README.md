@@ -15,8 +15,8 @@ eleven 256x128 SRAMs.
 The picture is the routed tile of run R32 (`runs/top_clock_tree.rst`): the
 vectoring CORDIC and link logic along the west interface edge, the matrix and
 vector banks, the rotator and the sample-bus feedthrough at the east edge.
-The routed top of run R26 is in `runs/bfw_top_route.png`, and the placed top
-of run R45 (snapshot pins in the lowest west channel, accumulator in red, the
+The routed top of run R47 is in `runs/bfw_top_route.png`, and its placement
+(R45: snapshot pins in the lowest west channel, accumulator in red, the
 Gram-Schmidt unit in blue) in `runs/bfw_top_place.png`.
 
 ## Status
@@ -41,24 +41,19 @@ clock wire and still read -299.8 ps: the router's repair passes rerouted the
 kept upper clock nets as well. After four misses the tile's timing stays
 open on R32 (`runs/closure.rst`).
 
-The top is routed with no router markers and streamed to GDS (R26), with the
-old clock tree and without hold repair. Its first full `signoff` run (R27)
-passed 22 checks, DRC and LVS among them, and failed gatesim, crossings,
-slack, clocks, electrical, sdc and levels. Crossings, gatesim and sdc have
-been mended since and pass in runs of those checks alone (8 of 8, 24 of 24,
-and 21 of 21 in an early run); the scan ports' setup in `func` and the
-`test_mode` slew are mended in the constraints and the flow, but not yet
-judged on a routed top. The top's balanced clock tree (R35) did not
-route until its floorplan was mended (`runs/closure.rst`): soft blockages over
-the channels between tiles, cells that global placement leaves there moved to
-the spine, the snapshot and precoder pins moved to the channels that face the
-open south half of the spine, placement density 0.40 and M7 derated less over
-the tiles. R45 placed with 880 delay cells for hold and routed globally with no
-overflow; with repair kept from removing buffers (R47) the global route after
-repair stands at setup -63.2 ps (SS, accumulator registers) and hold +22.7 ps
-(SS) and +1.4 ps (FF), with no overflow. Its detailed routing was started at
-the end of the session and is not recorded. Every open item is listed in
-`signoff/pending`.
+The top with the balanced tree is routed with no router markers and streamed
+to GDS (R47, `runs/top_route.rst`). Its `signoff` run R50 (every check but the
+bench, coverage, mutants and DRC) passes 19 checks, LVS, equivalence,
+gatesim, IR, routing and sdc among them. Slack (setup -85.2 ps at SS, hold
+-29.8 ps at FF on `sbus_in_valid[0]`, and -187.5 ps in `shift` on the reset
+synchronizer), clocks (port skew 281.5 ps, clock-pin slew 240.7 ps at TT),
+electrical (60 pins over 0.32 ns) and levels (the tile) stay open. Its
+crossings failure (the scan inputs that feed the tiles directly) is mended in
+the configuration and passes alone (R50x); its goals check had no bench
+figures, since the bench was not in the run. The tree stage now balances the
+registers on port paths (R51: every group within 30 ps on placement
+parasitics), but no routed top has that tree yet. Every open item is listed
+in `signoff/pending`.
 
 The table compares the targets of the specification with the measured results.
 Each figure names its run (records in `runs/`, table in `runs/runs.rst`) or the
@@ -81,28 +76,30 @@ commit and command that gave it.
 | Tile DRC after detailed route | no markers | 0 | R32, `8_drt_summary.txt` | met |
 | Top clock tree, after hold repair | no negative slack | setup -58.9 ps (SS, snapshot valid input), hold +24.7 ps (SS) / -30.3 ps (FF, `sbus_in_valid[0]`), 880 delay cells, nothing lost to legalization | R45, `runs/closure.rst` | open |
 | Top register clock arrival, SS / FF | measured | 704.8 to 984.5 ps (mean 761.4) / 437.1 to 652.8 ps (mean 468.1) | R45, `6_cts_clock.txt` | recorded |
-| Top port registers within 5% of the period of the mean | <= 45.45 ps at every corner | R45's tree (after R47's global route): sample-bus data, eigenvector responses and ring within; precoder requests +80.6 ps, 102 snapshot data registers -56.5 ps, snapshot controls +73.6 ps, the four valid flops up to +223.0 ps, the reset synchronizer +98.3 ps (SS); R41's tree had only the valid flops, the synchronizer and 13 snapshot-valid registers over | R45/R47 and R41, `flow/port_registers.tcl`, `runs/closure.rst` | open |
-| Top global route with the rebuilt tree | no overflow | 0 after 12 extra iterations with M7 derated 0.10 (R45); the incremental route after repair then stopped with GRT-0229; R47, with repair keeping its buffers, ends with no overflow at setup -63.2 ps (SS), hold +22.7 ps (SS) / +1.4 ps (FF) | R45, R47 (commit b1c9b98), `7_grt_summary.txt`, `runs/closure.rst` | met (global route); detailed route open |
-| Top routed, extracted | WNS >= 0 | setup -569.5 ps (SS), hold -263.3 ps (SS) / -174.5 ps (FF), no hold repair | R26, `build/bfw_top/9_final_summary.txt` | open |
-| Top DRC after detailed route | no markers | 0 | R26, `8_drt_summary.txt` | met (router) |
-| `signoff run` of the top, all checks | SIGNOFF PASS | FAIL: 22 passed (DRC, LVS, equivalence, IR among them); gatesim, crossings, slack, clocks, electrical, sdc, levels failed | R27 on R26, `runs/top_clock_tree.rst` | open |
-| Top static drop at its workload power | <= 2.0% (its share) | 0.883% (VDD), 0.891% (VSS) at 263.14 mW | R27 sign-off | met |
-| Top DRC and LVS, sign-off | pass | pass | R27 sign-off | met |
-| Flat timing across both levels | no negative slack | func setup -1,156.7 ps (SS), func hold -764.1 ps (FF), shift hold -707.3 ps (FF, 157 endpoints), shift setup met; both routed with every copy's parasitics, the top with its old tree | `scripts/flat_timing.py` on R32 and R26 | open |
+| Top port registers within 5% of the period of the mean | <= 45.45 ps at every corner | routed R47: 281.5 ps at SS, 214 of 1,405 over (worst a strip corner's valid flop); the tree stage's balancing (R51, R52) brings every group within -20.7 to +25.3 ps on placement parasitics, not yet routed | R50 sign-off on R47; R51 and R52, `6_cts_port_branches.txt`, `runs/top_route.rst` | open |
+| Top clock-pin slew | <= 60 ps at TT | 240.7 ps, 172 of 8,580 pins over (tile pins' spine buffers up to 360.7 ps, spread gate leaves, SRAM clocks behind ICGx2) | R50 sign-off on R47, `runs/top_route.rst` | open |
+| Top global route with the rebuilt tree | no overflow | R47: 0 after 12 extra iterations, setup -63.2 ps (SS), hold +22.7 ps (SS) / +1.4 ps (FF) after repair; R51 (port registers balanced): 119 after 50 extra iterations, stopped | R47 (commit b1c9b98), R51 (commit 9e3a817), `runs/closure.rst`, `runs/top_route.rst` | met (R47) |
+| Top routed, extracted | WNS >= 0 | setup -85.2 ps (SS), hold +7.1 ps (SS) / -16.5 ps (FF) | R47, `9_final_summary.txt`, `runs/top_route.rst` | open |
+| Top DRC after detailed route | no markers | 0 (59 minutes at 12 threads) | R47, `8_drt_summary.txt` | met (router) |
+| `signoff run` of the top, all checks | SIGNOFF PASS | R50 on R47 (no bench, coverage, mutants or DRC): 19 passed; slack, clocks, electrical and levels open; crossings mended since (R50x, 9 of 9); goals had no bench figures | R50, R50x, `runs/top_route.rst` | open |
+| Top static drop at its workload power | <= 2.0% (its share) | 1.115% at 263.36 mW | R50 sign-off on R47 | met |
+| Top DRC and LVS, sign-off | pass | LVS pass (R50 on R47); DRC pass on R26 (R27), on R47 see `runs/top_route.rst` | R50, R27 | LVS met, DRC on R47 open |
+| Flat timing across both levels | no negative slack | func setup -131.8 ps (SS, dispatcher into the tiles' link receivers), func hold -98.6 ps (FF, `sbus_in_valid[0]`), shift setup met; shift hold see `runs/top_route.rst`; both routed with every copy's parasitics | `scripts/flat_timing.py` on R32 and R47 | open |
 | Decomposition cycles x rotators (tile) | <= 8,800 | 2,249 x 1 | tile bench `workload` | met on RTL |
 | Matrix interval x rotators (engine) | <= 1,100 | 282 x 1 | top bench `workload` | met on RTL |
 | Sample bus latency, tile / top | 1 / <= 7 cycles | 1 / 6 | both benches | met on RTL |
 | Tile utilization | 54%, within 1 point | 54.0% at the floorplan, 57.90% routed | R32, `scripts/outline.py` | open |
 | Tile aspect | about 1.2 | 1.181 (124.416 x 146.880 um) | R13 | met |
-| Channels between tiles | <= 10 um | 9.984 um | R16 | met |
-| SLVT share, tile / top | <= 28% | 2.03% routed / 0.18% placed | R32 / R16, `scripts/slvt_share.py` | met |
-| Flops behind clock gates, tile / top | >= 92% | 97.71% / 92.61% | R32 routed tile / R16 placed top, `scripts/gated_flops.py` | met |
-| Scan chains, at most 2,500 flops | every flop | tile 8 chains, 9,786 flops; top 6 chains, 8,580 flops, and the 64 tile chains through the tile pins | R32 and R26 routed netlists, `scripts/scan_shift.py` PASS | met |
-| Scan ports reach only the chains (the basis of the func scan-port exception) | pass | tile 8 in and 8 out, top 70 and 70 | R32 and R26 netlists, `scripts/scan_ports.py` | met |
-| Idle standard-cell power / full load | <= 15% | 3.7% of 249.6 mW (estimate) | `scripts/power_ratio.py` on the routed tile (R19, SPEF) and the placed top (R16) | met, top not routed |
-| Single-carrier power / full load | <= 35% | 9.0% (estimate) | same run | met, top not routed |
+| Channels between tiles | <= 10 um | 9.984 um | R47 routed, `scripts/outline.py` | met |
+| Control outputs known after reset, four-state simulation | none unknown | 0 of 1,000 samples unknown, top with the routed netlists | R47 and R32, `scripts/four_state.py` | met |
+| SLVT share, tile / top | <= 28% | 2.03% / 3.16%, both routed | R32 / R47, `scripts/slvt_share.py` | met |
+| Flops behind clock gates, tile / top | >= 92% | 97.71% / 92.61% | R32 / R47 routed, `scripts/gated_flops.py` | met |
+| Scan chains, at most 2,500 flops | every flop | tile 8 chains, 9,786 flops; top 6 chains, 8,580 flops, and the 64 tile chains through the tile pins | R32 and R47 routed netlists, `scripts/scan_shift.py` PASS | met |
+| Scan ports reach only the chains (the basis of the func scan-port exception) | pass | tile 8 in and 8 out, top 70 and 70 | R32 and R47 netlists, `scripts/scan_ports.py` | met |
+| Idle standard-cell power / full load | <= 15% | 5.0% of 257.57 mW (TT, estimate) | `scripts/power_ratio.py` on the routed tile (R32) and the routed top (R47), both with SPEF | met |
+| Single-carrier power / full load | <= 35% | 10.5% (estimate) | same run | met |
 | No SRAM enabled when idle | none | none | top bench `idle` assertion | met on RTL |
-| Static IR drop at 1.25 x full load, summed | <= 3% per rail | 1.47%: 1.25 x (0.285% in the tile + 0.894% in the top's grid), from the sign-off reports | `scripts/ir_total.py` PASS on the tile's R38 report and the top's R48 report (`signoff --only ir` on R26) | met |
+| Static IR drop at 1.25 x full load, summed | <= 3% per rail | 1.75%: 1.25 x (0.285% in the tile + 1.115% in the top's grid), from the sign-off reports | `scripts/ir_total.py --top build/signoff/bfw_top_R50/report.json` PASS on the tile's R38 and the top's R50 reports | met |
 | Tile cells (planned 30,000, bar 60,000) | estimate | 60,232 | R13 synthesis | plan corrected |
 | Top cells without tiles (planned 18,000, bar 36,000) | estimate | 44,031 | R16 synthesis | plan corrected |
 | Coverage, tile / top | >= 90% lines and branches | 100% / 100% (four reasoned exclusions at the top) | `signoff --only coverage` | met |
