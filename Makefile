@@ -188,8 +188,14 @@ $(foreach level,$(LEVELS),$(eval ir-$(level): $(BUILD)/$(level)/11_ir_summary.tx
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/12_eco.odb: $(BUILD)/%/9_final.odb flow/eco.tcl $$(STAGE_FILES)
-	$(RUN) $(TWO_CORNERS) THREADS=$(ROUTE_THREADS_$*) $(OPENROAD_ROUTE) flow/eco.tcl > $(BUILD)/$*/logs/12_eco.log 2>&1 || (tail -20 $(BUILD)/$*/logs/12_eco.log; exit 1)
+# Repair and routing are separate steps, so that routing can be run again
+# from the repaired checkpoint.
+$(BUILD)/%/12_eco_repair.odb: $(BUILD)/%/9_final.odb flow/eco_repair.tcl $$(STAGE_FILES)
+	$(RUN) $(TWO_CORNERS) THREADS=$(ROUTE_THREADS_$*) $(OPENROAD_ROUTE) flow/eco_repair.tcl > $(BUILD)/$*/logs/12_eco_repair.log 2>&1 || (tail -20 $(BUILD)/$*/logs/12_eco_repair.log; exit 1)
+	@cat $(BUILD)/$*/12_eco_repair_summary.txt
+
+$(BUILD)/%/12_eco.odb: $(BUILD)/%/12_eco_repair.odb flow/eco_route.tcl flow/eco_scratch.tcl flow/clock_def.py $$(STAGE_FILES)
+	$(RUN) $(TWO_CORNERS) THREADS=$(ROUTE_THREADS_$*) $(OPENROAD_ROUTE) flow/eco_route.tcl > $(BUILD)/$*/logs/12_eco.log 2>&1 || (tail -20 $(BUILD)/$*/logs/12_eco.log; exit 1)
 	@cat $(BUILD)/$*/12_eco_summary.txt
 
 # ----------------------------------------------------------------------------

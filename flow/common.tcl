@@ -27,8 +27,8 @@ source $kit/liberty_suppressions.tcl
 # Views
 # ----------------------------------------------------------------------------
 
-proc read_views {} {
-  global kit corners corner_libs macro_lefs macro_libs
+proc read_lefs {} {
+  global kit macro_lefs
 
   read_lef $kit/lef/asap7_tech_1x_201209.lef
   foreach vt {L R SL} {
@@ -38,7 +38,12 @@ proc read_views {} {
   foreach lef $macro_lefs {
     read_lef $lef
   }
+}
 
+proc read_views {} {
+  global kit corners corner_libs macro_libs
+
+  read_lefs
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }

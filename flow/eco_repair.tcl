@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : incremental setup and hold repair on the routed database
+# eco_repair.tcl : setup and hold repair of the routed database
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -17,7 +17,7 @@ foreach scene [sta::scenes] {
 }
 set block [ord::get_db_block]
 
-set summary $results/12_eco_summary.txt
+set summary $results/12_eco_repair_summary.txt
 timing_summary_header $summary
 timing_summary $summary "routed"
 
@@ -131,7 +131,7 @@ proc reroute_net {net} {
   # (clknet_0_core_clk_regs 14.1 to 30.7 fF), the scheduler's select
   # register was clocked 170 ps after its capture flops, and setup read
   # -268.7 ps where the routed tile had read -75.8 ps. A pin left without
-  # access by a kept clock wire is handled below (DRT-1231).
+  # access by a kept clock wire is released in eco_route.tcl (DRT-1231).
   if {[$net getSigType] eq "CLOCK"} {
     return 0
   }
@@ -156,124 +156,19 @@ puts "eco: [dict size $neighbours] neighbours, $neighbour_nets more nets reroute
 global_route -end_incremental -verbose
 puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets rerouted"
 
-# A pin that still has no access point stops the router with DRT-1231.
-# Destroying the wire of that pin's net alone did not help: the same pin
-# (u_mbank.cell_16634/SE) stopped the router again and again in runs R39
-# and R40, since the kept wires of other nets cover its access points. So
-# the wires of every net on the cells around the pin's cell are destroyed,
-# within 2 um at the first stop and 2 um more at each stop on the same pin
-# (of the clock nets only the leaves), and the router runs again, at most
-# five times.
-# A clock net is a leaf when it drives registers only: no clock buffer,
-# inverter or gate hangs on it. Only leaves near a stopped pin are rerouted.
-proc leaf_clock {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-proc reroute_around {inst reach} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set box [$inst getBBox]
-  set margin [expr {round($reach * $dbu)}]
-  set x0 [expr {[$box xMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  set nets 0
-  set cells 0
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-      continue
-    }
-    if {[[$other getMaster] isFiller] || [[$other getMaster] isBlock]} {
-      continue
-    }
-    incr cells
-    foreach iterm [$other getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || ([$net getSigType] eq "CLOCK" && ![leaf_clock $net])} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr nets
-      }
-    }
-  }
-  return [list $cells $nets]
-}
-set stops {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $results/12_eco_drc.rpt -verbose 1} message]} {
-    break
-  }
-  # The error's text names only its number; the pin is read from the log.
-  flush stdout
-  set text $message
-  if {[file exists $results/logs/12_eco.log]} {
-    set channel [open $results/logs/12_eco.log]
-    set text [read $channel]
-    close $channel
-  }
-  set found [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]
-  if {$attempt >= 5 || ![string match *DRT-1231* $message] || ![llength $found]} {
-    error "eco: detailed route stopped: $message"
-  }
-  lassign [lrange $found end-2 end] -> inst_name pin_name
-  dict incr stops $inst_name/$pin_name
-  set reach [expr {2.0 * [dict get $stops $inst_name/$pin_name]}]
-  lassign [reroute_around [$block findInst $inst_name] $reach] cells nets
-  puts "eco: DRT-1231 on $inst_name/$pin_name, wires of $nets nets on $cells cells within $reach um destroyed, attempt [expr {$attempt + 1}]"
-}
-set fillers {}
-foreach cell $fill_cells {
-  foreach vt {L R SL} {
-    lappend fillers [regsub {_L$} $cell _$vt]
-  }
-}
-filler_placement $fillers
-connect_supplies
-check_placement -verbose
-check_supplies
-
-write_checkpoint 12_eco
-write_def $results/12_eco.def
-write_verilog $results/12_eco.v
-
-# ----------------------------------------------------------------------------
-# Timing after the ECO
-# ----------------------------------------------------------------------------
-
-foreach {layer resistance} $upper_layer_rc {
-  set_layer_rc -layer $layer -resistance $resistance
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $results/12_eco.spef
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $results/12_eco.spef
-}
-timing_summary $summary "after eco"
-
-set markers 0
-if {[file exists $results/12_eco_drc.rpt]} {
-  set channel [open $results/12_eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-}
+timing_summary $summary "repaired"
 set channel [open $summary a]
 puts $channel [format "%-22s %d" "changed cells" [llength $changed]]
 puts $channel [format "%-22s %d" "rerouted nets" [dict size $rerouted]]
-puts $channel [format "%-22s %d" "router markers" $markers]
 close $channel
-report_checks -path_delay max -group_path_count 10 -digits 1 > $results/12_eco_setup.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $results/12_eco_hold.txt
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+# The routing step reads the DEF and the guides, since its router runs on
+# a design read from DEF. A new checkpoint starts with no released nets.
+write_checkpoint 12_eco_repair
+file delete -force $results/12_eco_release.txt
+write_def $results/12_eco_repair.def
+write_guides $results/12_eco_repair.guide
