@@ -555,6 +555,17 @@ placed cell area over the core.
      - 0
      - n/a
      - n/a
+   * - R49
+     - tile
+     - R32, commit ba21800
+     - ECO repair, then routing with the clock nets held as special wiring (not finished)
+     - +0.3 (repair, extracted)
+     - 0.0
+     - +13.2 (SS), +10.0 (FF) (repair)
+     - n/a
+     - 4,480 after the third pass
+     - n/a
+     - n/a
    * - R50
      - top
      - R47, commit af6968a
@@ -611,4 +622,5 @@ R39: the first full sign-off run of the top, its clock tree rebuilt, the
 tile's ECO and its denser grid), ``closure.rst`` (R40 to R48: the tile's
 ECO and why it lost its clock tree, the top's channels, pins and M7 derating)
 and ``top_route.rst`` (R47's detailed route, its sign-off run R50, the own
-checks on it, and the port registers balanced in the tree stage, R51 and R52).
+checks on it, the port registers balanced in the tree stage, R51 and R52,
+and the tile's ECO with its clock held, R49).

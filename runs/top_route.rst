@@ -194,7 +194,30 @@ takes in the tiles' 78,288 registers; how much of the difference that makes
 was not broken down.
 
 
-5 Not run or not finished
+5 R49: the tile's ECO routed with its clock held
+================================================
+
+The tile's routed ECO attempts R37, R43 and R46 lost their timing because
+the router's repair passes rerouted the tree's upper nets (R39 stopped in
+routing). R49
+(commit ba21800) repairs as before and then routes in a scratch session from
+the DEF, in which every clock net that kept its wires is written as special
+wiring, which the router cannot rip up, and splices the routed nets back
+around the original clock wiring. Held and spliced back without routing,
+9_final.def's 64,928 nets come out unchanged.
+
+Repair on R32's extraction matched R46's: setup -75.8 to +0.3 ps, hold -10.7
+to +10.0 ps (FF), 633 cells changed, 3,422 nets rerouted and 1,187 clock nets
+held. The router stopped twice on DRT-1231 (``u_mbank.cell_16634/SE``, whose
+net is the scan enable, and ``u_vector.cell_29590/D``), with no held clock
+wire near either pin, so the regular nets on the cells within 2 um were
+released (328 nets). The third start reached 29,837, 5,969 and 4,480 markers
+after its first three passes (R46: 3,071 after the third), at 4 threads and
+about 1.5 times R46's time a pass, and was still running when this was
+written. Its timing, markers and clock-net capacitance are not measured yet.
+
+
+6 Not run or not finished
 =========================
 
 DRC on R47 (R50d) was started and is recorded below if it ended. The
