@@ -182,6 +182,7 @@ Mode   Corner  Check   WNS (ps)     TNS (ps)       Endpoints
 func   SS      setup   -131.8       -46,454.1      1,245
 shift  SS      setup   +5,169.1     0              0
 func   FF      hold    -98.6        -29,570.7      1,447
+shift  FF      hold    -142.2       -238.3         8
 =====  ======  ======  ===========  =============  =========
 
 The worst setup paths run from dispatcher registers into the tiles' link
@@ -191,7 +192,8 @@ worst hold paths are port inputs (``sbus_in_valid[0]`` -98.6 ps, the
 precoder handshake inputs about -51 ps), where the top's own sign-off read
 -29.8 ps. Flat, the registers' mean that the port budgets count from also
 takes in the tiles' 78,288 registers; how much of the difference that makes
-was not broken down.
+was not broken down. The shift hold misses are the reset synchronizer's
+first stage again (``u_rst.u_core_sync.cell_7/D``), as in R50.
 
 
 5 R49: the tile's ECO routed with its clock held

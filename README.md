@@ -86,7 +86,7 @@ commit and command that gave it.
 | `signoff run` of the top, all checks | SIGNOFF PASS | R50 on R47 (no bench, coverage, mutants or DRC): 19 passed; slack, clocks, electrical and levels open; crossings mended since (R50x, 9 of 9); goals had no bench figures | R50, R50x, `runs/top_route.rst` | open |
 | Top static drop at its workload power | <= 2.0% (its share) | 1.115% at 263.36 mW | R50 sign-off on R47 | met |
 | Top DRC and LVS, sign-off | pass | LVS pass (R50 on R47); DRC pass on R26 (R27), on R47 see `runs/top_route.rst` | R50, R27 | LVS met, DRC on R47 open |
-| Flat timing across both levels | no negative slack | func setup -131.8 ps (SS, dispatcher into the tiles' link receivers), func hold -98.6 ps (FF, `sbus_in_valid[0]`), shift setup met; shift hold see `runs/top_route.rst`; both routed with every copy's parasitics | `scripts/flat_timing.py` on R32 and R47 | open |
+| Flat timing across both levels | no negative slack | func setup -131.8 ps (SS, dispatcher into the tiles' link receivers), func hold -98.6 ps (FF, `sbus_in_valid[0]`), shift hold -142.2 ps (FF, 8 endpoints, the reset synchronizer), shift setup met; both routed with every copy's parasitics | `scripts/flat_timing.py` on R32 and R47 | open |
 | Decomposition cycles x rotators (tile) | <= 8,800 | 2,249 x 1 | tile bench `workload` | met on RTL |
 | Matrix interval x rotators (engine) | <= 1,100 | 282 x 1 | top bench `workload` | met on RTL |
 | Sample bus latency, tile / top | 1 / <= 7 cycles | 1 / 6 | both benches | met on RTL |
