@@ -558,12 +558,12 @@ placed cell area over the core.
    * - R49
      - tile
      - R32, commit ba21800
-     - ECO repair, then routing with the clock nets held as special wiring (not finished)
+     - ECO repair, then routing with the clock nets held as special wiring (stopped unfinished)
      - +0.3 (repair, extracted)
      - 0.0
      - +13.2 (SS), +10.0 (FF) (repair)
      - n/a
-     - 4,480 after the third pass
+     - 2,700 in the fourth pass
      - n/a
      - n/a
    * - R50

@@ -38,7 +38,8 @@ database.
 
 ``signoff run signoff/bfw_top.toml -j 4 --only`` every check but bench,
 coverage, mutants and drc (those three ran on the unchanged RTL at the last
-landing; DRC, which took 3.5 hours in R27, ran on its own as R50d), with the
+landing; DRC, which took 3.5 hours in R27, was started on its own, see
+section 6), with the
 routed tile R32 and its views. Its checks in the order they ended:
 
 =============  ======  ==================================================================
@@ -215,12 +216,19 @@ net is the scan enable, and ``u_vector.cell_29590/D``), with no held clock
 wire near either pin, so the regular nets on the cells within 2 um were
 released (328 nets). The third start reached 29,837, 5,969 and 4,480 markers
 after its first three passes (R46: 3,071 after the third), at 4 threads and
-about 1.5 times R46's time a pass, and was still running when this was
-written. Its timing, markers and clock-net capacitance are not measured yet.
+about 1.5 times R46's time a pass. The router's log stops at 70% of the
+fourth pass (2,700 markers), where the process ended at about 10:28 without
+an error, when the session that had started it ended. R49 has no routed
+database, so its timing, markers and clock-net capacitance are not measured.
 
 
 6 Not run or not finished
 =========================
 
-DRC on R47 (R50d) was started and is recorded below if it ended. The
-``power_ratio`` and ``flat_timing`` checks on R47 are in section 5.
+DRC on R47 did not finish. Its first start (``-j 2``, 07:57) had checked 137
+of 429 windows by 10:20; it was restarted at ``-j 10`` (R50d) to end before
+landing, but at 50 windows in 15 minutes it would not have, and it was
+stopped at 11:02. R27's DRC passed on R26, which has the same floorplan, grid
+and cell library but another tree and routing, so that pass does not carry
+over to R47. The bench, coverage and mutants were not in R50; they ran on the
+same RTL at the last landing (CI).

@@ -41,7 +41,8 @@ clock wire and still read -299.8 ps: the router's repair passes rerouted the
 kept upper clock nets as well. After four misses the tile's timing stays
 open on R32 (`runs/closure.rst`). A fifth attempt (R49) routes in a scratch
 session with every kept clock net held as special wiring, which the router
-cannot rip up; it was still routing at landing (`runs/top_route.rst`).
+cannot rip up; its repair matched R46, and its routing was stopped
+unfinished, so it has no routed figure (`runs/top_route.rst`).
 
 The top with the balanced tree is routed with no router markers and streamed
 to GDS (R47, `runs/top_route.rst`). Its `signoff` run R50 (every check but the
@@ -52,7 +53,8 @@ synchronizer), clocks (port skew 281.5 ps, clock-pin slew 240.7 ps at TT),
 electrical (60 pins over 0.32 ns) and levels (the tile) stay open. Its
 crossings failure (the scan inputs that feed the tiles directly) is mended in
 the configuration and passes alone (R50x); its goals check had no bench
-figures, since the bench was not in the run. The tree stage now balances the
+figures, since the bench was not in the run. DRC on R47 was started but
+did not finish before landing. The tree stage now balances the
 registers on port paths (R51: every group within 30 ps on placement
 parasitics), but no routed top has that tree yet. Every open item is listed
 in `signoff/pending`.
@@ -67,7 +69,7 @@ commit and command that gave it.
 | Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -97.7 ps (a dispatcher control register's fan-out, the snapshot valid input); R41, with the snapshot pins one channel higher, placed at -2.2 ps but did not route | R45, commits b6aa5a8 to 5d15073; R41, commit bfa9ea0 | open |
 | `signoff run` of the routed tile, all checks | SIGNOFF PASS | FAIL: 24 passed (DRC, LVS, IR, equivalence, gate-level bench, clocks' own items among them), slack and electrical open, clocks failed on a stale pending row (removed) | R38 on R32, `runs/top_clock_tree.rst` | open |
 | Setup, routed tile, sign-off | WNS >= 0 | -75.8 ps (SS, func), 153 endpoints | R38 sign-off | open |
-| Tile ECO, routed, its own extraction | WNS >= 0, hold >= 0 | R43: 0 router markers, setup -268.7 ps, hold -120.5 ps (FF): rerouted upper clock nets doubled their capacitance; R46 (clock wires kept): 0 markers, setup -299.8 ps, hold -48.0 ps (FF), the router rerouted the kept clock nets; R49 (clock nets held as special wiring): repair +0.3 ps / +10.0 ps, routing not finished at landing | R43, commit 03a966a; R46, commit 584c01a; R49, commit ba21800; `runs/closure.rst`, `runs/top_route.rst` | open |
+| Tile ECO, routed, its own extraction | WNS >= 0, hold >= 0 | R43: 0 router markers, setup -268.7 ps, hold -120.5 ps (FF): rerouted upper clock nets doubled their capacitance; R46 (clock wires kept): 0 markers, setup -299.8 ps, hold -48.0 ps (FF), the router rerouted the kept clock nets; R49 (clock nets held as special wiring): repair +0.3 ps / +10.0 ps, routing stopped unfinished | R43, commit 03a966a; R46, commit 584c01a; R49, commit ba21800; `runs/closure.rst`, `runs/top_route.rst` | open |
 | Hold, routed tile, sign-off | WNS >= 0 | -12.3 ps (FF), sample-bus input ports, 21 endpoints | R38 sign-off | open |
 | Slew and capacitance, routed tile | within Liberty's limits | 361 pins over 0.32 ns at SS (worst 0.378 ns), one output 0.3 fF over | R38 sign-off | open |
 | Clock slew and port skew, routed tile | <= 60 ps at TT, <= 45.45 ps | 53.6 ps, 40.3 ps | R38 sign-off | met |
