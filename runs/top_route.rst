@@ -146,7 +146,13 @@ snapshot registers stand, with the early groups' 25 branch and delay buffers
 placed at their registers' centres. The run was stopped there. The cause of
 the overflow was not shown in the session: hold cells are not it (see
 above), and the clock cells and nets that the balancing adds in that box are
-the first suspect. The port balancing itself holds on placement parasitics.
+the first suspect. A five-pass global-route probe on the tree-stage
+databases supports that only in part: R45's tree gives 1,295 congested
+gcells, 4 of them in the box x 110 to 140 um, y 140 to 190 um; R52's gives
+1,351, 11 in the box; and R52's with clock nets allowed on M2 to M7 in place
+of M4 to M7 gives 1,353, 8 in the box. The added branch cells and their nets
+do congest the channel's mouth, and lower clock layers do not clear it. The
+port balancing itself holds on placement parasitics.
 
 
 4 Own checks on R47
