@@ -55,7 +55,7 @@ crossings failure (the scan inputs that feed the tiles directly) is mended in
 the configuration and passes alone (R50x); its goals check had no bench
 figures, since the bench was not in the run. DRC on R47 was started but
 did not finish before landing. The tree stage now balances the
-registers on port paths (R51, R52: every group within about 20 ps on
+registers on port paths (R51, R52: every group within 26 ps of the mean on
 placement parasitics), but both global routes with it overflowed in the
 mouth of the snapshot channel, where the added branch cells stand, so no
 routed top has that tree yet. Every open item is listed in
