@@ -71,6 +71,8 @@ set scan_chains       {clk 5 ring_clk 1}
 set scan_ports        {clk {scan_in scan_out 64} ring_clk {scan_in scan_out 69}}
 set max_chain_length  2500
 set async_inputs      {rst_n ring_rst_n}
+# Hold target of the raw resets' paths in the flow (common.tcl)
+set reset_hold_delay  220
 set root_gates        {}
 set repair_tns        20
 set repair_passes     100
@@ -115,6 +117,18 @@ set hold_margin           10
 # Late groups tap the tree higher with a repeater every 60 um (cts.tcl).
 set port_register_window  30
 set port_branch_repeat    60
+# Clock pins over 65 ps at SS on the tree's or the global routes'
+# parasitics get their net split into groups of at most 24 loads within
+# 40 um, or a gate that drives an SRAM alone is resized (clock_slew.tcl);
+# sign-off allows 60 ps at TT.
+set clock_slew_limit      65
+set clock_slew_span       40
+set clock_slew_fanout     24
+set clock_slew_gate       ICGx5
+
+# Port branch cells keep this far (um) from the channels' soft blockages
+# (cts.tcl, runs R51 and R52).
+set port_channel_margin   12
 
 # Input ports need up to 160 ps of hold at the slow corner (the SDC counts
 # them from the registers' mean arrival of about 820 ps, both clock paths
@@ -135,6 +149,9 @@ set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # five of them overflowed one gcell column over the whole die height (one
 # track each, 1,307 gcells in a five-pass probe). M7 is derated less.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.10}
+# The strips between the die's edge and the tile columns are closed below
+# M7 (global_route.tcl, run R50's electrical check).
+set edge_strip_layers {M2 M3 M4 M5 M6}
 
 # The platform gives M8 and M9 no resistance, which stops extraction and
 # drop analysis. The values are the extraction rules'.

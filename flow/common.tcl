@@ -117,6 +117,21 @@ proc read_constraints {{sdc ""}} {
     unset_case_analysis [get_ports scan_en]
     set_max_delay 6000 -from [get_ports scan_en]
   }
+
+  # In func the raw resets have no hold check, but in shift they are tester
+  # inputs counted from the registers' mean arrival, and the first stage of
+  # the core reset synchronizer missed hold there by 187.5 ps at SS (run
+  # R50), since the flow times func alone. Where a level sets
+  # reset_hold_delay (ps), the flow holds each raw reset's path to at least
+  # that delay, without clock latency, so that hold repair lengthens it;
+  # func bounds the same path to one period less the 455 ps budget.
+  global reset_hold_delay async_inputs
+  if {[info exists reset_hold_delay] && (![info exists ::timing_model_views] || !$::timing_model_views)} {
+    foreach port $async_inputs {
+      unset_path_exceptions -hold -from [get_ports $port]
+      set_min_delay -ignore_clock_latency -from [get_ports $port] $reset_hold_delay
+    }
+  }
 }
 
 # An endpoint without a constraint, or a clock that reaches no register,
@@ -162,11 +177,11 @@ proc repair_hold {} {
 
 # Legalization searches 500 sites by 100 rows (about 27 um) by default. A
 # cell that finds no site there (one accumulator cell after the top's repair,
-# DPL-0036) is searched for again over 100 um.
+# DPL-0036) is searched for again over 150 um across and 100 um up.
 proc legalize {} {
   if {[catch {detailed_placement} message]} {
-    puts "legalization retried over 100 um: $message"
-    detailed_placement -max_displacement {100 100}
+    puts "legalization retried over 150 um: $message"
+    detailed_placement -max_displacement {150 100}
   }
 }
 

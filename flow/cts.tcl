@@ -222,6 +222,21 @@ if {[llength [get_cells -quiet u_tile_*]]} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+
+# Before the tile pins are balanced, which measures their arrival after it.
+
+if {[info exists clock_slew_limit]} {
+  source [file dirname [info script]]/clock_slew.tcl
+  file delete -force $results/6_cts_clock_slew.txt
+  if {[repair_clock_slew $results/6_cts_clock_slew.txt "tree"]} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Tile clock pins
 # ----------------------------------------------------------------------------
 
@@ -392,11 +407,46 @@ proc tap_stages {location tap} {
   return [expr {1 + int((abs($bx - $tx) + abs($by - $ty)) / $port_branch_repeat)}]
 }
 
-# A clock buffer in front of the pins, returned as its instance
+# The channels between tiles are soft placement blockages. Branch, delay
+# and repeater cells near their mouths added the congestion that stopped
+# the global routes of runs R51 and R52 (119 and 252 of overflow, in the
+# snapshot channel's mouth, where the accumulator's input registers already
+# fill the spine's edge). Such a cell stands instead at the driver of the
+# clock net that the group hangs from.
+proc near_channel {location} {
+  global port_channel_margin
+  if {![info exists port_channel_margin]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $location x y
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    if {$x >= [$box xMin] / double($dbu) - $port_channel_margin && $x <= [$box xMax] / double($dbu) + $port_channel_margin &&
+        $y >= [$box yMin] / double($dbu) - $port_channel_margin && $y <= [$box yMax] / double($dbu) + $port_channel_margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A clock buffer in front of the pins, returned as its instance. Near a
+# channel it stands at the driver of the pins' net.
 proc add_clock_buffer {pins location} {
-  global clock_buffer port_buffer_count
+  global clock_buffer port_buffer_count port_channel_moves
   incr port_buffer_count
   set name port_branch_$port_buffer_count
+  if {[near_channel $location]} {
+    set driver [net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]]
+    if {$driver ne "NULL"} {
+      set location [location_of $driver]
+      incr port_channel_moves
+    }
+  }
   insert_buffer -buffer_cell $clock_buffer -load_pins $pins -buffer_name $name -net_name $name -location $location
   return [net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]]
 }
@@ -412,6 +462,9 @@ proc add_repeaters {branch tap} {
   set repeaters {}
   for {set k 0} {$k < $stages} {incr k} {
     set point [list [expr {$tx + ($bx - $tx) * $k / double($stages)}] [expr {$ty + ($by - $ty) * $k / double($stages)}]]
+    if {[near_channel $point]} {
+      set point [list $tx $ty]
+    }
     lappend repeaters [add_clock_buffer [list [get_pins [$branch getName]/A]] $point]
   }
   return $repeaters
@@ -448,6 +501,7 @@ proc move_input {inst tap} {
 if {[info exists port_register_window]} {
   set window [expr {$port_register_window * 1e-12}]
   set port_buffer_count 0
+  set port_channel_moves 0
   lassign [::clock_arrival::measure clk] name pins means
   set scene [slow_scene $means]
 
@@ -677,6 +731,7 @@ if {[info exists port_register_window]} {
       [expr {1e12 * $low_before}] [expr {1e12 * $high_before}] [expr {1e12 * $low}] [expr {1e12 * $high}] \
       $tap_name [llength [dict get $entry delays]] [llength [dict get $entry repeaters]]]
   }
+  puts $channel "cells placed at their net's driver, away from a channel: $port_channel_moves"
   close $channel
   detailed_placement
   estimate_parasitics -placement

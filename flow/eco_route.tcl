@@ -29,8 +29,16 @@ proc line_count {path} {
 # The release list belongs to the repair's checkpoint and is kept between
 # runs of this step, so a retry starts from the nets already released.
 set release $results/12_eco_release.txt
-file delete -force $results/12_eco_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
+# ECO_ROUTED=1 takes a scratch route that has already finished, newer than
+# its input, in place of routing again (after a stop between the route and
+# the splice).
+set routed $results/12_eco_scratch_routed.def
+set reuse [expr {[info exists ::env(ECO_ROUTED)] && $::env(ECO_ROUTED) eq "1" && [file exists $routed] &&
+                 [file mtime $routed] > [file mtime $results/12_eco_scratch.def]}]
+if {!$reuse} {
+  file delete -force $results/12_eco_drc.rpt $routed
+}
+for {set attempt 1} {!$reuse} {incr attempt} {
   exec $python $flow_dir/clock_def.py hold \
     --lef $kit/lef/asap7_tech_1x_201209.lef \
     --def $results/12_eco_repair.def \

@@ -12,9 +12,11 @@ read_guides $results/12_eco_scratch.guide
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
+# The script is not a procedure, so a finished route ends the session with
+# exit: a bare return here stopped run R49 after a clean route.
 if {![catch {detailed_route -output_drc $results/12_eco_drc.rpt -verbose 1} message]} {
   write_def $results/12_eco_scratch_routed.def
-  return
+  exit 0
 }
 
 # ----------------------------------------------------------------------------

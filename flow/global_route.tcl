@@ -32,6 +32,38 @@ set_dont_use [get_lib_cells $dont_use_cells]
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Between the die's edge and a tile column lies a strip of under 1 um that
+# the tiles' obstructions leave open on every layer. Nets from one channel
+# to the next took it on M2 to M6 in place of M7 over the tile: in run R47
+# a 150 um run there read 4.6 kOhm, and its repeater's input reached 494 ps
+# of slew at TT (R50, electrical). Where a level lists edge_strip_layers,
+# those layers are closed beside each block, over its height.
+if {[info exists edge_strip_layers]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $insertion_macros} {
+      continue
+    }
+    set box [$inst getBBox]
+    set regions {}
+    if {[$box xMin] - [$die xMin] < 2 * $dbu} {
+      lappend regions [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]]
+    }
+    if {[$die xMax] - [$box xMax] < 2 * $dbu} {
+      lappend regions [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]]
+    }
+    foreach region $regions {
+      set microns [lmap value $region {expr {$value / double($dbu)}}]
+      foreach layer $edge_strip_layers {
+        set_global_routing_region_adjustment $microns -layer $layer -adjustment 1.0
+      }
+      puts "edge strip closed on $edge_strip_layers: $microns"
+    }
+  }
+}
 file delete -force $results/7_grt_congestion.rpt
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $results/7_grt_congestion.rpt
@@ -49,6 +81,16 @@ timing_summary $summary "global route"
 # first pass, so the repair here is a level setting.
 if {$global_route_repair} {
   global_route -start_incremental
+  # Clock pins over the slew limit on the global routes (clock_slew.tcl)
+  # The legalizer is set up first: insert_buffer snaps each new cell with
+  # it, and uninitialized it stopped the stage with a floating-point
+  # exception (run R53).
+  if {[info exists clock_slew_limit]} {
+    source [file dirname [info script]]/clock_slew.tcl
+    file delete -force $results/7_grt_clock_slew.txt
+    detailed_placement
+    repair_clock_slew $results/7_grt_clock_slew.txt "global route"
+  }
   # test_mode is held by case analysis in every mode, so repair_design would
   # leave its net alone, while sign-off judges its slew (2.5 ns at the top's
   # reset synchronizers, which it reaches unbuffered from the west edge, run

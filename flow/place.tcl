@@ -27,6 +27,7 @@ global_placement -density $place_density
 set evacuated 0
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
     continue
@@ -288,7 +289,7 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -max_wire_length $max_wire_length
 connect_supplies
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 set summary $results/5_place_summary.txt
@@ -310,7 +311,7 @@ timing_summary $summary "repair, with SLVT"
 puts "SLVT cells returned to LVT: [limit_slvt_share]"
 connect_supplies
 
-detailed_placement
+legalize
 check_placement -verbose
 check_macros
 check_supplies
