@@ -81,6 +81,9 @@ set register_tree_macros  {}
 set macro_clock_pin       clk
 set hold_margin           10
 
+# The routed ECO repairs setup by resizing and Vt alone (eco_repair.tcl)
+set eco_sizing_only       1
+
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------

@@ -189,6 +189,24 @@ def read_names(path):
         return set()
 
 
+def connections(header):
+    return frozenset(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", header))
+
+
+def routed_clocks(path):
+    """Routed clock nets of the routed database's DEF, by name."""
+    if not path:
+        return {}
+    lines = read_lines(path)
+    begin, end = section(lines, "NETS")
+    found = {}
+    for name, text in statements(lines[begin + 1:end]):
+        header, wiring = split_wiring(text)
+        if "+ USE CLOCK" in header and wiring is not None:
+            found[name] = (connections(header), wiring)
+    return found
+
+
 def hold(args):
     lines = read_lines(args.def_file)
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "".join(lines[:20])).group(1))
@@ -196,14 +214,28 @@ def hold(args):
     rules = rule_widths(lines)
     released = read_names(args.release)
 
+    # A clock net can lose its wires in the repair although none of its pins
+    # changed (clknet_0_core_clk_regs in run R49, which the router then
+    # rerouted at twice its capacitance). Such a net takes the routed
+    # database's wiring again, when its connections are the same.
+    routed = routed_clocks(args.routed)
+    recovered = 0
+
     special_begin, special_end = section(lines, "SPECIALNETS")
     nets_begin, nets_end = section(lines, "NETS")
     specials = statements(lines[special_begin + 1:special_end])
 
     held = []
     regular = []
+    originals = []
     for name, text in statements(lines[nets_begin + 1:nets_end]):
         header, wiring = split_wiring(text)
+        if ("+ USE CLOCK" in header and wiring is None and name not in released and name in routed
+                and routed[name][0] == connections(header)):
+            wiring = routed[name][1]
+            text = header + "\n      + ROUTED" + wiring + " ;\n"
+            recovered += 1
+        originals.append(text)
         if "+ USE CLOCK" in header and wiring is not None and name not in released:
             held.append((name, special_net(header, wiring, widths, rules)))
         elif name in released:
@@ -236,7 +268,17 @@ def hold(args):
             if keep:
                 out.write(line)
 
-    print(f"clock_def: {len(held)} clock nets held as special, {len(released)} released")
+    # The repair's DEF with the recovered wiring, from which the splice
+    # restores the held nets
+    if args.out_original:
+        with open(args.out_original, "w") as out:
+            out.writelines(lines[:nets_begin])
+            out.write(f"NETS {len(originals)} ;\n")
+            out.writelines(originals)
+            out.writelines(lines[nets_end:])
+
+    print(f"clock_def: {len(held)} clock nets held as special ({recovered} with the routed "
+          f"database's wiring), {len(released)} released")
 
 
 def splice(args):
@@ -281,6 +323,8 @@ def main():
     command.add_argument("--out", required=True)
     command.add_argument("--out-guide", required=True)
     command.add_argument("--held", required=True)
+    command.add_argument("--routed")
+    command.add_argument("--out-original")
 
     command = commands.add_parser("splice")
     command.add_argument("--def", dest="def_file", required=True)

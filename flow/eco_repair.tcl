@@ -47,8 +47,20 @@ set_dont_use [get_lib_cells $dont_use_cells]
 
 # Slew is repaired with a margin, since sign-off's slow corner read up to
 # 0.374 ns where the flow had read under the 0.32 ns limit (run R19).
-repair_design -slew_margin 15
-repair_timing -setup -repair_tns 100 -max_passes $repair_passes
+# Five routed ECOs whose repair also buffered and cloned (R37, R43, R46,
+# R49) read 190 to 240 ps worse after routing than the repair had: the new
+# fan-out buffers' nets were judged on global-route estimates, and came back
+# with up to 54.6 fF where R32's nets had 31.1 fF (R49). Where a level sets
+# eco_sizing_only, setup is repaired by resizing and Vt alone, so that every
+# net keeps its extracted parasitics, and only hold repair adds cells. On
+# R32's extraction that took setup from -75.8 to -9.0 ps (probe R54).
+if {[info exists eco_sizing_only] && $eco_sizing_only} {
+  repair_timing -setup -repair_tns 100 -max_passes $repair_passes \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+} else {
+  repair_design -slew_margin 15
+  repair_timing -setup -repair_tns 100 -max_passes $repair_passes
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 puts "SLVT cells returned to LVT: [limit_slvt_share]"
 connect_supplies

@@ -46,7 +46,9 @@ for {set attempt 1} {!$reuse} {incr attempt} {
     --release $release \
     --out $results/12_eco_scratch.def \
     --out-guide $results/12_eco_scratch.guide \
-    --held $results/12_eco_held.txt >@ stdout 2>@ stderr
+    --held $results/12_eco_held.txt \
+    --routed $results/9_final.def \
+    --out-original $results/12_eco_repair_clock.def >@ stdout 2>@ stderr
 
   set ::env(SCRATCH_LOG) $results/logs/12_eco_scratch_$attempt.log
   puts "eco: scratch route, attempt $attempt, [line_count $release] nets released"
@@ -64,7 +66,7 @@ for {set attempt 1} {!$reuse} {incr attempt} {
 
 exec $python $flow_dir/clock_def.py splice \
   --def $results/12_eco_scratch_routed.def \
-  --original $results/12_eco_repair.def \
+  --original $results/12_eco_repair_clock.def \
   --held $results/12_eco_held.txt \
   --out $results/12_eco_routed.def >@ stdout 2>@ stderr
 
