@@ -108,8 +108,6 @@ set insertion_macros  {bfw_tile}
 
 set clock_buffer          BUFx12_ASAP7_75t_L
 set clock_wire_layer      M5
-# The builder balances the levels of gated and free branches (cts.tcl)
-set cts_balance_levels    1
 set register_tree_macros  {fakeram_256x128}
 set macro_clock_pin       clk
 set hold_margin           10

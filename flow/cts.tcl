@@ -62,17 +62,12 @@ foreach inst [$block getInsts] {
 
 set_dont_use [get_lib_cells $dont_use_cells]
 repair_clock_inverters
-# A level may have the builder balance the levels of gated and free
-# branches: at the top the registers behind the accumulator's gates spread
-# over 711 to 953 ps at SS, and an accumulator sum path lost 158 ps to that
-# skew after the tree (run R53).
-set balance [expr {[info exists cts_balance_levels] && $cts_balance_levels ? "-balance_levels" : ""}]
 clock_tree_synthesis \
   -root_buf $clock_buffer \
   -buf_list $clock_buffer \
   -sink_clustering_enable \
   -repair_clock_nets \
-  -apply_ndr none {*}$balance
+  -apply_ndr none
 
 # Each detached pin joins the leaf net whose driver lies nearest to it.
 proc leaf_nets {root} {
