@@ -557,13 +557,13 @@ placed cell area over the core.
      - n/a
    * - R49
      - tile
-     - R32, commit ba21800
-     - ECO repair, then routing with the clock nets held as special wiring (stopped unfinished)
-     - +0.3 (repair, extracted)
-     - 0.0
-     - +13.2 (SS), +10.0 (FF) (repair)
+     - R32, commit ba21800; routing finished with commit 2e499df
+     - ECO repair, then routing with the clock nets held as special wiring
+     - +0.3 (repair); -317.7 (extracted after the ECO)
+     - -44.0 (extracted)
+     - +10.0 (FF, repair); -31.0 (SS), -49.4 (FF) extracted
      - n/a
-     - 2,700 in the fourth pass
+     - 0
      - n/a
      - n/a
    * - R50
@@ -610,6 +610,50 @@ placed cell area over the core.
      - n/a
      - n/a
      - n/a
+   * - R53
+     - top
+     - commit 766b0d1 (RTL, taken back in 0d764d1), flow of commit 2e499df
+     - placement; clock tree with slew split and port balancing; global route, repair stopped
+     - -149.2 placed; -109.1 after the tree; -850.9 at global route before repair
+     - -3.2 placed; -3.7 after the tree
+     - +25.8 (SS), -51.9 (FF, the reset hold target) after the tree
+     - 0 after 24 extra iterations
+     - n/a
+     - 44,236 synthesis
+     - n/a
+   * - R53b
+     - top
+     - R53's global placement, channels closed to cells
+     - placement, stopped in legalization
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 44,236 synthesis
+     - n/a
+   * - R53c
+     - top
+     - R53's placement, tree with -balance_levels (obsolete)
+     - clock tree, stopped (the same tree as R53's)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R54
+     - tile
+     - R32, probe
+     - setup repair by resizing and Vt alone, on the extracted parasitics
+     - -9.0 (repair)
+     - 0.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and
@@ -623,4 +667,6 @@ tile's ECO and its denser grid), ``closure.rst`` (R40 to R48: the tile's
 ECO and why it lost its clock tree, the top's channels, pins and M7 derating)
 and ``top_route.rst`` (R47's detailed route, its sign-off run R50, the own
 checks on it, the port registers balanced in the tree stage, R51 and R52,
-and the tile's ECO with its clock held, R49).
+and the tile's ECO with its clock held, R49), and ``top_rtl_and_tree.rst``
+(R49's routed result, the top RTL change and its placement R53, the clock slew
+step and R53's tree and global route, the tile's ECO by sizing, R54 and R55).

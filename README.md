@@ -41,8 +41,13 @@ clock wire and still read -299.8 ps: the router's repair passes rerouted the
 kept upper clock nets as well. After four misses the tile's timing stays
 open on R32 (`runs/closure.rst`). A fifth attempt (R49) routes in a scratch
 session with every kept clock net held as special wiring, which the router
-cannot rip up; its repair matched R46, and its routing was stopped
-unfinished, so it has no routed figure (`runs/top_route.rst`).
+cannot rip up; it routed with no markers, but read setup -317.7 ps and hold
+-49.4 ps (FF): an upper clock net had lost its wires in the repair, and the
+repair's new fan-out buffers came back with up to 54.6 fF
+(`runs/top_rtl_and_tree.rst`). The ECO now repairs setup by resizing and Vt
+alone, which on R32's extraction reads -9.0 ps (probe R54), and clock nets
+that lose their wires in the repair take the routed database's wiring again;
+its routed figure is R55 below.
 
 The top with the balanced tree is routed with no router markers and streamed
 to GDS (R47, `runs/top_route.rst`). Its `signoff` run R50 (every check but the
@@ -58,8 +63,17 @@ did not finish before landing. The tree stage now balances the
 registers on port paths (R51, R52: every group within 26 ps of the mean on
 placement parasitics), but both global routes with it overflowed in the
 mouth of the snapshot channel, where the added branch cells stand, so no
-routed top has that tree yet. Every open item is listed in
-`signoff/pending`.
+routed top has that tree yet. Since then (R53, `runs/top_rtl_and_tree.rst`)
+the tree stage also splits clock nets over 65 ps of pin slew, keeps port
+branch cells off the channels' mouths, and gives the raw resets' paths a hold
+target for the shift mode; on R53's tree the 83 port register groups lie
+within -44.1 to +33.2 ps of the mean. R53's global route had no overflow but
+read -850.9 ps before repair, led by the column reset nets that cross the tile
+columns with repeaters only in the channels, and was stopped. R53 also
+carried an RTL change for the two placed paths of R45; its placement read
+-149.2 ps, with accumulator logic legalized into the snapshot channel, and
+the change was taken back (commit 0d764d1), so R47 stays the routed top of
+the committed RTL. Every open item is listed in `signoff/pending`.
 
 The table compares the targets of the specification with the measured results.
 Each figure names its run (records in `runs/`, table in `runs/runs.rst`) or the
