@@ -82,7 +82,7 @@ commit and command that gave it.
 | Target | Limit | Result | Source | State |
 |---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, placed tile | WNS >= -45 ps at placement | -12.5 ps | R13, commit b1726c3 | met |
-| Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -97.7 ps (a dispatcher control register's fan-out, the snapshot valid input); R41, with the snapshot pins one channel higher, placed at -2.2 ps but did not route | R45, commits b6aa5a8 to 5d15073; R41, commit bfa9ea0 | open |
+| Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -97.7 ps (a dispatcher control register's fan-out, the snapshot valid input); R41, with the snapshot pins one channel higher, placed at -2.2 ps but did not route; R53, with an RTL change for R45's two paths (taken back), placed at -149.2 ps (an accumulator sum legalized into the snapshot channel) | R45, commits b6aa5a8 to 5d15073; R41, commit bfa9ea0; R53, commit 766b0d1, `runs/top_rtl_and_tree.rst` | open |
 | `signoff run` of the routed tile, all checks | SIGNOFF PASS | FAIL: 24 passed (DRC, LVS, IR, equivalence, gate-level bench, clocks' own items among them), slack and electrical open, clocks failed on a stale pending row (removed) | R38 on R32, `runs/top_clock_tree.rst` | open |
 | Setup, routed tile, sign-off | WNS >= 0 | -75.8 ps (SS, func), 153 endpoints | R38 sign-off | open |
 | Tile ECO, routed, its own extraction | WNS >= 0, hold >= 0 | R43: 0 router markers, setup -268.7 ps, hold -120.5 ps (FF): rerouted upper clock nets doubled their capacitance; R46 (clock wires kept): 0 markers, setup -299.8 ps, hold -48.0 ps (FF), the router rerouted the kept clock nets; R49 (clock nets held as special wiring): repair +0.3 ps / +10.0 ps, routing stopped unfinished | R43, commit 03a966a; R46, commit 584c01a; R49, commit ba21800; `runs/closure.rst`, `runs/top_route.rst` | open |
@@ -96,9 +96,10 @@ commit and command that gave it.
 | Tile DRC after detailed route | no markers | 0 | R32, `8_drt_summary.txt` | met |
 | Top clock tree, after hold repair | no negative slack | setup -58.9 ps (SS, snapshot valid input), hold +24.7 ps (SS) / -30.3 ps (FF, `sbus_in_valid[0]`), 880 delay cells, nothing lost to legalization | R45, `runs/closure.rst` | open |
 | Top register clock arrival, SS / FF | measured | 704.8 to 984.5 ps (mean 761.4) / 437.1 to 652.8 ps (mean 468.1) | R45, `6_cts_clock.txt` | recorded |
+| Top clock tree with the slew split and port balancing | no negative slack | setup -109.1 ps (SS, an accumulator sum with 158 ps of skew against it), hold +25.8 ps (SS) / -51.9 ps (FF, the new reset hold target short); 42 clock nets split, 11 SRAM gates resized; port groups within -44.1 to +33.2 ps | R53, flow of commit 2e499df, `runs/top_rtl_and_tree.rst` | open |
 | Top port registers within 5% of the period of the mean | <= 45.45 ps at every corner | routed R47: 281.5 ps at SS, 214 of 1,405 over (worst a strip corner's valid flop); the tree stage's balancing (R51, R52) brings every group within -20.7 to +25.3 ps on placement parasitics, not yet routed | R50 sign-off on R47; R51 and R52, `6_cts_port_branches.txt`, `runs/top_route.rst` | open |
 | Top clock-pin slew | <= 60 ps at TT | 240.7 ps, 172 of 8,580 pins over (tile pins' spine buffers up to 360.7 ps, spread gate leaves, SRAM clocks behind ICGx2) | R50 sign-off on R47, `runs/top_route.rst` | open |
-| Top global route with the rebuilt tree | no overflow | R47: 0 after 12 extra iterations, setup -63.2 ps (SS), hold +22.7 ps (SS) / +1.4 ps (FF) after repair; R51 (port registers balanced): 119 after 50 extra iterations, stopped | R47 (commit b1c9b98), R51 (commit 9e3a817), `runs/closure.rst`, `runs/top_route.rst` | met (R47) |
+| Top global route with the rebuilt tree | no overflow | R47: 0 after 12 extra iterations, setup -63.2 ps (SS), hold +22.7 ps (SS) / +1.4 ps (FF) after repair; R51 (port registers balanced): 119 after 50 extra iterations, stopped; R53: 0 after 24 extra iterations, setup -850.9 ps before repair (column reset nets over the tile columns), repair stopped | R47 (commit b1c9b98), R51 (commit 9e3a817), R53 (commit 2e499df), `runs/closure.rst`, `runs/top_route.rst`, `runs/top_rtl_and_tree.rst` | met (R47) |
 | Top routed, extracted | WNS >= 0 | setup -85.2 ps (SS), hold +7.1 ps (SS) / -16.5 ps (FF) | R47, `9_final_summary.txt`, `runs/top_route.rst` | open |
 | Top DRC after detailed route | no markers | 0 (59 minutes at 12 threads) | R47, `8_drt_summary.txt` | met (router) |
 | `signoff run` of the top, all checks | SIGNOFF PASS | R50 on R47 (no bench, coverage, mutants or DRC): 19 passed; slack, clocks, electrical and levels open; crossings mended since (R50x, 9 of 9); goals had no bench figures | R50, R50x, `runs/top_route.rst` | open |
