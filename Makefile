@@ -89,7 +89,7 @@ $(BUILD)/%/3_scan.odb: $(BUILD)/%/2_floorplan.odb flow/scan.tcl $$(STAGE_FILES)
 $(BUILD)/%/4_pdn.odb: $(BUILD)/%/3_scan.odb flow/pdn.tcl $$(STAGE_FILES)
 	$(RUN) $(OPENROAD) flow/pdn.tcl > $(BUILD)/$*/logs/4_pdn.log 2>&1 || (tail -20 $(BUILD)/$*/logs/4_pdn.log; exit 1)
 
-$(BUILD)/%/5_place.odb: $(BUILD)/%/4_pdn.odb flow/place.tcl $$(STAGE_FILES)
+$(BUILD)/%/5_place.odb: $(BUILD)/%/4_pdn.odb flow/place.tcl flow/strip_relay.tcl $$(STAGE_FILES)
 	$(RUN) $(OPENROAD) flow/place.tcl > $(BUILD)/$*/logs/5_place.log 2>&1 || (tail -20 $(BUILD)/$*/logs/5_place.log; exit 1)
 	@cat $(BUILD)/$*/scan_chains.txt $(BUILD)/$*/5_place_summary.txt
 

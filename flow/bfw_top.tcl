@@ -77,6 +77,10 @@ set root_gates        {}
 set repair_tns        20
 set repair_passes     100
 
+# Nets from the spine to the strips (the column resets) reach them through
+# relays in the spine channel, not over the tile columns (strip_relay.tcl).
+set strip_relay_cell  BUFx4f_ASAP7_75t_L
+
 # Long nets get a repeater every 70 um. Scan and link nets cross the die
 # from the west edge, and a scan_in wire to an east tile took 888 ps
 # unbuffered and still 405 ps with a repeater every 150 um (run R12).

@@ -52,6 +52,12 @@ foreach blockage [$block getBlockages] {
 }
 puts "place: $evacuated cells moved out of soft blockages"
 
+# Spine-to-strip nets get relays in the spine channel (strip_relay.tcl)
+if {[info exists strip_relay_cell]} {
+  source [file dirname [info script]]/strip_relay.tcl
+  puts "place: [strip_relays $results/5_place_relays.txt] nets relayed to the strips"
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
