@@ -20,27 +20,41 @@ global_placement -density $place_density
 # density out, yet it still put registers there: the accumulator's input
 # registers and a clone of their clock gate at the mouth of a west channel,
 # the reset synchronizers at another, 120 um from the logic that they feed
-# (run R41). Every cell in a soft blockage moves to the blockage's inner
-# edge, the one away from the die's boundary; legalization spreads them
-# from there. Port buffers and repeaters, placed after this, may still be
-# legalized inside.
+# (run R41). Global placement also leaves cells over the tiles, which
+# legalization then puts in the nearest channel: in R53 and R58 accumulator
+# adder cells stood 6 to 40 um from the die's west edge in the snapshot
+# channel, 120 um from the rest of their adder. Every cell in a soft
+# blockage or over a tile moves to the box's inner edge, the one away from
+# the die's boundary; legalization spreads them from there. Port buffers
+# and repeaters, placed after this, may still be legalized in a channel.
 set evacuated 0
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
+set boxes {}
 foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    continue
+  if {[$blockage isSoft]} {
+    lappend boxes [$blockage getBBox]
   }
-  set box [$blockage getBBox]
+}
+if {[info exists insertion_macros]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $insertion_macros} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+}
+set cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend cells $inst
+  }
+}
+foreach box $boxes {
   # The inner edge is the one farther from the die's boundary.
   set to_west [expr {([$box xMin] - [$die xMin]) > ([$die xMax] - [$box xMax])}]
   set x [expr {$to_west ? [$box xMin] - 2 * $dbu : [$box xMax] + 1 * $dbu}]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst getPlacementStatus] ni {PLACED}} {
-      continue
-    }
+  foreach inst $cells {
     set inst_box [$inst getBBox]
     set cx [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
     set cy [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]
@@ -50,7 +64,7 @@ foreach blockage [$block getBlockages] {
     }
   }
 }
-puts "place: $evacuated cells moved out of soft blockages"
+puts "place: $evacuated cells moved out of soft blockages and off the tiles"
 
 # Spine-to-strip nets get relays in the spine channel (strip_relay.tcl)
 if {[info exists strip_relay_cell]} {

@@ -43,6 +43,7 @@ module bfw_accum (
 
   logic         transfer;
   logic         ready_next;
+  logic         ready_idle;
   logic         issuing;
   logic         issuing_next;
   logic [5:0]   count;
@@ -66,7 +67,14 @@ module bfw_accum (
   assign issuing_next = transfer || (issuing && count != 6'd35);
   assign count_next   = transfer ? 6'd0 : count + 6'd1;
   assign closing_next = (closing && !swap_now) || (transfer && snap_close);
-  assign ready_next   = cfg_valid && cfg_engine_enable && !closing_next && (!issuing_next || count_next == 6'd35);
+  // A transfer always starts a product sequence (issuing_next set, count_next
+  // zero), so ready falls after it. Written with the transfer last, the late
+  // snapshot valid input meets one gate before the ready register in place
+  // of the count comparison after the count multiplexer (-97.4 ps at
+  // placement, run R45).
+  assign ready_idle   = cfg_valid && cfg_engine_enable && !(closing && !swap_now) &&
+                        (!(issuing && count != 6'd35) || count == 6'd34);
+  assign ready_next   = ready_idle && !transfer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -46,6 +46,7 @@ module bfw_dispatch (
   logic       any_free;
   logic [2:0] free_tile;
   logic       marked;
+  logic       marked_q;
   logic       start_send;
   logic       skip;
   logic       slot_done;
@@ -66,7 +67,12 @@ module bfw_dispatch (
     end
   end
 
-  assign marked     = closed_mask[pointer];
+  // The slot's mask bit is registered a cycle ahead: the closed mask changes
+  // only at a swap, which the accumulator starts only while the dispatcher
+  // is idle, so closed_mask[pointer] equals marked whenever active is set.
+  // Read through the 64-way multiplexer, it set the slot loop's timing
+  // (-97.7 ps at placement, run R45).
+  assign marked     = marked_q;
   assign start_send = active && !reading && marked && any_free;
   assign skip       = active && !reading && !marked;
   assign slot_done  = skip || (reading && word == 4'd15);
@@ -122,6 +128,11 @@ module bfw_dispatch (
   always_ff @(posedge clk) begin
     pointer <= pointer_next;
     word    <= word_next;
+    if (dispatch_start) begin
+      marked_q <= closed_mask[0];
+    end else if (slot_done) begin
+      marked_q <= closed_mask[pointer + 6'd1];
+    end
     if (start_send) begin
       tile <= free_tile;
     end
