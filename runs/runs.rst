@@ -654,6 +654,61 @@ placed cell area over the core.
      - n/a
      - n/a
      - n/a
+   * - R55
+     - tile
+     - R32, commit 3a35b39
+     - ECO: sizing-only setup repair, hold repair, held-clock scratch route; route stopped four times on DRT-1231 and then lost with its machine
+     - -9.0 (repair)
+     - n/a
+     - +10.0 (repair, FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R56
+     - top
+     - R47, commit 4fdad40
+     - sign-off DRC alone at 5 jobs; lost with its machine at 111 of about 429 windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not judged
+     - n/a
+     - n/a
+   * - R57
+     - top
+     - commit ad2db16, the tile's placed views
+     - placement with the strip relays (2 nets, 6 buffers)
+     - -97.4
+     - -2.5
+     - -196.8
+     - n/a
+     - n/a
+     - 56,561 placed
+     - n/a
+   * - R58a
+     - top
+     - RTL of commit 766b0d1, the tile's placed views
+     - placement with the strip relays; adder cells legalized into the snapshot channel
+     - -149.5
+     - -4.1
+     - -196.8
+     - n/a
+     - n/a
+     - 56,493 placed
+     - n/a
+   * - R58
+     - top
+     - commit 886e698, the tile's placed views
+     - placement with the relays and cells moved off the tiles (617)
+     - -9.5
+     - -0.02
+     - -121.3
+     - n/a
+     - n/a
+     - 56,440 placed
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and
@@ -669,4 +724,6 @@ and ``top_route.rst`` (R47's detailed route, its sign-off run R50, the own
 checks on it, the port registers balanced in the tree stage, R51 and R52,
 and the tile's ECO with its clock held, R49), and ``top_rtl_and_tree.rst``
 (R49's routed result, the top RTL change and its placement R53, the clock slew
-step and R53's tree and global route, the tile's ECO by sizing, R54 and R55).
+step and R53's tree and global route, the tile's ECO by sizing, R54 and R55),
+and ``top_placement_relays.rst`` (the rebuild, the strip relays and cells
+moved off the tiles, R57 and R58, and the layouts built on them).

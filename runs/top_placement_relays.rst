@@ -1,0 +1,77 @@
+Strip relays, cells off the tiles and the rebuilt layouts (R57 to R60)
+======================================================================
+
+Runs of the session after R56. Figures are at SS unless a corner is named;
+"placed" is the placement stage's last report (ideal clocks, placement
+parasitics).
+
+
+1 Rebuild from the committed files
+==================================
+
+The build folder of the earlier sessions was lost with its machine, so every
+result below was made again from the committed files (``make``). The tile's
+synthesis gave 60,232 cells with 9,786 flops, as before (R38's record), and
+its placement read -0.8 ps after repair (13 SLVT cells).
+
+
+2 R57: column resets through the spine channel
+==============================================
+
+The column reset nets ran from their registers in the spine to the entry
+register in the south strip and the exit register in the north strip of each
+column, and were routed over the tile column, where no repeater can stand
+(R53, ``runs/top_rtl_and_tree.rst``, section 5). ``flow/strip_relay.tcl``
+(commit ad2db16), called by the placement stage after global placement,
+gives every signal net whose driver lies outside a strip and whose loads in
+that strip lie beside a tile column a relay buffer in the strip, in line
+with the spine channel of that column, and a tap buffer in the spine channel
+level with the driver, so that tap and relays stand on one vertical line
+where repeaters can stand. It found the two column reset nets
+(``u_rst.g_column[0]`` and ``[1]``) and placed six ``BUFx4f`` cells, kept
+from removal by ``set_dont_touch``.
+
+R57 placed the committed RTL with the tile's placed views (the measurement
+of the placed target) at -97.4 ps, as R45 (-97.7 ps): the snapshot valid
+input into the accumulator and the dispatcher's slot loop, which reads the
+closed mask through a 64-way multiplexer (21 endpoints below -45 ps in
+``u_accum``, ``u_dispatch``, ``u_cov_store`` and ``u_gs``). Whether the
+relays mend the global route is judged on the routed top below.
+
+
+3 R58: the RTL of commit 766b0d1 and cells off the tiles
+========================================================
+
+R58a placed the RTL of commit 766b0d1 (the dispatcher's mask bit a cycle
+ahead, the accumulator's ready written with the transfer last) with the
+relays at -149.5 ps, as R53 (-149.2 ps): an accumulator adder path whose
+cells ``u_accum.cell_6851``, ``cell_6858``, ``cell_6861`` and ``cell_6863``
+stood 6 to 40 um from the die's west edge in the snapshot channel, 120 um
+from the rest of the adder, with four wire repeaters on the path. The
+placement stage moved every cell out of the channels' soft blockages (310
+cells), so these were not in a channel after global placement: they lay
+over the west tile, where global placement may leave cells, and
+legalization put them in the nearest free rows, the channel (its largest
+move was 76.6 um).
+
+The placement stage now moves every cell over a tile as it moves those in a
+channel, to the box's edge on the spine's side. R58 (commit 886e698, the
+RTL of commit 766b0d1 again, whose bench passes 16 of 16 with the same
+figures) moved 617 cells and placed at -9.5 ps, with 8 endpoints failing,
+all in ``u_gs`` (a Gram-Schmidt operand register into its product), and no
+accumulator, dispatcher or covariance-store endpoint failing. Hold at
+placement, before any hold repair, reads -121.3 ps (the ring reset
+synchronizer's input). The placed target of the specification (WNS
+>= -45 ps with the tile's placed views) is met.
+
+=====================  ==========  ==========  ==========  ==========
+Step                   R57         R58a        R58         R45
+=====================  ==========  ==========  ==========  ==========
+global placement       -399.9      -636.3      -636.3      n/a
+repair, LVT and RVT    -158.4      -208.5      -176.0      n/a
+repair, with SLVT      -97.0       -138.2      -8.9        n/a
+detailed placement     -97.4       -149.5      -9.5        -97.7
+=====================  ==========  ==========  ==========  ==========
+
+The picture ``runs/bfw_top_place.png`` is R58's placement (accumulator in
+red, Gram-Schmidt unit in blue, the dispatcher in orange).

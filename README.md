@@ -15,9 +15,10 @@ eleven 256x128 SRAMs.
 The picture is the routed tile of run R32 (`runs/top_clock_tree.rst`): the
 vectoring CORDIC and link logic along the west interface edge, the matrix and
 vector banks, the rotator and the sample-bus feedthrough at the east edge.
-The routed top of run R47 is in `runs/bfw_top_route.png`, and its placement
-(R45: snapshot pins in the lowest west channel, accumulator in red, the
-Gram-Schmidt unit in blue) in `runs/bfw_top_place.png`.
+The routed top of run R47 is in `runs/bfw_top_route.png`, and the top's
+placement R58 (the tile's placed views; accumulator in red, the
+Gram-Schmidt unit in blue, the dispatcher in orange) in
+`runs/bfw_top_place.png`.
 
 ## Status
 
@@ -72,8 +73,14 @@ read -850.9 ps before repair, led by the column reset nets that cross the tile
 columns with repeaters only in the channels, and was stopped. R53 also
 carried an RTL change for the two placed paths of R45; its placement read
 -149.2 ps, with accumulator logic legalized into the snapshot channel, and
-the change was taken back (commit 0d764d1), so R47 stays the routed top of
-the committed RTL. Every open item is listed in `signoff/pending`.
+the change was taken back (commit 0d764d1). It is restored in commit
+886e698 with two placement fixes: the column resets reach the strips through
+relays in the spine channel, and cells that global placement leaves over a
+tile move to the spine, as those in a channel do; the top then places at
+-9.5 ps with the tile's placed views (R58, `runs/top_placement_relays.rst`),
+which meets the placed target. R47 and its sign-off R50 are of the earlier
+RTL; no routed top of the restored RTL has landed yet. Every open item is
+listed in `signoff/pending`.
 
 The table compares the targets of the specification with the measured results.
 Each figure names its run (records in `runs/`, table in `runs/runs.rst`) or the
@@ -82,7 +89,7 @@ commit and command that gave it.
 | Target | Limit | Result | Source | State |
 |---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, placed tile | WNS >= -45 ps at placement | -12.5 ps | R13, commit b1726c3 | met |
-| Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -97.7 ps (a dispatcher control register's fan-out, the snapshot valid input); R41, with the snapshot pins one channel higher, placed at -2.2 ps but did not route; R53, with an RTL change for R45's two paths (taken back), placed at -149.2 ps (an accumulator sum legalized into the snapshot channel) | R45, commits b6aa5a8 to 5d15073; R41, commit bfa9ea0; R53, commit 766b0d1, `runs/top_rtl_and_tree.rst` | open |
+| Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -9.5 ps (8 endpoints, all in the Gram-Schmidt unit), with the RTL of commit 766b0d1, the strip relays and cells moved off the tiles; before: R45 -97.7 ps, R53 -149.2 ps, R57 -97.4 ps | R58, commit 886e698, `runs/top_placement_relays.rst` | met |
 | `signoff run` of the routed tile, all checks | SIGNOFF PASS | FAIL: 24 passed (DRC, LVS, IR, equivalence, gate-level bench, clocks' own items among them), slack and electrical open, clocks failed on a stale pending row (removed) | R38 on R32, `runs/top_clock_tree.rst` | open |
 | Setup, routed tile, sign-off | WNS >= 0 | -75.8 ps (SS, func), 153 endpoints | R38 sign-off | open |
 | Tile ECO, routed, its own extraction | WNS >= 0, hold >= 0 | R43: 0 router markers, setup -268.7 ps, hold -120.5 ps (FF): rerouted upper clock nets doubled their capacitance; R46 (clock wires kept): 0 markers, setup -299.8 ps, hold -48.0 ps (FF), the router rerouted the kept clock nets; R49 (clock nets held as special wiring): repair +0.3 ps / +10.0 ps, routing stopped unfinished | R43, commit 03a966a; R46, commit 584c01a; R49, commit ba21800; `runs/closure.rst`, `runs/top_route.rst` | open |
