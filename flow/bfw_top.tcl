@@ -77,6 +77,12 @@ set root_gates        {}
 set repair_tns        20
 set repair_passes     100
 
+# Cells that global placement leaves in a channel or over a tile move past
+# the spine channel, spread over this many um by how deep they lay
+# (place.tcl): piled at the channel's edge, they were legalized into the
+# snapshot channel's mouth and global routing overflowed there (R60).
+set evacuation_spread 10.0
+
 # Nets from the spine to the strips (the column resets) reach them through
 # relays in the spine channel, not over the tile columns (strip_relay.tcl).
 set strip_relay_cell  BUFx4f_ASAP7_75t_L

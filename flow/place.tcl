@@ -50,15 +50,29 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
+# The cells land past the spine channel, which the tiles' pins escape
+# through, spread over evacuation_spread um by how deep they lay in the
+# box: piled at the channel's edge, R60's 617 cells were legalized into
+# the snapshot channel's mouth, where global routing needed 44 extra
+# iterations and its detours read -1,539.7 ps.
+set margin [expr {[info exists spine_channel] ? $spine_channel + 1.0 : 1.0}]
+set spread [expr {[info exists evacuation_spread] ? $evacuation_spread : 0.0}]
 foreach box $boxes {
   # The inner edge is the one farther from the die's boundary.
   set to_west [expr {([$box xMin] - [$die xMin]) > ([$die xMax] - [$box xMax])}]
-  set x [expr {$to_west ? [$box xMin] - 2 * $dbu : [$box xMax] + 1 * $dbu}]
+  set width [expr {double([$box xMax] - [$box xMin])}]
   foreach inst $cells {
     set inst_box [$inst getBBox]
     set cx [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
     set cy [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]
     if {$cx > [$box xMin] && $cx < [$box xMax] && $cy > [$box yMin] && $cy < [$box yMax]} {
+      if {$to_west} {
+        set depth [expr {($cx - [$box xMin]) / $width}]
+        set x [expr {round([$box xMin] - ($margin + 1.0 + $depth * $spread) * $dbu)}]
+      } else {
+        set depth [expr {([$box xMax] - $cx) / $width}]
+        set x [expr {round([$box xMax] + ($margin + $depth * $spread) * $dbu)}]
+      }
       $inst setLocation $x [$inst_box yMin]
       incr evacuated
     }

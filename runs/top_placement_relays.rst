@@ -75,3 +75,46 @@ detailed placement     -97.4       -149.5      -9.5        -97.7
 
 The picture ``runs/bfw_top_place.png`` is R58's placement (accumulator in
 red, Gram-Schmidt unit in blue, the dispatcher in orange).
+
+
+4 R60: the top laid out again, and its global route
+===================================================
+
+R60 is the committed flow of commit c052027 on the tile's routed views
+(the rebuild of R32). Placement read -8.3 ps. The tree stage put the
+registers at 690.1 to 923.1 ps at SS (mean 768.0) and 418.4 to 583.2 ps at
+FF, split 37 clock nets and resized 11 SRAM gates, and its repair reached
+-0.3 ps of setup at SS with hold +28.1 ps (SS) and -43.3 ps (FF, the raw
+reset's hold target at ``u_rst.u_core_sync.cell_4/A1``, as in R53).
+
+Global routing needed 44 extra iterations to end without overflow (R47 12,
+R53 24), and its detours then read -1,539.7 ps at SS and -1,081.2 ps at FF
+before repair; the repair on them started at -728.5 ps and made no pass in
+minutes, so the stage was stopped. A five-pass probe of the same tree read
+-77.4 ps (the accumulator's reset register's fan-out; no column reset path
+among the worst, so the relays did their part) with 241 overflow, 215 of it
+in one 20 x 20 um window at the mouth of the snapshot channel (x 120 to
+140 um, y 160 to 180 um), on accumulator nets. The cells moved off the
+tiles and out of the channels had all gone to one x at the channel's edge
+(617 cells), and legalization spread them into the mouth.
+
+
+5 R61: moved cells spread past the spine channel
+================================================
+
+The placement stage now moves those cells past the 5 um spine channel,
+which the tiles' pins escape through, and spreads them over 10 um by how
+deep they lay in the tile or channel (``evacuation_spread``). Judged by a
+five-pass global route on the placed databases (no tree):
+
+=============================  ==========  ==========  =======================
+Probe on placement             Placed      5 passes    Overflow
+=============================  ==========  ==========  =======================
+R60 (cells at the edge)        -8.3        -26.0       201, 169 at the mouth
+R61 (cells spread past it)     -12.1       -43.0       260, 258 of them one net
+=============================  ==========  ==========  =======================
+
+In R61 the mouth has no overflow; all but two of its overflow is one net,
+``net9510``, that the first passes ran upright over the west tile w2 in a
+gcell column without capacity, which later passes can move. The top is laid
+out again from placement with this change (commit below).
