@@ -130,9 +130,9 @@ KIT_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 KIT_GDS        := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-# The tile's last database. Its ECO (12_eco) stopped in detailed routing
-# with DRT-1231 in run R24, so the routed database stays the final one.
-TILE_FINAL     := 9_final
+# The tile's last database is its ECO (run R59: setup -29.6 ps against the
+# routed database's -75.8 ps, hold met at both corners).
+TILE_FINAL     := 12_eco
 GDS_bfw_tile   :=
 GDS_bfw_top    := $(BUILD)/bfw_tile/$(TILE_FINAL).gds
 LEF_bfw_tile   :=
@@ -160,13 +160,28 @@ $(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.def flow/stream.py $$(GDS_$$*) $$(LEF
 
 # Views come from the routed tile. One session a corner, since a session
 # with several corners writes the slow clock-to-output into every view.
-TILE_VIEW_STAGE ?= $(TILE_FINAL)
+# The top is laid out on the routed tile's views (R60 onwards); the tile's
+# ECO changes no pin and no port path's structure, and the top's sign-off
+# reads the delivered tile's views, written to final/ from TILE_FINAL (the
+# folder links to its database and parasitics).
+TILE_VIEW_STAGE ?= 9_final
 
 $(BUILD)/bfw_tile/bfw_tile_%.lib: $(BUILD)/bfw_tile/$(TILE_VIEW_STAGE).odb flow/abstract.tcl flow/common.tcl
 	DESIGN_NAME=bfw_tile RESULTS_DIR=$(BUILD)/bfw_tile PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* VIEW_STAGE=$(TILE_VIEW_STAGE) \
 	$(OPENROAD) flow/abstract.tcl > $(BUILD)/bfw_tile/logs/10_abstract_$*.log 2>&1 || (tail -20 $(BUILD)/bfw_tile/logs/10_abstract_$*.log; exit 1)
 
 $(BUILD)/bfw_tile/bfw_tile.lef: $(BUILD)/bfw_tile/bfw_tile_SS.lib
+
+$(BUILD)/bfw_tile/final/bfw_tile_%.lib: $(BUILD)/bfw_tile/$(TILE_FINAL).odb flow/abstract.tcl flow/common.tcl
+	@mkdir -p $(dir $@)
+	ln -sf ../$(TILE_FINAL).odb $(BUILD)/bfw_tile/final/$(TILE_FINAL).odb
+	ln -sf ../$(TILE_FINAL).spef $(BUILD)/bfw_tile/final/$(TILE_FINAL).spef
+	DESIGN_NAME=bfw_tile RESULTS_DIR=$(BUILD)/bfw_tile/final PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* VIEW_STAGE=$(TILE_FINAL) \
+	$(OPENROAD) flow/abstract.tcl > $(BUILD)/bfw_tile/logs/10_abstract_final_$*.log 2>&1 || (tail -20 $(BUILD)/bfw_tile/logs/10_abstract_final_$*.log; exit 1)
+
+$(BUILD)/bfw_tile/final/bfw_tile.lef: $(BUILD)/bfw_tile/final/bfw_tile_SS.lib
+
+TILE_DELIVERED := $(foreach corner,SS TT FF,$(BUILD)/bfw_tile/final/bfw_tile_$(corner).lib) $(BUILD)/bfw_tile/final/bfw_tile.lef
 
 # ----------------------------------------------------------------------------
 # Static drop of the top's mesh
@@ -214,7 +229,7 @@ $(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/9_final.odb))
 $(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/9_final.gds))
 $(foreach level,$(LEVELS),$(eval eco-$(level): $(BUILD)/$(level)/12_eco.odb))
 
-abstract-bfw_tile: $(MACROS_bfw_top)
+abstract-bfw_tile: $(MACROS_bfw_top) $(TILE_DELIVERED)
 
 check-floorplan: $(BUILD)/bfw_tile/5_place.odb
 	CHECK_DIRS="$(BUILD)/bfw_tile $(if $(wildcard $(BUILD)/bfw_top/5_place.odb),$(BUILD)/bfw_top)" \
@@ -223,14 +238,14 @@ check-floorplan: $(BUILD)/bfw_tile/5_place.odb
 # CI runs the tile, the main partition, through placement and the check.
 flow-ci: place-bfw_tile check-floorplan
 
-flow: $(BUILD)/bfw_tile/$(TILE_FINAL).gds $(BUILD)/bfw_top/9_final.gds
+flow: $(BUILD)/bfw_tile/$(TILE_FINAL).gds $(BUILD)/bfw_top/9_final.gds $(TILE_DELIVERED)
 	CHECK_DIRS="$(BUILD)/bfw_tile $(BUILD)/bfw_top" $(OPENROAD) scripts/check_floorplan.tcl
 
 # Every level to GDS, the tile's views, the drop runs, then sign-off at
 # both levels and the own checks, ending with their verdicts.
 signoff:
 	$(MAKE) flow abstract-bfw_tile ir-bfw_tile ir-bfw_top
-	scripts/signoff_all.sh
+	TILE_FINAL=$(TILE_FINAL) scripts/signoff_all.sh
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/flow/lib
