@@ -116,5 +116,29 @@ R61 (cells spread past it)     -12.1       -43.0       260, 258 of them one net
 
 In R61 the mouth has no overflow; all but two of its overflow is one net,
 ``net9510``, that the first passes ran upright over the west tile w2 in a
-gcell column without capacity, which later passes can move. The top is laid
-out again from placement with this change (commit below).
+gcell column without capacity, which later passes can move.
+
+R61 is then the top laid out with this change (commit 5719bb6) on the
+routed tile's views:
+
+=====================  ==========  ==========  ==========  ==========
+Step                   Setup SS    Setup FF    Hold SS     Hold FF
+=====================  ==========  ==========  ==========  ==========
+placed                 -12.1       n/a         n/a         n/a
+clock tree             -115.7      +129.2      -173.2      -151.1
+tree, after repair     -3.6        +141.0      +15.1       -43.3
+global route           -93.2       +171.2      -10.1       -39.3
+global route, repair   -12.7       +171.2      +12.2       -38.7
+=====================  ==========  ==========  ==========  ==========
+
+The registers lie at 730.3 to 936.8 ps at SS (mean 774.9) and 441.9 to
+594.6 ps at FF. Global routing ended with no overflow after 10 extra
+iterations (R47 12, R60 44). The FF hold figure is the raw reset's hold
+target of 220 ps (``u_rst.u_core_sync.cell_4/A1``), short by 38.7 ps, as in
+R53 and R60; every register-to-register and port hold path is met at both
+corners. The worst setup paths are Gram-Schmidt and accumulator register
+paths (-12.7 and -10.7 ps).
+
+R63 measures the placed target with the committed flow: the top placed with
+the tile's placed views (those of R57) reads -13.1 ps (one accumulator and
+21 Gram-Schmidt endpoints failing, none below -45 ps).

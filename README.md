@@ -89,7 +89,7 @@ commit and command that gave it.
 | Target | Limit | Result | Source | State |
 |---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, placed tile | WNS >= -45 ps at placement | -12.5 ps | R13, commit b1726c3 | met |
-| Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -9.5 ps (8 endpoints, all in the Gram-Schmidt unit), with the RTL of commit 766b0d1, the strip relays and cells moved off the tiles; before: R45 -97.7 ps, R53 -149.2 ps, R57 -97.4 ps | R58, commit 886e698, `runs/top_placement_relays.rst` | met |
+| Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -13.1 ps (22 endpoints, accumulator and Gram-Schmidt), with the RTL of commit 766b0d1, the strip relays and moved cells spread past the spine channel; R58 (cells at the channel's edge) -9.5 ps; before: R45 -97.7 ps, R53 -149.2 ps, R57 -97.4 ps | R63, commit 5719bb6; R58, commit 886e698; `runs/top_placement_relays.rst` | met |
 | `signoff run` of the routed tile, all checks | SIGNOFF PASS | FAIL: 24 passed (DRC, LVS, IR, equivalence, gate-level bench, clocks' own items among them), slack and electrical open, clocks failed on a stale pending row (removed) | R38 on R32, `runs/top_clock_tree.rst` | open |
 | Setup, routed tile, sign-off | WNS >= 0 | -75.8 ps (SS, func), 153 endpoints | R38 sign-off | open |
 | Tile ECO, routed, its own extraction | WNS >= 0, hold >= 0 | R43: 0 router markers, setup -268.7 ps, hold -120.5 ps (FF): rerouted upper clock nets doubled their capacitance; R46 (clock wires kept): 0 markers, setup -299.8 ps, hold -48.0 ps (FF), the router rerouted the kept clock nets; R49 (clock nets held as special wiring): repair +0.3 ps / +10.0 ps, routing stopped unfinished | R43, commit 03a966a; R46, commit 584c01a; R49, commit ba21800; `runs/closure.rst`, `runs/top_route.rst` | open |
