@@ -130,9 +130,12 @@ KIT_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 KIT_GDS        := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-# The tile's last database is its ECO (run R59: setup -29.6 ps against the
-# routed database's -75.8 ps, hold met at both corners).
-TILE_FINAL     := 12_eco
+# The tile's delivered database. Its ECO (12_eco, run R59) read setup
+# -29.6 ps and met hold in sign-off (R62), against -75.8 and -12.3 ps here,
+# but its clock nets, held as special wiring while the rest was routed,
+# left 46 corner-to-corner spacing errors in the GDS (M2.S.6, M3.S.6), so
+# the routed database, clean in DRC and LVS, stays the delivered one.
+TILE_FINAL     := 9_final
 GDS_bfw_tile   :=
 GDS_bfw_top    := $(BUILD)/bfw_tile/$(TILE_FINAL).gds
 LEF_bfw_tile   :=

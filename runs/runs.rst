@@ -709,6 +709,61 @@ placed cell area over the core.
      - n/a
      - 56,440 placed
      - n/a
+   * - R59
+     - tile
+     - the rebuilt R32, commit 3a35b39's ECO
+     - ECO: setup by resizing and Vt alone, hold repair, held-clock scratch route (four attempts, 0 markers), extraction
+     - -29.6
+     - -0.4
+     - +9.4 (FF)
+     - n/a
+     - 0
+     - 65,006 nets
+     - n/a
+   * - R60
+     - top
+     - commit c052027, the routed tile's views
+     - clock tree (-0.3 after repair); global route 0 overflow after 44 iterations, -1,539.7 before repair; stopped
+     - -1,539.7 (global route)
+     - -138.3
+     - -229.2
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - R61
+     - top
+     - commit 5719bb6, the routed tile's views
+     - global route and repair (0 overflow after 10 iterations), then detailed route
+     - -12.7 (global route)
+     - -0.08
+     - +12.2 (SS), -38.7 (FF, reset target)
+     - 0
+     - see section 5
+     - 62,115
+     - n/a
+   * - R62
+     - tile
+     - R59, commit 4e7c65c
+     - sign-off, all checks: 23 passed; slack, electrical open; routing and DRC failed (corner spacing at held clock nets)
+     - -29.6
+     - -0.4
+     - +7.7 (FF)
+     - n/a
+     - 46 (sign-off)
+     - n/a
+     - n/a
+   * - R63
+     - top
+     - commit 5719bb6, the tile's placed views
+     - placement (the placed target)
+     - -13.1
+     - -0.1
+     - -102.3
+     - n/a
+     - n/a
+     - 56,584 placed
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and
@@ -726,4 +781,5 @@ and the tile's ECO with its clock held, R49), and ``top_rtl_and_tree.rst``
 (R49's routed result, the top RTL change and its placement R53, the clock slew
 step and R53's tree and global route, the tile's ECO by sizing, R54 and R55),
 and ``top_placement_relays.rst`` (the rebuild, the strip relays and cells
-moved off the tiles, R57 and R58, and the layouts built on them).
+moved off the tiles, R57 and R58, and the layouts built on them, R59 to
+R63).

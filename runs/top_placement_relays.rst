@@ -142,3 +142,35 @@ paths (-12.7 and -10.7 ps).
 R63 measures the placed target with the committed flow: the top placed with
 the tile's placed views (those of R57) reads -13.1 ps (one accumulator and
 21 Gram-Schmidt endpoints failing, none below -45 ps).
+
+
+6 R59 and R62: the tile's ECO by sizing, and its sign-off
+=========================================================
+
+R59 is the ECO of R55 (``runs/top_rtl_and_tree.rst``, section 6) run again
+on the rebuilt tile, whose extraction equals R32's (setup -75.8 ps at SS,
+hold -6.8 and -10.7 ps): repair by resizing and Vt alone reached -9.0 ps,
+with hold +13.2 ps (SS) and +10.0 ps (FF), 642 cells changed and 3,518 nets
+to reroute. The scratch route stopped three times on DRT-1231
+(``u_mbank.cell_16634/SE``, then ``u_vector.cell_29590/D``), releasing 3,
+173 and 325 nets, and its fourth attempt ended with no markers after 16
+iterations (about 55 minutes at 10 threads). Its own extraction read setup
+-29.6 ps (SS) and hold +11.8 ps (SS) and +9.4 ps (FF).
+
+R62 is ``signoff run signoff/bfw_tile.toml -j 4`` on R59 (all checks, 38
+minutes): 23 passed. Slack is open with setup -29.6 ps (54 endpoints, the
+scheduler's select registers into the rotator, launched at 505.5 ps against
+a capture at 410.8 ps) and hold met; electrical is open with 356 pins over
+the slew limit (0.3876 ns at SS, vector-bank multiplexer inputs; sizing
+alone does not repair slew) and one output 0.2 fF over; routing failed with
+139 corner-spacing errors (M2 to M6) and DRC with 46 corner-to-corner
+spacing errors (M2.S.6 5, M3.S.6 41), every one between a held clock net
+and a rerouted neighbour: while the clock nets were special wiring, the
+router did not keep corner spacing to them. Record failed only on the
+changed slack figures.
+
+So the sixth routed ECO is better in timing and worse in layout than the
+routed tile, and the routed tile (clean in DRC and LVS) stays the delivered
+one. The tile's slack and electrical items stay open; what limits the ECO
+now is the clock skew between the scheduler and the rotator (95 ps) and the
+router's spacing to held clock wiring.

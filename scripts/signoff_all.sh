@@ -11,7 +11,7 @@ PYTHON=${PYTHON:-python3}
 JOBS=${JOBS:-8}
 OUT=build/signoff_all
 # The tile's delivered database (the Makefile's TILE_FINAL)
-TILE=${TILE_FINAL:-12_eco}
+TILE=${TILE_FINAL:-9_final}
 mkdir -p "$OUT"
 SUMMARY=$OUT/verdicts.txt
 : > "$SUMMARY"

@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/bfw_tile/1_synth.v"
-odb   = "build/bfw_tile/12_eco.odb"
-gds   = "build/bfw_tile/12_eco.gds"
+odb   = "build/bfw_tile/9_final.odb"
+gds   = "build/bfw_tile/9_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
