@@ -15,7 +15,7 @@ eleven 256x128 SRAMs.
 The picture is the routed tile of run R32 (`runs/top_clock_tree.rst`): the
 vectoring CORDIC and link logic along the west interface edge, the matrix and
 vector banks, the rotator and the sample-bus feedthrough at the east edge.
-The routed top of run R47 is in `runs/bfw_top_route.png`, and the top's
+The routed top of run R61 is in `runs/bfw_top_route.png`, and the top's
 placement R58 (the tile's placed views; accumulator in red, the
 Gram-Schmidt unit in blue, the dispatcher in orange) in
 `runs/bfw_top_place.png`.
@@ -24,63 +24,40 @@ Gram-Schmidt unit in blue, the dispatcher in orange) in
 
 The design is **not signed off**. RTL freeze is declared as of commit 2f34501,
 with the tile outline at 124.416 x 146.880 um and the die at 328.320 x
-648.000 um (specification, section 9).
+648.000 um (specification, section 9). The top's RTL changed once after it
+(commit 886e698: the dispatcher's mask bit a cycle ahead and the
+accumulator's ready written with the transfer last), with the same bench
+figures.
 
-The tile was laid out again with M5 straps at 2.7 um (R32), which brought its
-static drop under its 0.4% share (0.285%), and was routed with no router
-markers. Its full `signoff` run on that database (R38, `runs/signoff.csv`,
-`runs/top_clock_tree.rst`) passes 24 checks, DRC, LVS, IR, clocks and the
-gate-level bench among them; setup (-75.8 ps at SS), hold (-12.3 ps at FF on
-sample-bus inputs) and slew (361 pins over 0.32 ns) stay open, so R32 stays
-the tile's final database. Its ECO on the extracted parasitics repairs all
-three in the flow (setup +0.3 ps, hold +10.0 ps), but its routed attempts
-missed: R37 and R43 routed clean and then read setup -286.5 and -268.7 ps,
-and R39 stopped in routing. R43 showed the cause: rerouting the neighbours of changed cells
-also rerouted upper clock nets, which came back with up to twice their
-capacitance and clocked the scheduler's select register 170 ps late. R46 kept every
-clock wire and still read -299.8 ps: the router's repair passes rerouted the
-kept upper clock nets as well. After four misses the tile's timing stays
-open on R32 (`runs/closure.rst`). A fifth attempt (R49) routes in a scratch
-session with every kept clock net held as special wiring, which the router
-cannot rip up; it routed with no markers, but read setup -317.7 ps and hold
--49.4 ps (FF): an upper clock net had lost its wires in the repair, and the
-repair's new fan-out buffers came back with up to 54.6 fF
-(`runs/top_rtl_and_tree.rst`). The ECO now repairs setup by resizing and Vt
-alone, which on R32's extraction reads -9.0 ps (probe R54), and clock nets
-that lose their wires in the repair take the routed database's wiring again;
-its routed figure is R55 below.
+Every result below was rebuilt from the committed files in this session,
+since the earlier build was lost with its machine; the tile's rebuild is
+identical to R32 (the same extraction, `runs/top_placement_relays.rst`).
 
-The top with the balanced tree is routed with no router markers and streamed
-to GDS (R47, `runs/top_route.rst`). Its `signoff` run R50 (every check but the
-bench, coverage, mutants and DRC) passes 19 checks, LVS, equivalence,
-gatesim, IR, routing and sdc among them. Slack (setup -85.2 ps at SS, hold
--29.8 ps at FF on `sbus_in_valid[0]`, and -187.5 ps in `shift` on the reset
-synchronizer), clocks (port skew 281.5 ps, clock-pin slew 240.7 ps at TT),
-electrical (60 pins over 0.32 ns) and levels (the tile) stay open. Its
-crossings failure (the scan inputs that feed the tiles directly) is mended in
-the configuration and passes alone (R50x); its goals check had no bench
-figures, since the bench was not in the run. DRC on R47 was started but
-did not finish before landing. The tree stage now balances the
-registers on port paths (R51, R52: every group within 26 ps of the mean on
-placement parasitics), but both global routes with it overflowed in the
-mouth of the snapshot channel, where the added branch cells stand, so no
-routed top has that tree yet. Since then (R53, `runs/top_rtl_and_tree.rst`)
-the tree stage also splits clock nets over 65 ps of pin slew, keeps port
-branch cells off the channels' mouths, and gives the raw resets' paths a hold
-target for the shift mode; on R53's tree the 83 port register groups lie
-within -44.1 to +33.2 ps of the mean. R53's global route had no overflow but
-read -850.9 ps before repair, led by the column reset nets that cross the tile
-columns with repeaters only in the channels, and was stopped. R53 also
-carried an RTL change for the two placed paths of R45; its placement read
--149.2 ps, with accumulator logic legalized into the snapshot channel, and
-the change was taken back (commit 0d764d1). It is restored in commit
-886e698 with two placement fixes: the column resets reach the strips through
-relays in the spine channel, and cells that global placement leaves over a
-tile move to the spine, as those in a channel do; the top then places at
--9.5 ps with the tile's placed views (R58, `runs/top_placement_relays.rst`),
-which meets the placed target. R47 and its sign-off R50 are of the earlier
-RTL; no routed top of the restored RTL has landed yet. Every open item is
-listed in `signoff/pending`.
+The tile (R32, M5 straps at 2.7 um, routed with no router markers) is the
+delivered tile. Its `signoff` run R65 on the rebuild (as R38 on R32) passes
+DRC, LVS, IR, clocks, the gate-level bench and the rest; setup (-75.8 ps at
+SS), hold (-12.3 ps at FF on sample-bus inputs) and slew (361 pins over
+0.32 ns) stay open. Six routed ECOs have missed. The latest, R59, repairs
+setup by resizing and Vt alone on the extracted parasitics; its sign-off run
+R62 read setup -29.6 ps (the scheduler's select registers, launched 95 ps
+after the rotator's capture) with hold met, but 46 corner-to-corner spacing
+errors beside the clock nets that the ECO held as special wiring, so it is
+not delivered (`runs/top_placement_relays.rst`, section 6).
+
+The top is laid out again on the restored RTL (R61). Placement keeps the
+column resets off the tile columns with relays in the spine channel, and
+moves cells that global placement leaves in a channel or over a tile past
+the spine channel, spread by depth; the top then places at -13.1 ps with the
+tile's placed views (R63), which meets the placed target, and at -12.1 ps
+with the routed tile's. R61's tree reads -3.6 ps after repair, its global
+route ends with no overflow after 10 extra iterations (R47 needed 12, R60
+with the cells piled at the channel's edge 44) and reads -12.7 ps after
+repair, and detailed routing ends with no markers. Its own extraction reads
+setup -72.9 ps at SS, on the dispatcher's link registers into the south
+tiles (a register clocked at 905.9 ps, 131 ps after the mean, and about
+450 ps of repeated wire), and hold +6.5 ps (SS); the FF hold figure is the
+flow's own hold target on the raw reset (-44.7 ps). Its sign-off run R64 is
+below. Every open item is listed in `signoff/pending`.
 
 The table compares the targets of the specification with the measured results.
 Each figure names its run (records in `runs/`, table in `runs/runs.rst`) or the
@@ -101,14 +78,14 @@ commit and command that gave it.
 | Tile static drop at its workload power | <= 0.4% (its share) | 0.266% (VDD), 0.285% (VSS), M5 straps at 2.7 um | R38 sign-off | met |
 | Tile clock insertion, SS / FF | measured | 457.7 / 258.5 ps, mean register arrival | R38 sign-off | recorded |
 | Tile DRC after detailed route | no markers | 0 | R32, `8_drt_summary.txt` | met |
-| Top clock tree, after hold repair | no negative slack | setup -58.9 ps (SS, snapshot valid input), hold +24.7 ps (SS) / -30.3 ps (FF, `sbus_in_valid[0]`), 880 delay cells, nothing lost to legalization | R45, `runs/closure.rst` | open |
-| Top register clock arrival, SS / FF | measured | 704.8 to 984.5 ps (mean 761.4) / 437.1 to 652.8 ps (mean 468.1) | R45, `6_cts_clock.txt` | recorded |
-| Top clock tree with the slew split and port balancing | no negative slack | setup -109.1 ps (SS, an accumulator sum with 158 ps of skew against it), hold +25.8 ps (SS) / -51.9 ps (FF, the new reset hold target short); 42 clock nets split, 11 SRAM gates resized; port groups within -44.1 to +33.2 ps | R53, flow of commit 2e499df, `runs/top_rtl_and_tree.rst` | open |
+| Top clock tree, after hold repair | no negative slack | setup -3.6 ps (SS), hold +15.1 ps (SS) / -43.3 ps (FF, the flow's own 220 ps hold target on the raw reset; every register and port path met); R45: -58.9 ps, +24.7 / -30.3 ps | R61, `runs/top_placement_relays.rst`; R45, `runs/closure.rst` | open (reset target) |
+| Top register clock arrival, SS / FF | measured | 730.3 to 936.8 ps (mean 774.9) / 441.9 to 594.6 ps (mean 473.6) | R61, `6_cts_clock.txt` | recorded |
+| Top clock tree with the slew split and port balancing | no negative slack | R61: 39 clock nets split (88 buffers), 11 SRAM gates resized, 8 more nets split on the global routes; the 46 port register groups that needed it balanced to within -23.9 to +30.0 ps of the mean on placement parasitics | R61, `6_cts_clock_slew.txt`, `6_cts_port_branches.txt` | recorded |
 | Top port registers within 5% of the period of the mean | <= 45.45 ps at every corner | routed R47: 281.5 ps at SS, 214 of 1,405 over (worst a strip corner's valid flop); the tree stage's balancing (R51, R52) brings every group within -20.7 to +25.3 ps on placement parasitics, not yet routed | R50 sign-off on R47; R51 and R52, `6_cts_port_branches.txt`, `runs/top_route.rst` | open |
 | Top clock-pin slew | <= 60 ps at TT | 240.7 ps, 172 of 8,580 pins over (tile pins' spine buffers up to 360.7 ps, spread gate leaves, SRAM clocks behind ICGx2) | R50 sign-off on R47, `runs/top_route.rst` | open |
-| Top global route with the rebuilt tree | no overflow | R47: 0 after 12 extra iterations, setup -63.2 ps (SS), hold +22.7 ps (SS) / +1.4 ps (FF) after repair; R51 (port registers balanced): 119 after 50 extra iterations, stopped; R53: 0 after 24 extra iterations, setup -850.9 ps before repair (column reset nets over the tile columns), repair stopped | R47 (commit b1c9b98), R51 (commit 9e3a817), R53 (commit 2e499df), `runs/closure.rst`, `runs/top_route.rst`, `runs/top_rtl_and_tree.rst` | met (R47) |
-| Top routed, extracted | WNS >= 0 | setup -85.2 ps (SS), hold +7.1 ps (SS) / -16.5 ps (FF) | R47, `9_final_summary.txt`, `runs/top_route.rst` | open |
-| Top DRC after detailed route | no markers | 0 (59 minutes at 12 threads) | R47, `8_drt_summary.txt` | met (router) |
+| Top global route with the rebuilt tree | no overflow | R61: 0 after 10 extra iterations, setup -93.2 ps before repair and -12.7 ps after (SS), hold +12.2 ps (SS); R60 (moved cells at the channel's edge): 0 after 44, -1,539.7 ps of detours, stopped; R47: 0 after 12, -63.2 ps | R61 (commit 5719bb6), R60, R47, `runs/top_placement_relays.rst`, `runs/closure.rst` | met |
+| Top routed, extracted | WNS >= 0 | setup -72.9 ps (SS, the dispatcher's link registers into the south tiles), hold +6.5 ps (SS) / -44.7 ps (FF, the raw reset's own target); R47: -85.2 ps | R61, `9_final_summary.txt`; R47, `runs/top_route.rst` | open |
+| Top DRC after detailed route | no markers | 0 | R61, `8_drt_summary.txt` (R47: 0) | met (router) |
 | `signoff run` of the top, all checks | SIGNOFF PASS | R50 on R47 (no bench, coverage, mutants or DRC): 19 passed; slack, clocks, electrical and levels open; crossings mended since (R50x, 9 of 9); goals had no bench figures | R50, R50x, `runs/top_route.rst` | open |
 | Top static drop at its workload power | <= 2.0% (its share) | 1.115% at 263.36 mW | R50 sign-off on R47 | met |
 | Top DRC and LVS, sign-off | pass | LVS pass (R50 on R47); DRC pass on R26 (R27), on R47 see `runs/top_route.rst` | R50, R27 | LVS met, DRC on R47 open |
