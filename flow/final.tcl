@@ -8,6 +8,21 @@ read_checkpoint 8_drt
 connect_supplies
 check_supplies
 
+# Verilog keeps nets and instances in one namespace. insert_buffer appends
+# a number to the net name that it is given, and four of the strip relays'
+# nets came out with the name of another relay (R61: strip_relay_11 and
+# three more), which stopped sign-off's gate-level build (R64). Such a net
+# takes a _net suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed away from instance names"
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 write_checkpoint 9_final

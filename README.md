@@ -67,16 +67,16 @@ commit and command that gave it.
 |---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, placed tile | WNS >= -45 ps at placement | -12.5 ps | R13, commit b1726c3 | met |
 | Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -13.1 ps (22 endpoints, accumulator and Gram-Schmidt), with the RTL of commit 766b0d1, the strip relays and moved cells spread past the spine channel; R58 (cells at the channel's edge) -9.5 ps; before: R45 -97.7 ps, R53 -149.2 ps, R57 -97.4 ps | R63, commit 5719bb6; R58, commit 886e698; `runs/top_placement_relays.rst` | met |
-| `signoff run` of the routed tile, all checks | SIGNOFF PASS | FAIL: 24 passed (DRC, LVS, IR, equivalence, gate-level bench, clocks' own items among them), slack and electrical open, clocks failed on a stale pending row (removed) | R38 on R32, `runs/top_clock_tree.rst` | open |
-| Setup, routed tile, sign-off | WNS >= 0 | -75.8 ps (SS, func), 153 endpoints | R38 sign-off | open |
-| Tile ECO, routed, its own extraction | WNS >= 0, hold >= 0 | R43: 0 router markers, setup -268.7 ps, hold -120.5 ps (FF): rerouted upper clock nets doubled their capacitance; R46 (clock wires kept): 0 markers, setup -299.8 ps, hold -48.0 ps (FF), the router rerouted the kept clock nets; R49 (clock nets held as special wiring): repair +0.3 ps / +10.0 ps, routing stopped unfinished | R43, commit 03a966a; R46, commit 584c01a; R49, commit ba21800; `runs/closure.rst`, `runs/top_route.rst` | open |
-| Hold, routed tile, sign-off | WNS >= 0 | -12.3 ps (FF), sample-bus input ports, 21 endpoints | R38 sign-off | open |
-| Slew and capacitance, routed tile | within Liberty's limits | 361 pins over 0.32 ns at SS (worst 0.378 ns), one output 0.3 fF over | R38 sign-off | open |
-| Clock slew and port skew, routed tile | <= 60 ps at TT, <= 45.45 ps | 53.6 ps, 40.3 ps | R38 sign-off | met |
-| Tile DRC, LVS, equivalence, gate-level bench | pass | pass | R38 sign-off | met |
-| Tile power at the workload | measured | 30.06 mW | R38 sign-off | recorded |
-| Tile static drop at its workload power | <= 0.4% (its share) | 0.266% (VDD), 0.285% (VSS), M5 straps at 2.7 um | R38 sign-off | met |
-| Tile clock insertion, SS / FF | measured | 457.7 / 258.5 ps, mean register arrival | R38 sign-off | recorded |
+| `signoff run` of the routed tile, all checks | SIGNOFF PASS | SIGNOFF OPEN: 26 passed (DRC, LVS, IR, equivalence, gate-level bench, clocks, mutants, coverage among them); slack and electrical open, with R38's figures; the ECO R59's run R62 read setup -29.6 ps with hold met but failed DRC and routing (corner spacing beside held clock nets) | R65 on the rebuilt R32, this session; R62 on R59, `runs/top_placement_relays.rst` | open |
+| Setup, routed tile, sign-off | WNS >= 0 | -75.8 ps (SS, func), 153 endpoints | R38 and R65 sign-off | open |
+| Tile ECO, routed, its own extraction | WNS >= 0, hold >= 0 | R43: 0 router markers, setup -268.7 ps, hold -120.5 ps (FF): rerouted upper clock nets doubled their capacitance; R46 (clock wires kept): 0 markers, setup -299.8 ps, hold -48.0 ps (FF), the router rerouted the kept clock nets; R49 (clock nets held as special wiring): repair +0.3 ps / +10.0 ps, routed with 0 markers, setup -317.7 ps, hold -49.4 ps (FF); R59 (setup by resizing and Vt alone): 0 markers, setup -29.6 ps, hold +11.8 / +9.4 ps, but 46 DRC errors in sign-off (R62) | R59, this session, `runs/top_placement_relays.rst`; R43, commit 03a966a; R46, commit 584c01a; R49, commit ba21800; `runs/closure.rst`, `runs/top_route.rst` | open |
+| Hold, routed tile, sign-off | WNS >= 0 | -12.3 ps (FF), sample-bus input ports, 21 endpoints | R38 and R65 sign-off | open |
+| Slew and capacitance, routed tile | within Liberty's limits | 361 pins over 0.32 ns at SS (worst 0.378 ns), one output 0.3 fF over | R38 and R65 sign-off | open |
+| Clock slew and port skew, routed tile | <= 60 ps at TT, <= 45.45 ps | 53.6 ps, 40.3 ps | R38 and R65 sign-off | met |
+| Tile DRC, LVS, equivalence, gate-level bench | pass | pass | R38 and R65 sign-off | met |
+| Tile power at the workload | measured | 30.06 mW | R38 and R65 sign-off | recorded |
+| Tile static drop at its workload power | <= 0.4% (its share) | 0.266% (VDD), 0.285% (VSS), M5 straps at 2.7 um | R38 and R65 sign-off | met |
+| Tile clock insertion, SS / FF | measured | 457.7 / 258.5 ps, mean register arrival | R38 and R65 sign-off | recorded |
 | Tile DRC after detailed route | no markers | 0 | R32, `8_drt_summary.txt` | met |
 | Top clock tree, after hold repair | no negative slack | setup -3.6 ps (SS), hold +15.1 ps (SS) / -43.3 ps (FF, the flow's own 220 ps hold target on the raw reset; every register and port path met); R45: -58.9 ps, +24.7 / -30.3 ps | R61, `runs/top_placement_relays.rst`; R45, `runs/closure.rst` | open (reset target) |
 | Top register clock arrival, SS / FF | measured | 730.3 to 936.8 ps (mean 774.9) / 441.9 to 594.6 ps (mean 473.6) | R61, `6_cts_clock.txt` | recorded |
