@@ -621,7 +621,16 @@ if {[info exists port_register_window]} {
       lappend taps [dict create net $net pin $driver inst [sta::sta_to_db_inst [get_cells -of_objects $driver]] \
         arrival [dict get $found clk]]
     }
-    set entry [dict create group $group location $location taps [concat $taps $gate_taps] \
+    # A group behind a clock gate keeps its gate: the walk up the tree ends
+    # at the gate's output, and the other gates' inputs, which carry the
+    # ungated clock, are no taps for it. Re-hung there, R61's accumulator
+    # input registers lost their gate, and sign-off's equivalence found 203
+    # registers whose next state differed from the synthesised netlist (R64).
+    set gated [expr {[llength $driver] && [string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]}]
+    if {!$gated} {
+      set taps [concat $taps $gate_taps]
+    }
+    set entry [dict create group $group location $location taps $taps \
       late [expr {$high > $window}] spread [expr {$high - $low}] centre [group_centre $group $means] \
       branch NULL delays {} repeaters {} tap -1 extra 0 before [list $low $high]]
     if {[dict get $entry late] && ![llength [dict get $entry taps]]} {
