@@ -764,6 +764,28 @@ placed cell area over the core.
      - n/a
      - 56,584 placed
      - n/a
+   * - R64
+     - top
+     - R61, commits 8142a65 and f77a4d9's record
+     - sign-off without coverage, mutants and DRC: equiv, rtl, gatesim fail (a clock gate removed by the tree's port balancing); slack, electrical open
+     - -72.9
+     - -4.6
+     - -7.9 (FF)
+     - n/a
+     - not run
+     - n/a
+     - n/a
+   * - R65
+     - tile
+     - the rebuilt R32
+     - sign-off, all checks: SIGNOFF OPEN, 26 passed, slack and electrical open (R38's figures)
+     - -75.8
+     - -4.5
+     - -12.3 (FF)
+     - n/a
+     - 0
+     - 60,232 synthesis
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and

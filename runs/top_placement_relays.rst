@@ -174,3 +174,53 @@ routed tile, and the routed tile (clean in DRC and LVS) stays the delivered
 one. The tile's slack and electrical items stay open; what limits the ECO
 now is the clock skew between the scheduler and the rotator (95 ps) and the
 router's spacing to held clock wiring.
+
+
+7 R61 routed, and its sign-off run R64
+======================================
+
+R61's detailed route (12 threads) ended with no markers; its own extraction
+read setup -72.9 ps at SS, on the dispatcher's link registers into the south
+tiles (``u_dispatch.cell_1309``, clocked at 905.9 ps, 131 ps after the
+registers' mean, into ``u_tile_e0/mx_last`` through about 450 ps of
+repeated wire), and hold +6.5 ps at SS; at FF only the raw reset's own hold
+target missed (-44.7 ps). The first sign-off attempt stopped in the
+gate-level build: four nets of the strip relays bore the names of other
+relay buffers (``insert_buffer`` appends a number to the net name that it is
+given), which Verilog does not allow; the final stage now renames such nets
+(commit 8142a65), and R61's final stage was run again with it.
+
+R64 is ``signoff run signoff/bfw_top.toml -j 13 --only`` every check but
+coverage, mutants and drc, on R61 with the routed tile's views:
+
+=============  ======  ==================================================================
+Check          Result  Figure or first failing item
+=============  ======  ==================================================================
+bench          PASS    16 of 16
+crossings      PASS    9 of 9
+equiv          FAIL    203 of 8,592 registers' next states differ from the synthesised
+                       netlist (``u_accum.cell_12608`` and others)
+gatesim        FAIL    15 of 24: the final netlist fails the workload, stalls, resets,
+                       ring and MBIST benches
+power, ir      ERROR   the workload bench fails on the final netlist
+rtl            FAIL    314 registers' next states differ from the RTL
+lvs            PASS    7 of 7
+slack          OPEN    setup -72.9 ps at SS (190 endpoints); hold -7.9 ps at FF on
+                       ``snap_data[48]`` (6 endpoints); the shift mode's reset
+                       synchronizer, -187.5 ps in R50, now meets hold
+electrical     OPEN    69 pins over 0.32 ns at SS, worst 0.536 ns at a wire repeater's
+                       input (``wire9968/A``)
+=============  ======  ==================================================================
+
+The equivalence failure is the flow's: the tree stage's port register
+balancing offered every group the clock gates' inputs as taps, and moved
+groups of the accumulator's input registers, which hang behind the
+``u_accum.input_clock`` gate, onto a leaf of the ungated clock
+(``clknet_leaf_15_clk``). Of the 25 groups (234 registers) that were
+re-hung on gate inputs, those behind the accumulator's input gate and one
+behind a Gram-Schmidt gate lost their gating and loaded on every edge; the
+rest hung on the ungated register branch before and lost nothing. This balancing entered the flow with
+R51 and R52, whose layouts never reached sign-off. Commit f77a4d9 gives a
+group behind a gate only the taps below its gate. R61 is therefore no
+layout of the RTL, and the top is laid out again from the tree with the
+correction (R66).
