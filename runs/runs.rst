@@ -766,8 +766,8 @@ placed cell area over the core.
      - n/a
    * - R64
      - top
-     - R61, commits 8142a65 and f77a4d9's record
-     - sign-off without coverage, mutants and DRC: equiv, rtl, gatesim fail (a clock gate removed by the tree's port balancing); slack, electrical open
+     - R61, commit 8142a65
+     - sign-off without coverage, mutants and DRC, stopped before clocks, routing and levels ended: equiv, rtl, gatesim fail (a clock gate removed by the tree's port balancing); slack, electrical open
      - -72.9
      - -4.6
      - -7.9 (FF)

@@ -191,7 +191,10 @@ given), which Verilog does not allow; the final stage now renames such nets
 (commit 8142a65), and R61's final stage was run again with it.
 
 R64 is ``signoff run signoff/bfw_top.toml -j 13 --only`` every check but
-coverage, mutants and drc, on R61 with the routed tile's views:
+coverage, mutants and drc, on R61 with the routed tile's views. It was
+stopped after 56 minutes, once R61 was known to be no layout of the RTL, to
+free the cores for R66, so clocks, routing, sdc, constrained, exceptions,
+levels, goals and record have no verdict (macros passed, 11 of 11):
 
 =============  ======  ==================================================================
 Check          Result  Figure or first failing item

@@ -95,7 +95,7 @@ commit and command that gave it.
 | Top global route with the rebuilt tree | no overflow | R61: 0 after 10 extra iterations, setup -93.2 ps before repair and -12.7 ps after (SS), hold +12.2 ps (SS); R60 (moved cells at the channel's edge): 0 after 44, -1,539.7 ps of detours, stopped; R47: 0 after 12, -63.2 ps | R61 (commit 5719bb6), R60, R47, `runs/top_placement_relays.rst`, `runs/closure.rst` | met |
 | Top routed, extracted | WNS >= 0 | setup -72.9 ps (SS, the dispatcher's link registers into the south tiles), hold +6.5 ps (SS) / -44.7 ps (FF, the raw reset's own target); R47: -85.2 ps | R61, `9_final_summary.txt`; R47, `runs/top_route.rst` | open |
 | Top DRC after detailed route | no markers | 0 | R61, `8_drt_summary.txt` (R47: 0) | met (router) |
-| `signoff run` of the top, all checks | SIGNOFF PASS | R64 on R61 (no coverage, mutants or DRC): bench, crossings, LVS, grid, placement, corners pass; equiv, rtl and gatesim fail (the tree's port balancing removed a clock gate, corrected in commit f77a4d9), power and ir could not run; slack and electrical open | R64, `runs/top_placement_relays.rst`, section 7 | open |
+| `signoff run` of the top, all checks | SIGNOFF PASS | R64 on R61 (no coverage, mutants or DRC; stopped before clocks, routing, sdc, levels and goals ended): bench, crossings, LVS, grid, placement, corners, macros pass; equiv, rtl and gatesim fail (the tree's port balancing removed a clock gate, corrected in commit f77a4d9), power and ir could not run; slack and electrical open | R64, `runs/top_placement_relays.rst`, section 7 | open |
 | Top static drop at its workload power | <= 2.0% (its share) | 1.115% at 263.36 mW | R50 sign-off on R47 | met |
 | Top DRC and LVS, sign-off | pass | LVS pass (R50 on R47); DRC pass on R26 (R27), on R47 see `runs/top_route.rst` | R50, R27 | LVS met, DRC on R47 open |
 | Flat timing across both levels | no negative slack | func setup -131.8 ps (SS, dispatcher into the tiles' link receivers), func hold -98.6 ps (FF, `sbus_in_valid[0]`), shift hold -142.2 ps (FF, 8 endpoints, the reset synchronizer), shift setup met; both routed with every copy's parasitics | `scripts/flat_timing.py` on R32 and R47 | open |
