@@ -786,6 +786,17 @@ placed cell area over the core.
      - 0
      - 60,232 synthesis
      - n/a
+   * - R66
+     - top
+     - R61's placement, commit f77a4d9
+     - tree with gated groups kept under their gates; global route 0 overflow, repair; detailed route started at the end of the session
+     - -7.6 (global route)
+     - -0.01
+     - +19.7 (SS), -39.5 (FF, reset target)
+     - 0
+     - n/a
+     - 61,903
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and
@@ -803,5 +814,5 @@ and the tile's ECO with its clock held, R49), and ``top_rtl_and_tree.rst``
 (R49's routed result, the top RTL change and its placement R53, the clock slew
 step and R53's tree and global route, the tile's ECO by sizing, R54 and R55),
 and ``top_placement_relays.rst`` (the rebuild, the strip relays and cells
-moved off the tiles, R57 and R58, and the layouts built on them, R59 to
-R63).
+moved off the tiles, R57 and R58, and the layouts built on them and their
+sign-off runs, R59 to R66).

@@ -227,3 +227,31 @@ R51 and R52, whose layouts never reached sign-off. Commit f77a4d9 gives a
 group behind a gate only the taps below its gate. R61 is therefore no
 layout of the RTL, and the top is laid out again from the tree with the
 correction (R66).
+
+
+8 R66: the top from the corrected tree
+======================================
+
+R66 runs the tree stage of commit f77a4d9 and the later stages on R61's
+placement. Every accumulator group behind ``u_accum.input_clock`` now takes
+a tap below its gate (``u_accum.input_clock`` or
+``clknet_0_u_accum.input_clock``), and only groups of the ungated register
+branch take a gate's input.
+
+=====================  ==========  ==========  ==========  ==========
+Step                   Setup SS    Setup FF    Hold SS     Hold FF
+=====================  ==========  ==========  ==========  ==========
+clock tree             -115.7      +129.2      -173.2      -151.1
+tree, after repair     -1.1        +140.5      +12.8       -43.3
+global route           -125.8      +138.3      -21.4       -42.1
+global route, repair   -7.6        +142.9      +19.7       -39.5
+=====================  ==========  ==========  ==========  ==========
+
+Global routing ended with no overflow; the FF hold figures are the raw
+reset's own target again. Detailed routing was started at the end of the
+session; its result and the sign-off of R66 are not part of this record.
+
+The flow and early groups of continuous integration (``make ci-flow
+ci-early ci-own-bad``) passed in a fresh clone of commit 63201b4 with an
+empty build folder; the function groups (bench, mutants, coverage) were not
+run again in this session.
