@@ -89,12 +89,12 @@ commit and command that gave it.
 | Tile static drop at its workload power | <= 0.4% (its share) | 0.266% (VDD), 0.285% (VSS), M5 straps at 2.7 um | R38 and R65 sign-off | met |
 | Tile clock insertion, SS / FF | measured | 457.7 / 258.5 ps, mean register arrival | R38 and R65 sign-off | recorded |
 | Tile DRC after detailed route | no markers | 0 | R32, `8_drt_summary.txt` | met |
-| Top clock tree, after hold repair | no negative slack | setup -3.6 ps (SS), hold +15.1 ps (SS) / -43.3 ps (FF, the flow's own 220 ps hold target on the raw reset; every register and port path met); R45: -58.9 ps, +24.7 / -30.3 ps | R61, `runs/top_placement_relays.rst`; R45, `runs/closure.rst` | open (reset target) |
+| Top clock tree, after hold repair | no negative slack | R66 (gated groups kept under their gates): setup -1.1 ps (SS), hold +12.8 ps (SS) / -43.3 ps (FF, the flow's own 220 ps hold target on the raw reset; every register and port path met); R61, whose balancing removed a gate: -3.6 ps | R66, R61, `runs/top_placement_relays.rst` | open (reset target) |
 | Top register clock arrival, SS / FF | measured | 730.3 to 936.8 ps (mean 774.9) / 441.9 to 594.6 ps (mean 473.6) | R61, `6_cts_clock.txt` | recorded |
 | Top clock tree with the slew split and port balancing | no negative slack | R61: 39 clock nets split (88 buffers), 11 SRAM gates resized, 8 more nets split on the global routes; the 46 port register groups that needed it balanced to within -23.9 to +30.0 ps of the mean on placement parasitics | R61, `6_cts_clock_slew.txt`, `6_cts_port_branches.txt` | recorded |
 | Top port registers within 5% of the period of the mean | <= 45.45 ps at every corner | routed R47: 281.5 ps at SS, 214 of 1,405 over (worst a strip corner's valid flop); the tree stage's balancing (R51, R52) brings every group within -20.7 to +25.3 ps on placement parasitics, not yet routed | R50 sign-off on R47; R51 and R52, `6_cts_port_branches.txt`, `runs/top_route.rst` | open |
 | Top clock-pin slew | <= 60 ps at TT | 240.7 ps, 172 of 8,580 pins over (tile pins' spine buffers up to 360.7 ps, spread gate leaves, SRAM clocks behind ICGx2) | R50 sign-off on R47, `runs/top_route.rst` | open |
-| Top global route with the rebuilt tree | no overflow | R61: 0 after 10 extra iterations, setup -93.2 ps before repair and -12.7 ps after (SS), hold +12.2 ps (SS); R60 (moved cells at the channel's edge): 0 after 44, -1,539.7 ps of detours, stopped; R47: 0 after 12, -63.2 ps | R61 (commit 5719bb6), R60, R47, `runs/top_placement_relays.rst`, `runs/closure.rst` | met |
+| Top global route with the rebuilt tree | no overflow | R66: 0, setup -125.8 ps before repair and -7.6 ps after (SS), hold +19.7 ps (SS); R61: 0 after 10 extra iterations, -12.7 ps after repair; R60 (moved cells at the channel's edge): 0 after 44, -1,539.7 ps of detours, stopped; R47: 0 after 12, -63.2 ps | R66 (commit f77a4d9), R61 (commit 5719bb6), R60, R47, `runs/top_placement_relays.rst`, `runs/closure.rst` | met |
 | Top routed, extracted | WNS >= 0 | setup -72.9 ps (SS, the dispatcher's link registers into the south tiles), hold +6.5 ps (SS) / -44.7 ps (FF, the raw reset's own target); R47: -85.2 ps | R61, `9_final_summary.txt`; R47, `runs/top_route.rst` | open |
 | Top DRC after detailed route | no markers | 0 | R61, `8_drt_summary.txt` (R47: 0) | met (router) |
 | `signoff run` of the top, all checks | SIGNOFF PASS | R64 on R61 (no coverage, mutants or DRC; stopped before clocks, routing, sdc, levels and goals ended): bench, crossings, LVS, grid, placement, corners, macros pass; equiv, rtl and gatesim fail (the tree's port balancing removed a clock gate, corrected in commit f77a4d9), power and ir could not run; slack and electrical open | R64, `runs/top_placement_relays.rst`, section 7 | open |
