@@ -248,8 +248,15 @@ global route, repair   -7.6        +142.9      +19.7       -39.5
 =====================  ==========  ==========  ==========  ==========
 
 Global routing ended with no overflow; the FF hold figures are the raw
-reset's own target again. Detailed routing was started at the end of the
-session; its result and the sign-off of R66 are not part of this record.
+reset's own target again. Detailed routing changes no netlist, so the
+global-route database, with the final stage's renaming of the four relay
+nets applied to a copy, was given to sign-off's equivalence check alone
+(``--only equiv``, through a configuration that differs from
+``signoff/bfw_top.toml`` only in that database; not committed): PASS, 6 of
+6, every register's next state equal to the synthesised netlist's, with
+``scan_en`` and ``test_mode`` at 0. Detailed routing was started at the end
+of the session; its result and the full sign-off of R66 are not part of
+this record.
 
 The flow and early groups of continuous integration (``make ci-flow
 ci-early ci-own-bad``) passed in a fresh clone of commit 63201b4 with an
