@@ -256,7 +256,7 @@ nets applied to a copy, was given to sign-off's equivalence check alone
 6, every register's next state equal to the synthesised netlist's, with
 ``scan_en`` and ``test_mode`` at 0; and ``--only rtl,gatesim`` on the same
 database passed gatesim, 24 of 24 (the benches that failed on R61 among
-them). Detailed routing was started at the end
+them), and rtl, 6 of 6. Detailed routing was started at the end
 of the session; its result and the full sign-off of R66 are not part of
 this record.
 

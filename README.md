@@ -64,8 +64,8 @@ rtl and the gate-level benches fail: the tree stage's port register
 balancing had re-hung the accumulator's gated input registers on the
 ungated clock. The flow is corrected (commit f77a4d9), so R61 is no layout
 of the RTL. R66, the top from the corrected tree, reached global route with
-no overflow and -7.6 ps after repair, and sign-off's equivalence and gate-level
-bench checks pass on its netlist (6 of 6 and 24 of 24); its detailed route was started at the end
+no overflow and -7.6 ps after repair, and sign-off's equivalence, rtl and
+gate-level bench checks pass on its netlist (6 of 6, 6 of 6 and 24 of 24); its detailed route was started at the end
 of the session, so no routed top of the current RTL has a full sign-off run
 yet
 (`runs/top_placement_relays.rst`, section 7). Every open item is listed in
