@@ -19,7 +19,7 @@ LEVELS       := bfw_tile bfw_top
 .SECONDARY:
 .PHONY: FORCE flow flow-ci check-floorplan clean-flow \
         $(foreach level,$(LEVELS),$(foreach stage,synth floorplan scan pdn place cts grt drt final gds eco,$(stage)-$(level))) \
-        abstract-bfw_tile ir-bfw_tile ir-bfw_top signoff
+        abstract-bfw_tile ir-bfw_tile ir-bfw_top signoff adopt-keys
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -38,58 +38,121 @@ FLOORPLAN_bfw_top  := flow/floorplan_top.tcl
 MACROS_bfw_tile    :=
 MACROS_bfw_top     := $(BUILD)/bfw_tile/bfw_tile.lef $(BUILD)/bfw_tile/bfw_tile_SS.lib \
                       $(BUILD)/bfw_tile/bfw_tile_TT.lib $(BUILD)/bfw_tile/bfw_tile_FF.lib
+MACRO_KEYS_bfw_tile :=
+MACRO_KEYS_bfw_top  := $(foreach corner,SS TT FF,$(BUILD)/bfw_tile/bfw_tile_$(corner).lib.key)
 
+KIT_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+KIT_GDS        := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_VIEWS      := $(KIT_LEFS) $(addprefix $(PLATFORM_DIR)/,liberty_suppressions.tcl setRC.tcl \
+                  rcx_patterns.rules openRoad/make_tracks.tcl KLayout/asap7.lyt)
+KIT_LIBERTY    := $(wildcard $(PLATFORM_DIR)/lib/NLDM/*.lib*)
+
+at_levels   = $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(1))
 STAGE_FILES = $(BUILD)/$*/settings.sha $(BUILD)/$*/constraints.sha
 RUN         = DESIGN_NAME=$* RESULTS_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
+# ----------------------------------------------------------------------------
+# Stamps and stage keys
+# ----------------------------------------------------------------------------
+
 # A stamp is rewritten only when the hash of its inputs changes, so a touched
-# but unchanged source rebuilds nothing. A netlist that synthesis writes
-# again unchanged keeps its old time for the same reason.
+# but unchanged source rebuilds nothing.
 define stamp
-	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.$$$$.new && \
+	@+mkdir -p $(dir $@)
+	@+sha256sum $(filter-out FORCE,$^) | sha256sum > $@.$$$$.new && \
 	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
-$(BUILD)/%/rtl.sha: $$(RTL_$$*) FORCE
+# A stage's output depends by date on its key alone, and on the stage before
+# only in order. The key holds the hashes of the scripts, stamps and upstream
+# key that the stage reads, and any value given to it, and is rewritten only
+# when they change. Keys are worked out under make -n too, which then lists
+# only the stages that would run, and skips a key whose input is not built.
+# Keys and outputs are named in static pattern rules, because make reran
+# checkpoints that it found through pattern rules alone on every run.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+define key
+	@+mkdir -p $(dir $@)
+	@+set -e; new=$@.$$$$.new; \
+	if ! sha256sum $(filter-out FORCE,$^) > $$new $(if $(DRY_RUN),2> /dev/null); then \
+	  rm -f $$new; exit $(if $(DRY_RUN),0,1); fi; \
+	sed -i 's|  $(BUILD)/|  |' $$new; \
+	$(if $(strip $(1)),echo "$(strip $(1))" >> $$new;) \
+	if cmp -s $$new $@; then rm $$new; else \
+	  if [ -f $@ ]; then echo "$(@:.key=): $$(diff $@ $$new | sed -n 's/^> [0-9a-f]*  //p' | tr '\n' ' ')changed"; fi; \
+	  mv $$new $@; fi
+endef
+
+$(call at_levels,rtl.sha): $(BUILD)/%/rtl.sha: $$(RTL_$$*) FORCE
 	$(stamp)
 
-$(BUILD)/%/constraints.sha: constraints/%.sdc FORCE
+$(call at_levels,constraints.sha): $(BUILD)/%/constraints.sha: constraints/%.sdc FORCE
 	$(stamp)
 
-$(BUILD)/%/settings.sha: flow/common.tcl flow/%.tcl FORCE
+$(call at_levels,settings.sha): $(BUILD)/%/settings.sha: flow/common.tcl flow/%.tcl FORCE
 	$(stamp)
+
+# The kit's text views are hashed, but its Liberty and GDS files (128 MB)
+# are listed by name and size only.
+$(BUILD)/flow/kit.sha: $(KIT_VIEWS) $(KIT_LIBERTY) $(KIT_GDS) FORCE
+	@+mkdir -p $(dir $@)
+	@+sha256sum $(KIT_VIEWS) > $@.$$$$.new && stat -c '%s  %n' $(KIT_LIBERTY) $(KIT_GDS) >> $@.$$$$.new && \
+	sed -i 's|  $(PLATFORM_DIR)/|  |' $@.$$$$.new && \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(BUILD)/flow/lib/asap7_LVT_SS.lib: flow/libs.tcl
+$(BUILD)/flow/lib/asap7_LVT_SS.lib.key: flow/libs.tcl $(BUILD)/flow/kit.sha FORCE
+	$(call key)
+
+$(BUILD)/flow/lib/asap7_LVT_SS.lib: $(BUILD)/flow/lib/asap7_LVT_SS.lib.key
 	tclsh flow/libs.tcl $(PLATFORM_DIR)/lib/NLDM $(BUILD)/flow/lib
 
-$(BUILD)/%/1_synth.v: $(BUILD)/%/rtl.sha flow/synth.tcl flow/clock_gate_map.v $(BUILD)/flow/lib/asap7_LVT_SS.lib
+$(call at_levels,1_synth.v.key): $(BUILD)/%/1_synth.v.key: $(BUILD)/%/rtl.sha flow/synth.tcl flow/clock_gate_map.v $(BUILD)/flow/lib/asap7_LVT_SS.lib.key FORCE
+	$(call key,blackbox $(BLACKBOX_$*))
+
+# The floorplan's key holds the netlist's own hash, so a netlist that
+# synthesis writes again unchanged reruns nothing after it.
+$(call at_levels,1_synth.v): $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.v.key | $(BUILD)/flow/lib/asap7_LVT_SS.lib
 	@mkdir -p $(BUILD)/$*/logs
 	DESIGN_NAME=$* RESULTS_DIR=$(BUILD)/$* SYNTH_LIB_DIR=$(BUILD)/flow/lib PLATFORM_DIR=$(PLATFORM_DIR) \
 	CLOCK_PERIOD=909 SYNTH_VT=L BLACKBOX_MODULES="$(BLACKBOX_$*)" RTL_FILES="$(RTL_$*)" \
 	$(YOSYS) -c flow/synth.tcl > $(BUILD)/$*/logs/1_synth.log 2>&1 || (tail -20 $(BUILD)/$*/logs/1_synth.log; exit 1)
-	@if cmp -s $@ $@.last; then touch -r $@.last $@; echo "$*: netlist unchanged"; else cp -p $@ $@.last; fi
+	@if cmp -s $@ $@.last; then echo "$*: netlist unchanged"; else cp -p $@ $@.last; fi
 	@cat $(BUILD)/$*/synth_units.txt
 
 # ----------------------------------------------------------------------------
 # Floorplan, scan, power grid, placement
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $$(FLOORPLAN_$$*) $$(MACROS_$$*) $$(STAGE_FILES)
+$(call at_levels,2_floorplan.odb.key): $(BUILD)/%/2_floorplan.odb.key: $(BUILD)/%/1_synth.v $$(FLOORPLAN_$$*) $$(MACRO_KEYS_$$*) $$(STAGE_FILES) $(BUILD)/flow/kit.sha FORCE
+	$(call key)
+
+$(call at_levels,2_floorplan.odb): $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.odb.key | $$(MACROS_$$*)
 	$(RUN) $(OPENROAD) $(FLOORPLAN_$*) > $(BUILD)/$*/logs/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/$*/logs/2_floorplan.log; exit 1)
 	@cat $(BUILD)/$*/floorplan.txt
 
-$(BUILD)/%/3_scan.odb: $(BUILD)/%/2_floorplan.odb flow/scan.tcl $$(STAGE_FILES)
+$(call at_levels,3_scan.odb.key): $(BUILD)/%/3_scan.odb.key: $(BUILD)/%/2_floorplan.odb.key flow/scan.tcl $$(STAGE_FILES) FORCE
+	$(call key)
+
+$(call at_levels,3_scan.odb): $(BUILD)/%/3_scan.odb: $(BUILD)/%/3_scan.odb.key | $(BUILD)/%/2_floorplan.odb
 	$(RUN) $(OPENROAD) flow/scan.tcl > $(BUILD)/$*/logs/3_scan.log 2>&1 || (tail -20 $(BUILD)/$*/logs/3_scan.log; exit 1)
 
-$(BUILD)/%/4_pdn.odb: $(BUILD)/%/3_scan.odb flow/pdn.tcl $$(STAGE_FILES)
+$(call at_levels,4_pdn.odb.key): $(BUILD)/%/4_pdn.odb.key: $(BUILD)/%/3_scan.odb.key flow/pdn.tcl $$(STAGE_FILES) FORCE
+	$(call key)
+
+$(call at_levels,4_pdn.odb): $(BUILD)/%/4_pdn.odb: $(BUILD)/%/4_pdn.odb.key | $(BUILD)/%/3_scan.odb
 	$(RUN) $(OPENROAD) flow/pdn.tcl > $(BUILD)/$*/logs/4_pdn.log 2>&1 || (tail -20 $(BUILD)/$*/logs/4_pdn.log; exit 1)
 
-$(BUILD)/%/5_place.odb: $(BUILD)/%/4_pdn.odb flow/place.tcl flow/strip_relay.tcl $$(STAGE_FILES)
+$(call at_levels,5_place.odb.key): $(BUILD)/%/5_place.odb.key: $(BUILD)/%/4_pdn.odb.key flow/place.tcl flow/strip_relay.tcl $$(STAGE_FILES) FORCE
+	$(call key)
+
+$(call at_levels,5_place.odb): $(BUILD)/%/5_place.odb: $(BUILD)/%/5_place.odb.key | $(BUILD)/%/4_pdn.odb
 	$(RUN) $(OPENROAD) flow/place.tcl > $(BUILD)/$*/logs/5_place.log 2>&1 || (tail -20 $(BUILD)/$*/logs/5_place.log; exit 1)
 	@cat $(BUILD)/$*/scan_chains.txt $(BUILD)/$*/5_place_summary.txt
 
@@ -100,36 +163,45 @@ $(BUILD)/%/5_place.odb: $(BUILD)/%/4_pdn.odb flow/place.tcl flow/strip_relay.tcl
 # From the clock tree on, every repair sees the slow and fast corners.
 TWO_CORNERS = CORNERS="slow fast"
 
-$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/cts.tcl flow/port_paths.tcl $$(STAGE_FILES)
+$(call at_levels,6_cts.odb.key): $(BUILD)/%/6_cts.odb.key: $(BUILD)/%/5_place.odb.key flow/cts.tcl flow/port_paths.tcl flow/clock_slew.tcl $$(STAGE_FILES) FORCE
+	$(call key)
+
+$(call at_levels,6_cts.odb): $(BUILD)/%/6_cts.odb: $(BUILD)/%/6_cts.odb.key | $(BUILD)/%/5_place.odb
 	$(RUN) $(TWO_CORNERS) $(OPENROAD) flow/cts.tcl > $(BUILD)/$*/logs/6_cts.log 2>&1 || (tail -20 $(BUILD)/$*/logs/6_cts.log; exit 1)
 	@cat $(BUILD)/$*/6_cts_summary.txt $(BUILD)/$*/6_cts_clock.txt
 
-$(BUILD)/%/7_grt.odb: $(BUILD)/%/6_cts.odb flow/global_route.tcl $$(STAGE_FILES)
+$(call at_levels,7_grt.odb.key): $(BUILD)/%/7_grt.odb.key: $(BUILD)/%/6_cts.odb.key flow/global_route.tcl flow/clock_slew.tcl $$(STAGE_FILES) FORCE
+	$(call key)
+
+$(call at_levels,7_grt.odb): $(BUILD)/%/7_grt.odb: $(BUILD)/%/7_grt.odb.key | $(BUILD)/%/6_cts.odb
 	$(RUN) $(TWO_CORNERS) $(OPENROAD) flow/global_route.tcl > $(BUILD)/$*/logs/7_grt.log 2>&1 || (tail -20 $(BUILD)/$*/logs/7_grt.log; exit 1)
 	@cat $(BUILD)/$*/7_grt_summary.txt
 
 # Detailed routing starts only from a global route without overflow;
 # ROUTE_ANYWAY=1 overrides that for a run that only maps the DRC classes.
-$(BUILD)/%/8_drt.odb: $(BUILD)/%/7_grt.odb flow/detail_route.tcl $$(STAGE_FILES)
+$(call at_levels,8_drt.odb.key): $(BUILD)/%/8_drt.odb.key: $(BUILD)/%/7_grt.odb.key flow/detail_route.tcl $$(STAGE_FILES) FORCE
+	$(call key,threads $(ROUTE_THREADS_$*))
+
+$(call at_levels,8_drt.odb): $(BUILD)/%/8_drt.odb: $(BUILD)/%/8_drt.odb.key | $(BUILD)/%/7_grt.odb
 	@if grep -q "^overflow *[1-9]" $(BUILD)/$*/7_grt_summary.txt && [ "$(ROUTE_ANYWAY)" != 1 ]; then \
 	  echo "$*: global route has overflow, see $(BUILD)/$*/7_grt_congestion.rpt"; exit 1; fi
 	$(RUN) THREADS=$(ROUTE_THREADS_$*) $(OPENROAD_ROUTE) flow/detail_route.tcl > $(BUILD)/$*/logs/8_drt.log 2>&1 || (tail -20 $(BUILD)/$*/logs/8_drt.log; exit 1)
 	@cat $(BUILD)/$*/8_drt_summary.txt
 
-$(BUILD)/%/9_final.odb: $(BUILD)/%/8_drt.odb flow/final.tcl $$(STAGE_FILES)
+$(call at_levels,9_final.odb.key): $(BUILD)/%/9_final.odb.key: $(BUILD)/%/8_drt.odb.key flow/final.tcl $$(STAGE_FILES) FORCE
+	$(call key)
+
+$(call at_levels,9_final.odb): $(BUILD)/%/9_final.odb: $(BUILD)/%/9_final.odb.key | $(BUILD)/%/8_drt.odb
 	$(RUN) $(TWO_CORNERS) $(OPENROAD) flow/final.tcl > $(BUILD)/$*/logs/9_final.log 2>&1 || (tail -20 $(BUILD)/$*/logs/9_final.log; exit 1)
 	@cat $(BUILD)/$*/9_final_summary.txt
 
-$(BUILD)/%/9_final.def $(BUILD)/%/9_final.spef: $(BUILD)/%/9_final.odb ;
+$(call at_levels,9_final.def): $(BUILD)/%/9_final.def: $(BUILD)/%/9_final.odb ;
+$(call at_levels,9_final.spef): $(BUILD)/%/9_final.spef: $(BUILD)/%/9_final.odb ;
 
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
 
-KIT_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-                  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-KIT_GDS        := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # The tile's delivered database. Its ECO (12_eco, run R59) read setup
 # -29.6 ps and met hold in sign-off (R62), against -75.8 and -12.3 ps here,
 # but its clock nets, held as special wiring while the rest was routed,
@@ -140,19 +212,27 @@ GDS_bfw_tile   :=
 GDS_bfw_top    := $(BUILD)/bfw_tile/$(TILE_FINAL).gds
 LEF_bfw_tile   :=
 LEF_bfw_top    := $(BUILD)/bfw_tile/bfw_tile.lef
+GDS_KEYS_bfw_tile :=
+GDS_KEYS_bfw_top  := $(BUILD)/bfw_tile/$(TILE_FINAL).gds.key $(BUILD)/bfw_tile/bfw_tile_SS.lib.key
 
 # The kit has no layout for the SRAM, which stays a black box. The ECO's
 # database is streamed the same way.
-$(BUILD)/%/12_eco.gds: $(BUILD)/%/12_eco.def flow/stream.py $$(GDS_$$*) $$(LEF_$$*)
-	klayout -zz -rd design=$* -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd in_def=$< \
+$(call at_levels,12_eco.gds.key): $(BUILD)/%/12_eco.gds.key: $(BUILD)/%/12_eco.odb.key flow/stream.py $$(GDS_KEYS_$$*) FORCE
+	$(call key)
+
+$(call at_levels,12_eco.gds): $(BUILD)/%/12_eco.gds: $(BUILD)/%/12_eco.gds.key | $(BUILD)/%/12_eco.def $$(GDS_$$*) $$(LEF_$$*)
+	klayout -zz -rd design=$* -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd in_def=$(BUILD)/$*/12_eco.def \
 	  -rd lefs="$(KIT_LEFS) $(LEF_$*)" -rd gds="$(KIT_GDS) $(GDS_$*)" -rd blackbox=fakeram_256x128 \
 	  -rd out=$@.tmp -r flow/stream.py > $(BUILD)/$*/logs/12_gds.log 2>&1 || (tail -20 $(BUILD)/$*/logs/12_gds.log; exit 1)
 	mv $@.tmp $@
 
-$(BUILD)/%/12_eco.def: $(BUILD)/%/12_eco.odb ;
+$(call at_levels,12_eco.def): $(BUILD)/%/12_eco.def: $(BUILD)/%/12_eco.odb ;
 
-$(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.def flow/stream.py $$(GDS_$$*) $$(LEF_$$*)
-	klayout -zz -rd design=$* -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd in_def=$< \
+$(call at_levels,9_final.gds.key): $(BUILD)/%/9_final.gds.key: $(BUILD)/%/9_final.odb.key flow/stream.py $$(GDS_KEYS_$$*) FORCE
+	$(call key)
+
+$(call at_levels,9_final.gds): $(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.gds.key | $(BUILD)/%/9_final.def $$(GDS_$$*) $$(LEF_$$*)
+	klayout -zz -rd design=$* -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd in_def=$(BUILD)/$*/9_final.def \
 	  -rd lefs="$(KIT_LEFS) $(LEF_$*)" -rd gds="$(KIT_GDS) $(GDS_$*)" -rd blackbox=fakeram_256x128 \
 	  -rd out=$@.tmp -r flow/stream.py > $(BUILD)/$*/logs/9_gds.log 2>&1 || (tail -20 $(BUILD)/$*/logs/9_gds.log; exit 1)
 	mv $@.tmp $@
@@ -169,13 +249,23 @@ $(BUILD)/%/9_final.gds: $(BUILD)/%/9_final.def flow/stream.py $$(GDS_$$*) $$(LEF
 # folder links to its database and parasitics).
 TILE_VIEW_STAGE ?= 9_final
 
-$(BUILD)/bfw_tile/bfw_tile_%.lib: $(BUILD)/bfw_tile/$(TILE_VIEW_STAGE).odb flow/abstract.tcl flow/common.tcl
+TILE_STAMPS      := $(BUILD)/bfw_tile/settings.sha $(BUILD)/bfw_tile/constraints.sha
+TILE_VIEWS       := $(foreach corner,SS TT FF,$(BUILD)/bfw_tile/bfw_tile_$(corner).lib)
+TILE_FINAL_VIEWS := $(foreach corner,SS TT FF,$(BUILD)/bfw_tile/final/bfw_tile_$(corner).lib)
+
+$(TILE_VIEWS:=.key): $(BUILD)/bfw_tile/bfw_tile_%.lib.key: $(BUILD)/bfw_tile/$(TILE_VIEW_STAGE).odb.key flow/abstract.tcl $(TILE_STAMPS) FORCE
+	$(call key)
+
+$(TILE_VIEWS): $(BUILD)/bfw_tile/bfw_tile_%.lib: $(BUILD)/bfw_tile/bfw_tile_%.lib.key | $(BUILD)/bfw_tile/$(TILE_VIEW_STAGE).odb
 	DESIGN_NAME=bfw_tile RESULTS_DIR=$(BUILD)/bfw_tile PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* VIEW_STAGE=$(TILE_VIEW_STAGE) \
 	$(OPENROAD) flow/abstract.tcl > $(BUILD)/bfw_tile/logs/10_abstract_$*.log 2>&1 || (tail -20 $(BUILD)/bfw_tile/logs/10_abstract_$*.log; exit 1)
 
 $(BUILD)/bfw_tile/bfw_tile.lef: $(BUILD)/bfw_tile/bfw_tile_SS.lib
 
-$(BUILD)/bfw_tile/final/bfw_tile_%.lib: $(BUILD)/bfw_tile/$(TILE_FINAL).odb flow/abstract.tcl flow/common.tcl
+$(TILE_FINAL_VIEWS:=.key): $(BUILD)/bfw_tile/final/bfw_tile_%.lib.key: $(BUILD)/bfw_tile/$(TILE_FINAL).odb.key flow/abstract.tcl $(TILE_STAMPS) FORCE
+	$(call key)
+
+$(TILE_FINAL_VIEWS): $(BUILD)/bfw_tile/final/bfw_tile_%.lib: $(BUILD)/bfw_tile/final/bfw_tile_%.lib.key | $(BUILD)/bfw_tile/$(TILE_FINAL).odb
 	@mkdir -p $(dir $@)
 	ln -sf ../$(TILE_FINAL).odb $(BUILD)/bfw_tile/final/$(TILE_FINAL).odb
 	ln -sf ../$(TILE_FINAL).spef $(BUILD)/bfw_tile/final/$(TILE_FINAL).spef
@@ -192,11 +282,17 @@ TILE_DELIVERED := $(foreach corner,SS TT FF,$(BUILD)/bfw_tile/final/bfw_tile_$(c
 
 # Each level at full load, and at 1.25 times full load for the summed check
 # of scripts/ir_total.py.
-$(BUILD)/%/11_ir_summary.txt: $(BUILD)/%/9_final.odb flow/ir.tcl flow/$$*.tcl
+$(call at_levels,11_ir_summary.txt.key): $(BUILD)/%/11_ir_summary.txt.key: $(BUILD)/%/9_final.odb.key flow/ir.tcl $$(STAGE_FILES) FORCE
+	$(call key)
+
+$(call at_levels,11_ir_summary.txt): $(BUILD)/%/11_ir_summary.txt: $(BUILD)/%/11_ir_summary.txt.key | $(BUILD)/%/9_final.odb
 	$(RUN) $(OPENROAD) flow/ir.tcl > $(BUILD)/$*/logs/11_ir.log 2>&1 || (tail -20 $(BUILD)/$*/logs/11_ir.log; exit 1)
 	@cat $@
 
-$(BUILD)/%/11_ir_x125_summary.txt: $(BUILD)/%/9_final.odb flow/ir.tcl flow/$$*.tcl
+$(call at_levels,11_ir_x125_summary.txt.key): $(BUILD)/%/11_ir_x125_summary.txt.key: $(BUILD)/%/9_final.odb.key flow/ir.tcl $$(STAGE_FILES) FORCE
+	$(call key)
+
+$(call at_levels,11_ir_x125_summary.txt): $(BUILD)/%/11_ir_x125_summary.txt: $(BUILD)/%/11_ir_x125_summary.txt.key | $(BUILD)/%/9_final.odb
 	$(RUN) IR_LOAD_SCALE=1.25 IR_TAG=x125 $(OPENROAD) flow/ir.tcl > $(BUILD)/$*/logs/11_ir_x125.log 2>&1 || (tail -20 $(BUILD)/$*/logs/11_ir_x125.log; exit 1)
 	@cat $@
 
@@ -208,11 +304,17 @@ $(foreach level,$(LEVELS),$(eval ir-$(level): $(BUILD)/$(level)/11_ir_summary.tx
 
 # Repair and routing are separate steps, so that routing can be run again
 # from the repaired checkpoint.
-$(BUILD)/%/12_eco_repair.odb: $(BUILD)/%/9_final.odb flow/eco_repair.tcl $$(STAGE_FILES)
+$(call at_levels,12_eco_repair.odb.key): $(BUILD)/%/12_eco_repair.odb.key: $(BUILD)/%/9_final.odb.key flow/eco_repair.tcl $$(STAGE_FILES) FORCE
+	$(call key,threads $(ROUTE_THREADS_$*))
+
+$(call at_levels,12_eco_repair.odb): $(BUILD)/%/12_eco_repair.odb: $(BUILD)/%/12_eco_repair.odb.key | $(BUILD)/%/9_final.odb
 	$(RUN) $(TWO_CORNERS) THREADS=$(ROUTE_THREADS_$*) $(OPENROAD_ROUTE) flow/eco_repair.tcl > $(BUILD)/$*/logs/12_eco_repair.log 2>&1 || (tail -20 $(BUILD)/$*/logs/12_eco_repair.log; exit 1)
 	@cat $(BUILD)/$*/12_eco_repair_summary.txt
 
-$(BUILD)/%/12_eco.odb: $(BUILD)/%/12_eco_repair.odb flow/eco_route.tcl flow/eco_scratch.tcl flow/clock_def.py $$(STAGE_FILES)
+$(call at_levels,12_eco.odb.key): $(BUILD)/%/12_eco.odb.key: $(BUILD)/%/12_eco_repair.odb.key flow/eco_route.tcl flow/eco_scratch.tcl flow/clock_def.py $$(STAGE_FILES) FORCE
+	$(call key,threads $(ROUTE_THREADS_$*))
+
+$(call at_levels,12_eco.odb): $(BUILD)/%/12_eco.odb: $(BUILD)/%/12_eco.odb.key | $(BUILD)/%/12_eco_repair.odb
 	$(RUN) $(TWO_CORNERS) THREADS=$(ROUTE_THREADS_$*) $(OPENROAD_ROUTE) flow/eco_route.tcl > $(BUILD)/$*/logs/12_eco.log 2>&1 || (tail -20 $(BUILD)/$*/logs/12_eco.log; exit 1)
 	@cat $(BUILD)/$*/12_eco_summary.txt
 
@@ -249,6 +351,21 @@ flow: $(BUILD)/bfw_tile/$(TILE_FINAL).gds $(BUILD)/bfw_top/9_final.gds $(TILE_DE
 signoff:
 	$(MAKE) flow abstract-bfw_tile ir-bfw_tile ir-bfw_top
 	TILE_FINAL=$(TILE_FINAL) scripts/signoff_all.sh
+
+# Keys of an existing build folder, written without running a stage and
+# dated before every checkpoint. The target trusts the folder: it must have
+# been built from this checkout (one restored from a cache, for example),
+# since no stage of it will run again until an input changes.
+STAGE_OUTPUTS := 1_synth.v 2_floorplan.odb 3_scan.odb 4_pdn.odb 5_place.odb 6_cts.odb 7_grt.odb \
+                 8_drt.odb 9_final.odb 9_final.gds 11_ir_summary.txt 11_ir_x125_summary.txt \
+                 12_eco_repair.odb 12_eco.odb 12_eco.gds
+KEYS          := $(BUILD)/flow/lib/asap7_LVT_SS.lib.key \
+                 $(foreach level,$(LEVELS),$(foreach output,$(STAGE_OUTPUTS),$(BUILD)/$(level)/$(output).key)) \
+                 $(TILE_VIEWS:=.key) $(TILE_FINAL_VIEWS:=.key)
+
+adopt-keys:
+	$(MAKE) $(foreach level,$(LEVELS),--old-file=$(BUILD)/$(level)/1_synth.v) $(KEYS)
+	touch -d @0 $(KEYS)
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/flow/lib
