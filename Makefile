@@ -163,14 +163,14 @@ $(call at_levels,5_place.odb): $(BUILD)/%/5_place.odb: $(BUILD)/%/5_place.odb.ke
 # From the clock tree on, every repair sees the slow and fast corners.
 TWO_CORNERS = CORNERS="slow fast"
 
-$(call at_levels,6_cts.odb.key): $(BUILD)/%/6_cts.odb.key: $(BUILD)/%/5_place.odb.key flow/cts.tcl flow/port_paths.tcl flow/clock_slew.tcl $$(STAGE_FILES) FORCE
+$(call at_levels,6_cts.odb.key): $(BUILD)/%/6_cts.odb.key: $(BUILD)/%/5_place.odb.key flow/cts.tcl flow/port_paths.tcl flow/clock_slew.tcl flow/branch_balance.tcl $$(STAGE_FILES) FORCE
 	$(call key)
 
 $(call at_levels,6_cts.odb): $(BUILD)/%/6_cts.odb: $(BUILD)/%/6_cts.odb.key | $(BUILD)/%/5_place.odb
 	$(RUN) $(TWO_CORNERS) $(OPENROAD) flow/cts.tcl > $(BUILD)/$*/logs/6_cts.log 2>&1 || (tail -20 $(BUILD)/$*/logs/6_cts.log; exit 1)
 	@cat $(BUILD)/$*/6_cts_summary.txt $(BUILD)/$*/6_cts_clock.txt
 
-$(call at_levels,7_grt.odb.key): $(BUILD)/%/7_grt.odb.key: $(BUILD)/%/6_cts.odb.key flow/global_route.tcl flow/clock_slew.tcl $$(STAGE_FILES) FORCE
+$(call at_levels,7_grt.odb.key): $(BUILD)/%/7_grt.odb.key: $(BUILD)/%/6_cts.odb.key flow/global_route.tcl flow/clock_slew.tcl flow/branch_balance.tcl $$(STAGE_FILES) FORCE
 	$(call key)
 
 $(call at_levels,7_grt.odb): $(BUILD)/%/7_grt.odb: $(BUILD)/%/7_grt.odb.key | $(BUILD)/%/6_cts.odb

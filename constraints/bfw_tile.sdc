@@ -84,6 +84,11 @@ set inputs [get_ports {rst_n mx_valid mx_data* mx_last mx_slot* res_ready sbus_i
 set outputs [get_ports {mx_ready res_valid res_data* res_last res_slot* sbus_out_* scan_out*}]
 
 set_input_delay  {*}$outside -max $input_budget $inputs
-set_input_delay  {*}$outside -min 0 $inputs
+# The top holds its port registers within 5% of the functional period of
+# its mean, so an input may be launched that much ahead of the tile's own
+# mean. With a minimum of 0, the flat timing of R32 and R47 read -98.6 ps of
+# hold at sbus_in_valid[0].
+set launch_skew  [expr {0.05 * 909}]
+set_input_delay  {*}$outside -min [expr {-$launch_skew}] $inputs
 set_output_delay {*}$outside -max $output_budget $outputs
 set_output_delay {*}$outside -min 0 $outputs

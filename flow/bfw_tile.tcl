@@ -71,11 +71,19 @@ set max_wire_length   150
 set late_setup_repair   1
 set global_route_repair 1
 
+# Slew and capacitance repair after the tree and after global route leaves
+# this margin (percent) to the limits for routing.
+set design_margins      {-slew_margin 15 -cap_margin 10}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
 set clock_buffer          BUFx12_ASAP7_75t_L
+
+# After the tree, the registers behind each clock gate are brought within
+# this window (ps) of the register mean (branch_balance.tcl).
+set branch_window         12
 set clock_wire_layer      M5
 set register_tree_macros  {}
 set macro_clock_pin       clk

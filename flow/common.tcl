@@ -76,9 +76,20 @@ proc write_checkpoint {name} {
   file rename -force $results/$name.odb.tmp $results/$name.odb
 }
 
+# A level's layer_rc, fitted to the routed extraction, replaces the kit's
+# estimate layer by layer: {M2 {resistance capacitance} V1 resistance ...}
 proc set_parasitics {} {
-  global kit
+  global kit layer_rc
   source $kit/setRC.tcl
+  if {[info exists layer_rc]} {
+    foreach {layer values} $layer_rc {
+      if {[string match V* $layer]} {
+        set_layer_rc -via $layer -resistance $values
+      } else {
+        set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+      }
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------

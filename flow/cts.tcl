@@ -746,6 +746,24 @@ if {[info exists port_register_window]} {
   estimate_parasitics -placement
 }
 
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+
+if {[info exists branch_window]} {
+  source [file dirname [info script]]/branch_balance.tcl
+  set branch_buffers 0
+  file delete -force $results/6_cts_branches.txt
+  for {set round 1} {$round <= 4} {incr round} {
+    if {![balance_branches [expr {$branch_window * 1e-12}] $results/6_cts_branches.txt "tree $round"]} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  balance_branches 1.0 $results/6_cts_branches.txt "tree after"
+}
+
 # Each clock gate's arrival and the spread of the registers behind it, at
 # the slow corner, before any repair.
 proc gate_report {file} {
@@ -805,6 +823,12 @@ set summary $results/6_cts_summary.txt
 timing_summary_header $summary
 timing_summary $summary "clock tree"
 
+# Slew and capacitance are repaired with a margin, since routing adds to
+# both: 361 of the tile's pins missed the slew limit after routing (R38).
+if {[info exists design_margins]} {
+  repair_design {*}$design_margins
+  timing_summary $summary "slew repair"
+}
 if {$late_setup_repair} {
   repair_timing -setup -repair_tns $repair_tns -max_passes $repair_passes
 }

@@ -99,7 +99,11 @@ if {$global_route_repair} {
   if {[llength $held]} {
     unset_case_analysis $held
   }
-  repair_design
+  if {[info exists design_margins]} {
+    repair_design {*}$design_margins
+  } else {
+    repair_design
+  }
   if {[llength $held]} {
     set_case_analysis 0 $held
   }

@@ -16,7 +16,22 @@ CHANNEL = 10.0
 TILES = 8
 
 
-def tile_outline(name, layout, macros, sites):
+def cell_area(layout, macros):
+    area = 0.0
+    unplaced = 0
+    for component in layout["components"]:
+        macro = macros.get(component["master"])
+        if macro is None:
+            raise CheckError(f"no LEF for {component['master']}")
+        if macro["class"].startswith("CORE SPACER") or not macro["class"].startswith("CORE"):
+            continue
+        if component["status"] is None:
+            unplaced += 1
+        area += macro["width"] * macro["height"]
+    return area, unplaced
+
+
+def tile_outline(name, layout, macros, sites, routed=None):
     units = layout["units"]
     x1, y1, x2, y2 = layout["die"]
     width = (x2 - x1) / units
@@ -33,24 +48,20 @@ def tile_outline(name, layout, macros, sites):
         raise CheckError("the DEF has no rows")
 
     # Cell area, taps included, fill and decap left out
-    area = 0.0
-    unplaced = 0
-    for component in layout["components"]:
-        macro = macros.get(component["master"])
-        if macro is None:
-            raise CheckError(f"no LEF for {component['master']}")
-        if macro["class"].startswith("CORE SPACER") or not macro["class"].startswith("CORE"):
-            continue
-        if component["status"] is None:
-            unplaced += 1
-        area += macro["width"] * macro["height"]
-
+    area, unplaced = cell_area(layout, macros)
     utilization = area / core
     aspect = height / width
     figure = f"{100 * utilization:.2f}% aspect {aspect:.3f}"
     detail = f"{area:.1f} of {core:.1f} um2 core, die {width:.3f} x {height:.3f} um"
     if unplaced:
         detail += f", {unplaced} cells not yet placed"
+
+    # The routed figure is reported beside the frozen one, not judged
+    if routed is not None:
+        if (routed["die"] != layout["die"]) or routed["design"] != layout["design"]:
+            raise CheckError("the routed layout's design or die differs from the frozen one")
+        routed_area, _ = cell_area(routed, macros)
+        detail += f", {100 * routed_area / core:.2f}% routed"
     faults = []
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE + 1e-9:
         faults.append(f"utilization off {100 * UTILIZATION:.0f}% by more than "
@@ -114,16 +125,19 @@ def main():
     parser.add_argument("layout", help="DEF, or OpenROAD database written out to DEF under build/checks")
     parser.add_argument("--level", choices=["tile", "top"], help="default: from the DEF's design name")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hard macro (the tile for the top)")
+    parser.add_argument("--routed", help="tile: the routed layout, whose utilization is reported beside "
+                        "the frozen scan netlist's")
     arguments = parser.parse_args()
 
     name = "outline"
     def body():
         nonlocal name
-        path = arguments.layout
-        if path.endswith(".odb"):
-            level_dir = os.path.basename(os.path.dirname(os.path.abspath(path)))
-            path = def_from_odb(path, os.path.join("build", "checks", level_dir))
-        layout = read_def(path)
+        def load(path):
+            if path.endswith(".odb"):
+                level_dir = os.path.basename(os.path.dirname(os.path.abspath(path)))
+                path = def_from_odb(path, os.path.join("build", "checks", level_dir))
+            return read_def(path)
+        layout = load(arguments.layout)
         level = arguments.level or {"bfw_tile": "tile", "bfw_top": "top"}.get(layout["design"])
         if level is None:
             raise CheckError(f"design {layout['design']} is neither bfw_tile nor bfw_top; give --level")
@@ -131,7 +145,8 @@ def main():
         macros = read_lef_macros(lefs)
         if level == "tile":
             name = f"outline_{layout['design']}"
-            tile_outline(name, layout, macros, read_lef_sites(lefs))
+            routed = load(arguments.routed) if arguments.routed else None
+            tile_outline(name, layout, macros, read_lef_sites(lefs), routed)
         else:
             name = f"channels_{layout['design']}"
             top_channels(name, layout, macros)

@@ -45,7 +45,7 @@ step four_state_bfw_top  $PYTHON scripts/four_state.py bfw_top --netlist build/b
   --netlist build/bfw_tile/$TILE.v
 
 # Outline, channels, SLVT share and gated flops
-step outline_bfw_tile    $PYTHON scripts/outline.py build/bfw_tile/$TILE.def
+step outline_bfw_tile    $PYTHON scripts/outline.py build/bfw_tile/3_scan.odb --routed build/bfw_tile/$TILE.def
 step outline_bfw_top     $PYTHON scripts/outline.py build/bfw_top/9_final.def --lef build/bfw_tile/bfw_tile.lef
 step slvt_share_bfw_tile $PYTHON scripts/slvt_share.py build/bfw_tile/$TILE.def
 step slvt_share_bfw_top  $PYTHON scripts/slvt_share.py build/bfw_top/9_final.def --lef build/bfw_tile/bfw_tile.lef
