@@ -75,6 +75,10 @@ set global_route_repair 1
 # this margin (percent) to the limits for routing.
 set design_margins      {-slew_margin 15 -cap_margin 10}
 
+# Global route's estimate of the slow corner's resistance is scaled by
+# this factor, fitted to the routed tile's extraction.
+set grt_resistance_scale 1.5
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -92,6 +92,38 @@ proc set_parasitics {} {
   }
 }
 
+# Wire and via resistance of one corner scaled by factor, from the kit's
+# values and the level's layer_rc
+proc scale_resistance {corner factor} {
+  global kit layer_rc
+  set values {}
+  set channel [open $kit/setRC.tcl]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+      dict set values $layer [list $r $c]
+    } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer r]} {
+      dict set values $layer $r
+    }
+  }
+  close $channel
+  if {[info exists layer_rc]} {
+    foreach {layer value} $layer_rc {
+      dict set values $layer $value
+    }
+  }
+  if {![dict size $values]} {
+    error "no layer RC found in $kit/setRC.tcl"
+  }
+  dict for {layer value} $values {
+    if {[string match V* $layer]} {
+      set_layer_rc -via $layer -resistance [expr {$value * $factor}] -corner $corner
+    } else {
+      set_layer_rc -layer $layer -resistance [expr {[lindex $value 0] * $factor}] \
+        -capacitance [lindex $value 1] -corner $corner
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------

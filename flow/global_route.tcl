@@ -22,6 +22,16 @@ if {[llength [get_cells -quiet u_tile_*]]} {
 }
 set_parasitics
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+
+# On the routed tile R32 the global route's estimate read the worst 20
+# paths 71 ps better than the extraction did (data 725 against 785 ps on
+# average), although the kit's layer RC matches the extraction per micron:
+# routed nets run longer than their guides and climb a via stack at each
+# pin. With the slow corner's resistance scaled by 1.2 and 1.35 the same
+# paths read 750 and 773 ps (runs/rc_correlation.rst).
+if {[info exists grt_resistance_scale]} {
+  scale_resistance slow $grt_resistance_scale
+}
 set_dont_use [get_lib_cells $dont_use_cells]
 
 # ----------------------------------------------------------------------------

@@ -14,6 +14,62 @@ set block [ord::get_db_block]
 # Global placement
 # ----------------------------------------------------------------------------
 
+# ----------------------------------------------------------------------------
+# Link stages
+# ----------------------------------------------------------------------------
+
+# Each row's link stage stands in the spine beside its two tiles' link pins,
+# so that the spine wire lies ahead of the stage and only a short run to the
+# tiles after it. Without it R64 read -72.9 ps on 450 ps of spine wire ahead
+# of the tiles' 500 ps input budget. The region keeps clear of the SRAMs.
+set dbu [$block getDbUnitsPerMicron]
+if {[info exists link_stages]} {
+  foreach {prefix west east} $link_stages {
+    set west_box [[$block findInst $west] getBBox]
+    set east_box [[$block findInst $east] getBBox]
+    set low 1e12
+    set high -1e12
+    foreach tile [list $west $east] {
+      foreach iterm [[$block findInst $tile] getITerms] {
+        if {[string match mx_* [[$iterm getMTerm] getName]]} {
+          set box [$iterm getBBox]
+          set low [expr {min($low, [$box yMin])}]
+          set high [expr {max($high, [$box yMax])}]
+        }
+      }
+    }
+    set height [expr {round($link_stage_height * $dbu)}]
+    set y1 [expr {($low + $high - $height) / 2}]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock] || [$master getName] in $insertion_macros} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box yMin] < $y1 + $height && [$box yMax] > $y1} {
+        set y1 [expr {[$box yMax] + round($sram_halo * $dbu)}]
+      }
+    }
+    set x1 [expr {[$west_box xMax] + round($spine_channel * $dbu)}]
+    set x2 [expr {[$east_box xMin] - round($spine_channel * $dbu)}]
+    set region [odb::dbRegion_create $block $prefix]
+    odb::dbBox_create $region $x1 $y1 $x2 [expr {$y1 + $height}]
+    set group [odb::dbGroup_create $region $prefix]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[string match $prefix.* [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    if {!$members} {
+      error "link stage $prefix has no cells"
+    }
+    puts [format "place: %s, %d cells in %.1f to %.1f x %.1f to %.1f um" $prefix $members \
+      [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {($y1 + $height) / double($dbu)}]]
+  }
+}
+
 global_placement -density $place_density
 
 # Soft blockages (the top's channels between tiles) keep the placer's
@@ -28,7 +84,6 @@ global_placement -density $place_density
 # the die's boundary; legalization spreads them from there. Port buffers
 # and repeaters, placed after this, may still be legalized in a channel.
 set evacuated 0
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
 set boxes {}
