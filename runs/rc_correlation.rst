@@ -164,11 +164,56 @@ capacitance lines rest on routed length, whereas the estimates use their own
 lengths, and on the 300 longest nets the global-route estimate already
 matched extracted wire capacitance to a median ratio of 1.01.
 
-4 Open points
+4 Path correlation on one database
+==================================
+
+The flow's two estimates were then set against the extraction on the same
+routed tile (R32's ``9_final.odb``, slow corner), for the 20 worst endpoints of
+the extraction. The placement estimate was made with
+``estimate_parasitics -placement``, and the global-route estimate after a new
+``global_route`` of the same placement (10 congestion iterations), with the
+kit's RC and then with every wire and via resistance of the slow corner
+scaled by 1.2 and by 1.35. The probe scripts were run by hand and are not in
+the repository. The table below gives the means over the 20 paths.
+
+=======================================  ==============  ============  ==============
+Parasitics                               Mean slack      Worst slack   Mean data path
+=======================================  ==============  ============  ==============
+Extraction (sign-off's SPEF)             -59.6 ps        -75.8 ps      785.1 ps
+Placement estimate                       not comparable  +40.9 ps      697 ps (worst)
+Global route, kit RC                     +11.3 ps        +0.8 ps       724.7 ps
+Global route, resistance x 1.2           -8.7 ps         -21.4 ps      750.5 ps
+Global route, resistance x 1.35          -29.3 ps        -49.0 ps      773.2 ps
+=======================================  ==============  ============  ==============
+
+On the worst path (``u_sched.cell_890`` into ``g_rotator[0].u_rot.cell_39734``)
+the select net's wire delays tell the same story, as the next table shows.
+The placement estimate misses most of the wire delay of the long select
+nets, and the global route's estimate about a quarter of it.
+
+==============================  ==========  ============  ==========
+Load pin (wire delay)           Placement   Global route  Extraction
+==============================  ==========  ============  ==========
+``wire1085/A``                  5.1 ps      12.8 ps       13.7 ps
+``load_slew1083/A``             4.7 ps      39.8 ps       48.0 ps
+``u_vbank.cell_9615/C``         2.7 ps      32.5 ps       44.6 ps
+==============================  ==========  ============  ==========
+
+Since the fitted per-micron values match the kit's, the gap lies in the
+estimates' topology (routed length is 1.19 times the half-perimeter at the
+median and 1.40 times for nets over 100 um, and every pin adds a via stack)
+and not in the layer values. The proposed lines of section 3 were therefore
+not taken up. In their place the global-route stage scales the slow corner's
+resistance (``grt_resistance_scale`` in ``flow/bfw_tile.tcl``, 1.5, from the
+two points above extrapolated to the extracted mean data path of 785 ps), so
+that its repair works against the delays that sign-off will read. The fast
+corner keeps the kit's values, since a longer path there would hide hold
+misses. Run R68 is the first layout with the scale (section 5).
+
+5 Open points
 =============
 
-No flow file was changed and the flow was not run with these values, so
-their effect on the estimated delays is not known. The fit rules out the
+The fitted values of section 3 were not put into the flow. The fit rules out the
 per-layer resistance as the cause of the select nets' wire delays, and that
 cause is still open. The estimates' own net lengths and layer assignment
 were not compared with the routed ones. The 119,074 patches (``RECT``) of the
