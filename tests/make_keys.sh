@@ -105,6 +105,7 @@ case $(basename "$0") in
       pdn.tcl)             outputs "$RESULTS_DIR" 4_pdn.odb ;;
       place.tcl)           outputs "$RESULTS_DIR" 5_place.odb scan_chains.txt 5_place_summary.txt ;;
       cts.tcl)             outputs "$RESULTS_DIR" 6_cts.odb 6_cts_summary.txt 6_cts_clock.txt ;;
+      stage_equiv.tcl)     outputs "$RESULTS_DIR" "${STAGE}_equiv.odb" ;;
       global_route.tcl)    outputs "$RESULTS_DIR" 7_grt.odb 7_grt_summary.txt ;;
       detail_route.tcl)    outputs "$RESULTS_DIR" 8_drt.odb 8_drt_summary.txt ;;
       final.tcl)           outputs "$RESULTS_DIR" 9_final.odb 9_final.def 9_final.spef 9_final_summary.txt ;;
@@ -118,11 +119,17 @@ case $(basename "$0") in
         fi ;;
       *) echo "stub: no outputs known for $script" >&2; exit 3 ;;
     esac ;;
+  signoff)
+    if [ "${STUB_FAIL:-}" = equiv ]; then
+      echo "FAIL  equiv        5 of 6 items passed, 0 s"
+      exit 1
+    fi
+    echo "PASS  equiv        6 of 6 items passed, 0 s" ;;
   *) echo "stub: unknown tool $0" >&2; exit 3 ;;
 esac
 EOF
 chmod +x "$stubs/tool"
-for tool in yosys openroad klayout tclsh; do
+for tool in yosys openroad klayout tclsh signoff; do
   ln -s tool "$stubs/$tool"
 done
 
@@ -156,8 +163,8 @@ run_failing() {
   fi
 }
 
-level_stages=(1_synth.v 2_floorplan.odb 3_scan.odb 4_pdn.odb 5_place.odb 6_cts.odb 7_grt.odb
-              8_drt.odb 9_final.odb 9_final.gds 11_ir_summary.txt 11_ir_x125_summary.txt
+level_stages=(1_synth.v 2_floorplan.odb 3_scan.odb 4_pdn.odb 5_place.odb 6_cts.odb 6_cts_equiv.odb
+              7_grt.odb 7_grt_equiv.odb 8_drt.odb 9_final.odb 9_final.gds 11_ir_summary.txt 11_ir_x125_summary.txt
               12_eco_repair.odb 12_eco.odb 12_eco.gds)
 views=(bfw_tile/bfw_tile_{SS,TT,FF}.lib bfw_tile/final/bfw_tile_{SS,TT,FF}.lib)
 
@@ -202,7 +209,8 @@ repeat() {
 
 everything=(flow/lib/asap7_LVT_SS.lib $(from bfw_tile 1_synth.v) $(from bfw_top 1_synth.v) "${views[@]}")
 after_cts=($(from bfw_tile 6_cts.odb) "${views[@]}" $(from bfw_top 2_floorplan.odb))
-after_cts_scripts=($(repeat 2 flow/cts.tcl) $(repeat 2 flow/global_route.tcl) $(repeat 2 flow/detail_route.tcl)
+after_cts_scripts=($(repeat 2 flow/cts.tcl) $(repeat 4 flow/stage_equiv.tcl) $(repeat 2 flow/global_route.tcl)
+                   $(repeat 2 flow/detail_route.tcl)
                    $(repeat 2 flow/final.tcl) $(repeat 4 flow/stream.py) $(repeat 4 flow/ir.tcl)
                    $(repeat 2 flow/eco_repair.tcl) $(repeat 2 flow/eco_route.tcl) $(repeat 6 flow/abstract.tcl)
                    flow/floorplan_top.tcl flow/scan.tcl flow/pdn.tcl flow/place.tcl)
@@ -269,6 +277,25 @@ expect "make after adopt-keys" ""
 echo "# key check" >> "$repo/flow/eco_route.tcl"
 run "${targets[@]}"
 expect "eco_route.tcl edited after adopt-keys" bfw_{tile,top}/12_eco.{odb,gds}
+
+# A failed equivalence check stops the next stage until it passes, and a
+# check left out with STAGE_EQUIV=0 runs at the next make.
+cp "$root/flow/cts.tcl" "$repo/flow/cts.tcl"
+echo "# key check" >> "$repo/flow/cts.tcl"
+STUB_FAIL=equiv run_failing grt-bfw_tile
+expect "equivalence fails after the tree" bfw_tile/6_cts.odb bfw_tile/6_cts_equiv.odb
+
+STUB_FAIL=equiv run_failing grt-bfw_tile
+expect "make after the failed check" bfw_tile/6_cts_equiv.odb
+
+run grt-bfw_tile STAGE_EQUIV=0
+expect "check left out with STAGE_EQUIV=0" bfw_tile/7_grt.odb
+
+run grt-bfw_tile
+expect "make after the check was left out" bfw_tile/6_cts_equiv.odb
+
+run "${targets[@]}"
+expect "make of every target after the tree" $(from bfw_tile 7_grt_equiv.odb) "${views[@]}" $(from bfw_top 2_floorplan.odb)
 
 if [ $misses -ne 0 ]; then
   echo "make_keys: $misses checks missed"
