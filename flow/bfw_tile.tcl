@@ -88,6 +88,14 @@ set clock_buffer          BUFx12_ASAP7_75t_L
 # After the tree, the registers behind each clock gate are brought within
 # this window (ps) of the register mean (branch_balance.tcl).
 set branch_window         12
+
+# The ungated registers hold the link and sample-bus inputs. Clocked at the
+# mean at the slow corner, they stood 36 ps after it at the fast one, and
+# hold repair for the inputs' 45 ps launch skew put up to eight buffers on
+# mx_data paths, which then missed setup by 130 ps (R68's first tree).
+# They are clocked this much (ps) ahead of the mean instead, which their
+# 409 ps input budget affords.
+set branch_targets        {root -30 u_sbus.u_data_gate.u_icg -30}
 set clock_wire_layer      M5
 set register_tree_macros  {}
 set macro_clock_pin       clk

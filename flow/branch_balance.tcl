@@ -8,7 +8,8 @@
 # scheduler's select registers were clocked 95 ps after the rotator
 # registers that capture from them (runs R62 and R65). Here the registers
 # behind each leaf clock gate, and the ungated ones, are measured against
-# the mean of all registers: a group early by more than the window gets a
+# the mean of all registers, or against a level's target offset for the
+# group (branch_targets): a group early by more than the window gets a
 # clock buffer at its gate's output, and a late one loses one of the tree
 # builder's delay buffers that serve it alone.
 
@@ -92,7 +93,7 @@ proc branch_offsets {} {
 
 # One round of edits; returns the number of groups changed
 proc balance_branches {window report label} {
-  global clock_buffer branch_buffers
+  global clock_buffer branch_buffers branch_targets
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set channel [open $report a]
@@ -100,6 +101,9 @@ proc balance_branches {window report label} {
   set changed 0
   dict for {gate entry} [branch_offsets] {
     lassign $entry sinks offset own
+    if {[info exists branch_targets] && [dict exists $branch_targets $gate]} {
+      set offset [expr {$offset - 1e-12 * [dict get $branch_targets $gate]}]
+    }
     set action -
     if {$offset < -$window && $gate ne "root"} {
       set inst [$block findInst $gate]
