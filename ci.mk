@@ -3,13 +3,56 @@
 # ============================================================================
 
 SIGNOFF_CI := build/signoff_ci
+CI_LOGS    := build/ci_logs
 CI_JOBS    ?= 4
 PYTHON     ?= python3
+CI_GROUPS  := ci-model ci-docs ci-function-tile ci-function-top ci-flow ci-early-top ci-early-tile ci-own-bad
 
-.PHONY: ci ci-model ci-docs ci-function-tile ci-function-top ci-flow ci-early ci-own-bad
+.PHONY: ci ci-early $(CI_GROUPS) $(CI_GROUPS:%=log-%)
 
-ci: ci-model ci-docs ci-function-tile ci-function-top ci-flow ci-early ci-own-bad
+# ----------------------------------------------------------------------------
+# Groups side by side, a log each
+# ----------------------------------------------------------------------------
+
+# Jobs of each group, 15 cores in all. The top's function group gets the
+# most, because its mutant runs are the longest part that jobs can split.
+# The documents follow the model on one core, and early-tile and own-bad
+# take the flow's four once the tile is placed.
+JOBS_ci-model         := 1
+JOBS_ci-docs          := 1
+JOBS_ci-function-tile := 2
+JOBS_ci-function-top  := 7
+JOBS_ci-flow          := 4
+JOBS_ci-early-top     := 1
+JOBS_ci-early-tile    := 3
+JOBS_ci-own-bad       := 1
+
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_GROUPS)) $(CI_GROUPS:%=log-%); status=$$?; \
+	echo "ci: wall time of each group, $$(( $$(date +%s) - start )) s in all"; \
+	for group in $(CI_GROUPS); do grep "^$$group " $(CI_LOGS)/times.txt || echo "$$group not run"; done; \
+	if [ $$status -ne 0 ]; then echo "ci: failed, logs in $(CI_LOGS)"; exit 1; fi
 	@echo "ci: every step passed"
+
+# The flow and the top's synthesis start together and read the same merged
+# Liberty files, so these are made once before either.
+log-ci-flow log-ci-early-top: $(BUILD)/flow/lib/asap7_LVT_SS.lib
+log-ci-early-tile log-ci-own-bad: log-ci-flow
+log-ci-docs: log-ci-model
+
+# A group that fails prints the end of its log. The groups after the flow
+# are told that the tile is placed, so that its floorplan check is not run
+# again.
+$(CI_GROUPS:%=log-%): log-%:
+	@echo "ci: $* started, jobs $(JOBS_$*)"
+	@mkdir -p $(CI_LOGS); start=$$(date +%s); \
+	$(MAKE) --no-print-directory CI_JOBS=$(JOBS_$*) CI_TILE_PLACED=1 $* > $(CI_LOGS)/$*.log 2>&1; status=$$?; \
+	result="$* $$(( $$(date +%s) - start )) s, exit $$status"; \
+	echo "$$result" >> $(CI_LOGS)/$*.log; echo "$$result" >> $(CI_LOGS)/times.txt; echo "ci: $$result"; \
+	if [ $$status -ne 0 ]; then tail -n 40 $(CI_LOGS)/$*.log | sed 's/^/$*: /'; fi; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Model and documents
@@ -37,11 +80,17 @@ ci-function-top:
 # Tile through placement, floorplan check, early sign-off of both levels
 # ----------------------------------------------------------------------------
 
+TILE_PLACEMENT := $(if $(CI_TILE_PLACED),,ci-flow)
+
 ci-flow:
 	$(MAKE) THREADS=$(CI_JOBS) flow-ci
 
-ci-early: ci-flow synth-bfw_top
+ci-early: ci-early-tile ci-early-top
+
+ci-early-tile: $(TILE_PLACEMENT)
 	signoff run signoff/bfw_tile.toml --early build/bfw_tile/5_place.odb -j $(CI_JOBS) --out $(SIGNOFF_CI)/bfw_tile.early
+
+ci-early-top: synth-bfw_top
 	signoff run signoff/bfw_top.toml --early build/bfw_top/1_synth.v -j $(CI_JOBS) --out $(SIGNOFF_CI)/bfw_top.early
 
 # ----------------------------------------------------------------------------
@@ -52,7 +101,7 @@ define expect_fail
 	$(1); status=$$?; if [ $$status -ne 1 ]; then echo "ci: expected a failure (exit 1), got $$status: $(1)"; exit 1; fi
 endef
 
-ci-own-bad: ci-flow
+ci-own-bad: $(TILE_PLACEMENT)
 	$(call expect_fail,$(PYTHON) -m model.check_accuracy --without-sign-rule > /dev/null)
 	$(call expect_fail,$(PYTHON) -m model.check_gram_schmidt --duplicate)
 	$(call expect_fail,CHECK_DIRS=build/bfw_tile CHECK_SETTINGS=tests/cases/check_floorplan_bad_settings.tcl openroad -exit -no_init scripts/check_floorplan.tcl)

@@ -141,7 +141,7 @@ docutils, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: installs the packages, then runs `make ci` |
-| `make ci` | Model checks, documents, `signoff --only lock,design,bench,mutants,coverage` at both levels, the tile through placement, the floorplan check, `signoff --early` at both levels, and every own check on its bad input (about an hour on 15 cores; 3,642 s at the last landing) |
+| `make ci` | Model checks, documents, `signoff --only lock,design,bench,mutants,coverage` at both levels, the tile through placement, the floorplan check, `signoff --early` at both levels, and every own check on its bad input. The groups run side by side within 15 cores, each with its log in `build/ci_logs/` (3,642 s one after another at the last landing; side by side about 20 minutes, estimated from runs at three jobs and not yet timed as a whole, `runs/ci_timing.rst`) |
 | `make place-bfw_tile` | One level to one stage (`synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `drt`, `final`, `gds`, `eco`) |
 | `make abstract-bfw_tile` | The tile's LEF and Liberty views, one session a corner, from the routed tile (`TILE_VIEW_STAGE=5_place` or `6_cts` for earlier views) |
 | `make ir-bfw_tile`, `make ir-bfw_top` | Static drop of a level at full load and at 1.25 times full load |
