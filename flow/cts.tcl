@@ -208,6 +208,31 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+
+if {[info exists branch_window]} {
+  source [file dirname [info script]]/branch_balance.tcl
+  set branch_buffers 0
+  file delete -force $results/6_cts_branches.txt
+  for {set round 1} {$round <= 4} {incr round} {
+    if {![balance_branches [expr {$branch_window * 1e-12}] $results/6_cts_branches.txt "tree $round"]} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  balance_branches 1.0 $results/6_cts_branches.txt "tree after"
+
+  # The port budgets' reference register moves with its branch, so the SDC
+  # is read again: R68's first balanced tree kept a reference 55 ps ahead
+  # of the mean at the fast corner, and hold repair put seven buffers on
+  # mx_data paths.
+  read_constraints
+  estimate_parasitics -placement
+}
+
 # Shift paths into SI pins switch only in shift, at 10 ns, so repair leaves
 # their setup out and keeps their hold. At the top they read -304 ps at the
 # functional period after the tree (run R17).
@@ -744,24 +769,6 @@ if {[info exists port_register_window]} {
   close $channel
   detailed_placement
   estimate_parasitics -placement
-}
-
-# ----------------------------------------------------------------------------
-# Branch balance
-# ----------------------------------------------------------------------------
-
-if {[info exists branch_window]} {
-  source [file dirname [info script]]/branch_balance.tcl
-  set branch_buffers 0
-  file delete -force $results/6_cts_branches.txt
-  for {set round 1} {$round <= 4} {incr round} {
-    if {![balance_branches [expr {$branch_window * 1e-12}] $results/6_cts_branches.txt "tree $round"]} {
-      break
-    }
-    detailed_placement
-    estimate_parasitics -placement
-  }
-  balance_branches 1.0 $results/6_cts_branches.txt "tree after"
 }
 
 # Each clock gate's arrival and the spread of the registers behind it, at
