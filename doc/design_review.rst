@@ -63,9 +63,9 @@ given in the table below. Runs are named by bench and run (for example top
        at 4,395 cycles gives an interval of 550.1.
      - The tile's budget is 4,300 cycles with load and unload (a step of at
        most 146 cycles with two rotators). The specification states the
-       hand-off, 4 cycles in the RTL. With one rotator a tile takes 2,249
-       cycles (2,249 x 1 against 8,800) and the engine 282 (282 x 1 against
-       1,100). Gram-Schmidt takes a result every 226 cycles, within the 281
+       hand-off, 6 cycles in the RTL since the link stages of L1. With one
+       rotator a tile takes 2,249 cycles (2,249 x 1 against 8,800) and the
+       engine 282 (282 x 1 against 1,100). Gram-Schmidt takes a result every 226 cycles, within the 281
        that eight tiles need.
      - Top ``workload`` (``matrix_interval_cycles`` against the locked goal)
    * - R4
@@ -252,3 +252,43 @@ covered by the runs given in the table below.
      - A snapshot overwrites when the slot's mask bit is clear or
        ``snap_first`` is 1, and sets the bit either way.
      - Top ``reset_core``
+
+
+3 Cases found in layout
+=======================
+
+The case below was found in a sign-off run of a routed top. Its fix changes the
+architecture, so it is kept here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 32 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - high
+     - The matrix link cannot meet the tile's input budget. In sign-off run
+       R64 on the routed top R61 a dispatcher link register, clocked 131 ps
+       after the registers' mean, drives ``u_tile_e0/mx_last`` through 91 ps
+       of clock-to-output and 8 repeaters of 447 ps, arriving at 1,444 ps
+       against 1,371 ps required (-72.9 ps at SS). The tile has logic after
+       its link pins, so its constraints leave the outside 500 ps of the
+       909 ps cycle, and the dispatcher's register with the spine wire to the
+       south row already takes about 540 ps. Flat timing reads -131.8 ps on
+       the same paths.
+     - A link stage beside each tile row (``u_link_row0`` to
+       ``u_link_row3``) registers the bus and the valids of the row's two
+       tiles, with the bus behind a gate that opens only for a word to the
+       row, and registers their ``mx_ready`` on the way back. The hand-off
+       grows from 4 to 6 cycles, so a tile's period is 2,255 cycles and the
+       engine interval 281.9. The dispatcher's busy and the engine idle flop
+       count the words in the stages. The stages add 556 flops, 540 of them
+       gated, and the top's gated share goes from 92.60% to 92.88% at
+       synthesis.
+     - Pending: the top's next layout. Top bench with the stages (16 of 16,
+       ``matrix_interval_cycles`` 282), model cycle table
+       (``python3 -m model.cycles``)

@@ -349,13 +349,17 @@ Port                Dir  Width  Edge       Meaning
 6.2 Matrix link
 ---------------
 
-The matrix link has no per-word handshake. When the dispatcher sees ``mx_ready``
-high and its own sent flag for the tile clear, it sends the 16 words of one matrix
-on 16 consecutive cycles with ``mx_valid`` high, ``mx_last`` on word 15 and
-``mx_slot`` constant. It sets the sent flag at word 0 and clears it when it sees
-``mx_ready`` low, so a tile counts as free only when ``mx_ready`` is high and the
-flag is clear. The timing at the tile's pins is given in the table below, with
-word 0 at the pins in cycle t.
+The matrix link has no per-word handshake. At the top it passes the link stage
+of the tile's row, which registers ``mx_valid``, ``mx_data``, ``mx_last`` and
+``mx_slot`` on their way to the tile and ``mx_ready`` on its way back, so the
+dispatcher sees ``mx_ready`` two cycles after the tile's pin (specification,
+section 5.2). When the dispatcher sees ``mx_ready`` high and its own sent flag
+for the tile clear, it sends the 16 words of one matrix on 16 consecutive cycles
+with ``mx_valid`` high, ``mx_last`` on word 15 and ``mx_slot`` constant. It sets
+the sent flag when it chooses the tile and clears it when it sees ``mx_ready``
+low, so a tile counts as free only when ``mx_ready`` is high and the flag is
+clear. The timing at the tile's pins is given in the table below, with word 0 at
+the pins in cycle t.
 
 ==================  ========================================================
 Signal              Cycles
@@ -370,7 +374,14 @@ Signal              Cycles
 ``mx_ready`` falls only after a word 0 or during a reset. It rises again only when
 the tile is idle, in the cycle after the last word of its result is at the pins.
 With the result granted at once, that is cycle t + 2,249 (specification,
-section 4.8). Words with ``mx_valid`` low are ignored.
+section 4.8). Word 0 of the tile's next matrix is at its pins at the earliest 6
+cycles after ``mx_ready`` rises, and exactly 6 cycles after when a marked slot
+waits, the dispatcher is sending no other matrix and no lower-numbered enabled
+tile is free. Words with ``mx_valid`` low are ignored.
+
+The west and east tile of a row share the stage's ``mx_data``, ``mx_last`` and
+``mx_slot``. Only one tile of a row has ``mx_valid`` high in any cycle, and the
+other tile ignores the words.
 
 6.3 Result link
 ---------------
@@ -404,9 +415,10 @@ stopped. The core reports quiet when all of the following hold:
   disabled,
 * the accumulator's read-modify-write pipeline is empty,
 * no marked slot of the closed side is left to dispatch and no matrix link
-  transfer is running,
+  transfer is running, with no word in a link stage,
 * the collector is not taking a result, its word register is empty, and all
-  eight tiles are idle, with ``mx_ready`` high, whether enabled or not,
+  eight tiles are idle, with ``mx_ready`` high in the link stages' registers,
+  whether enabled or not,
 * the Gram-Schmidt unit is idle and its last eigenvector write is done,
 * the precoder port has no request or response in flight.
 
@@ -557,7 +569,8 @@ falls at the pin. ``mx_ready`` rises at the earliest in the second cycle after
 ``rst_n`` rises. Every matrix and result in the tile is discarded, including a
 matrix whose word 0 arrives while ``mx_ready`` still shows high after ``rst_n``
 has fallen, and a result cut by the reset is not resent. At the top the
-dispatcher and collector are themselves in reset at those times.
+dispatcher, the link stages and the collector are themselves in reset at those
+times.
 
 9.4 Sample bus and reset
 ------------------------

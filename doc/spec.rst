@@ -22,15 +22,15 @@ synthesis is recorded with its run.
 Level      RTL top       Instances                             Planned       Synthesis       Flops
 =========  ============  ====================================  ============  ==============  ======
 Tile       ``bfw_tile``  8 (``u_tile_w0`` to ``u_tile_e3``)    30,000 cells  60,232 cells    9,786
-Top        ``bfw_top``   1                                     18,000 cells  44,089 cells    8,512
+Top        ``bfw_top``   1                                     18,000 cells  45,365 cells    9,137
 =========  ============  ====================================  ============  ==============  ======
 
 Both counts come from the flow's synthesis (ASAP7 LVT at SS), in which the
 CORDIC units, the accumulator and the Gram-Schmidt unit are mapped for delay.
-The top's count excludes the tiles and the SRAM macros and includes the test
-access registers of the SRAM wrappers. The locked size bars are 60,000 cells for
-the tile and 36,000 for the top, and the size check allows 1.5 times a bar, so
-both counts stay within their limits of 90,000 and 54,000.
+The top's count holds each of the 8 tiles and 11 SRAM macros as one cell and
+includes the test access registers of the SRAM wrappers. The locked size bars
+are 60,000 cells for the tile and 36,000 for the top, and the size check allows
+1.5 times a bar, so both counts stay within their limits of 90,000 and 54,000.
 
 The tile has one parameter, ``ROTATORS``, the number of rotator pipelines
 (1 to 3). The top instantiates the tile with no parameter override, so the
@@ -72,7 +72,8 @@ dispatcher has finished the other side, the sides swap.
 
 The dispatcher reads the marked slots of the closed side in slot order and
 sends each matrix over a 128-bit matrix link to the lowest-numbered free tile
-that the configuration enables. A slot with a clear mask bit is not sent and
+that the configuration enables. The link passes one register stage beside each
+tile row on its way to the tiles. A slot with a clear mask bit is not sent and
 keeps its last eigenvectors. The dispatcher also keeps the tile number of each
 dispatch in a queue, which the collector reads.
 
@@ -97,25 +98,28 @@ The top contains the units in the table below, with the cells and flops of each
 at the flow's synthesis. The SRAM wrappers and their test access registers are
 counted in the two stores.
 
-==============================  =================  ==============================================================  ======  =====
-Instance                        Module             Function                                                        Cells   Flops
-==============================  =================  ==============================================================  ======  =====
-``u_accum``                     ``bfw_accum``      Snapshot port, complex multiply-accumulate, read-modify-write   6,836   969
-``u_cov_store``                 ``bfw_cov_store``  Eight covariance SRAMs, side select, request registers           5,118   1,272
-``u_dispatch``                  ``bfw_dispatch``   Side read-out, free-tile choice, matrix link, dispatch queue    762     218
-``u_collect``                   ``bfw_collect``    Result links, grant in dispatch order, word register            615     93
-``u_gs``                        ``bfw_gs``         Modified Gram-Schmidt, reciprocal square root, rounding         20,299  2,920
-``u_ev_store``                  ``bfw_ev_store``   Three eigenvector SRAMs, side bits, precoder read port          3,979   1,290
-``u_ring``                      ``bfw_ring``       Register ring node and registers (``ring_clk``)                 1,221   242
-``u_cdc``                       ``bfw_cdc``        Configuration and status handshakes, SRAM access requests       1,709   379
-``u_mbist``                     ``bfw_mbist``      March C- controller for the 11 SRAMs                            1,226   76
-``u_sbus_w``, ``u_sbus_e``      ``bfw_sbus_edge``  Sample bus entry and exit registers of one column               1,036   516
-``u_rst``                       ``bfw_reset``      Reset synchronizers, registered reset of each partition         42      20
-``bfw_top``                     ``bfw_top``        Whole top without the tiles, including the engine idle flop     44,089  8,512
-``u_tile_w0`` to ``u_tile_e3``  ``bfw_tile``       Jacobi tiles (section 4)
-==============================  =================  ==============================================================  ======  =====
+==================================  ==================  ==============================================================  ======  =====
+Instance                            Module              Function                                                        Cells   Flops
+==================================  ==================  ==============================================================  ======  =====
+``u_accum``                         ``bfw_accum``       Snapshot port, complex multiply-accumulate, read-modify-write   7,108   1,033
+``u_cov_store``                     ``bfw_cov_store``   Eight covariance SRAMs, side select, request registers          5,110   1,272
+``u_dispatch``                      ``bfw_dispatch``    Side read-out, free-tile choice, link register, dispatch queue  761     219
+``u_link_row0`` to ``u_link_row3``  ``bfw_link_stage``  Matrix link and ready registers beside one tile row             284     139
+``u_collect``                       ``bfw_collect``     Result links, grant in dispatch order, word register            630     93
+``u_gs``                            ``bfw_gs``          Modified Gram-Schmidt, reciprocal square root, rounding         20,161  2,924
+``u_ev_store``                      ``bfw_ev_store``    Three eigenvector SRAMs, side bits, precoder read port          3,979   1,290
+``u_ring``                          ``bfw_ring``        Register ring node and registers (``ring_clk``)                 1,221   242
+``u_cdc``                           ``bfw_cdc``         Configuration and status handshakes, SRAM access requests       1,709   379
+``u_mbist``                         ``bfw_mbist``       March C- controller for the 11 SRAMs                            1,226   76
+``u_sbus_w``, ``u_sbus_e``          ``bfw_sbus_edge``   Sample bus entry and exit registers of one column               1,036   516
+``u_rst``                           ``bfw_reset``       Reset synchronizers, registered reset of each partition         42      20
+``bfw_top``                         ``bfw_top``         Whole top, each tile and SRAM counted as one cell               45,365  9,137
+``u_tile_w0`` to ``u_tile_e3``      ``bfw_tile``        Jacobi tiles (section 4)
+==================================  ==================  ==============================================================  ======  =====
 
-The counts of ``u_sbus_w`` and ``u_sbus_e`` are for each of the two.
+The counts of ``u_sbus_w`` and ``u_sbus_e``, and of each link stage, are for
+one instance. The SRAM macros are counted in the two stores and the tiles in
+the top's own 210 cells, with the engine idle flop.
 
 Tiles are numbered for dispatch and collection as ``u_tile_w0`` to
 ``u_tile_w3`` = 0 to 3 and ``u_tile_e0`` to ``u_tile_e3`` = 4 to 7. The west
@@ -506,8 +510,8 @@ A snapshot with ``snap_close`` closes the interval. Its last write-back is done
 40 cycles after its transfer. The sides then swap, as soon as the dispatcher has
 finished the other side, and until the swap ``snap_ready`` stays low. The side
 handed back to the accumulator has its mask cleared in the cycle of the swap.
-When every tile is free, the first word of the first marked slot is on the
-matrix link 46 cycles after the close transfer.
+When every tile is free, the first word of the first marked slot is at the
+chosen tile's pins 47 cycles after the close transfer.
 
 5.2 Dispatch and collection
 ---------------------------
@@ -517,6 +521,58 @@ each it reads the 16 words, four SRAMs in turn, and sends them on 16
 consecutive cycles to the lowest-numbered tile that is free and enabled. It
 pushes that tile's number into its dispatch queue in the same order. Its side is
 finished when the last marked slot has been sent.
+
+The dispatcher's link register drives one bus (``mx_data``, ``mx_last`` and
+``mx_slot``) and a valid for each tile along the spine. Beside each tile row a
+link stage (``u_link_row0`` to ``u_link_row3``, module ``bfw_link_stage``)
+registers the bus and the valids of the row's west and east tile, and registers
+their ``mx_ready`` on the way back. A word is therefore at its tile's pins one
+cycle after it leaves the dispatcher, and the dispatcher sees a tile's
+``mx_ready`` through two registers, the stage's and its own (``ready_q``). The
+stage's registers are listed in the table below. Index 0 is the row's west tile
+and index 1 its east tile.
+
+===============================  ====  =========  ====================================================
+Register                         Bits  Clock      Loads
+===============================  ====  =========  ====================================================
+``mx_valid[1:0]``                2     free       Every cycle, the valid of each tile. Reset to 0
+``mx_data``                      128   gated      The bus, in a cycle with either valid high
+``mx_last``, ``mx_slot``         7     gated      As ``mx_data``
+``ready[1:0]``                   2     free       Every cycle, ``mx_ready`` of each tile. Reset to 0
+===============================  ====  =========  ====================================================
+
+The word registers of a row are clocked only when a word for one of its tiles
+arrives, so the other rows do not toggle. The stages share the dispatcher's
+registered reset.
+
+A tile counts as free when ``ready_q`` is high, the tile's sent flag is clear
+and the configuration enables it. The sent flag is set when the tile is chosen
+and cleared when ``ready_q`` is low. The link must meet the following
+requirements, and the design meets them as stated with each.
+
+* No word may be lost. Every word is in the stage in the cycle after it leaves
+  the dispatcher, for that cycle only, and the tile takes a word in every cycle
+  in which its valid is high. The dispatcher sends at most one word a cycle, so
+  the shared word registers of a row never hold words for both its tiles.
+* No word may be duplicated. The valid flops run on the free clock and load
+  every cycle, so each word sent gives one cycle of valid at one tile.
+* No matrix may be sent to a busy tile. A tile stops being free only by taking
+  word 0 of a matrix that the dispatcher chose for it, or in a reset, which
+  also resets the dispatcher and the stages. With the choice in cycle S, word
+  0 is at the tile's pins in S + 4 and ``mx_ready`` is low there from S + 6 at
+  the latest, so ``ready_q`` is low from S + 8 at the latest. Until word 0
+  arrives the tile's ready stays high, so the sent flag, set from S + 1, clears
+  only once ``ready_q`` shows the tile busy. ``ready_q`` then stays low until
+  the tile has sent its result. A tile that shows ``ready_q`` high with its
+  sent flag clear has therefore taken no word 0 since it became free.
+* No word may reach a tile around a reset. A core reset resets the dispatcher
+  and the stages on one edge, and the tiles one edge later. A matrix cut by the
+  reset is discarded in the tile (interface specification, section 9.3), and
+  after the reset no word is sent to a tile before the dispatcher has seen its
+  ``mx_ready`` rise.
+* Quiet must cover the words in flight. The dispatcher counts as busy while a
+  stage holds a word, and the engine idle flop takes the tiles' ready from the
+  stages' ``ready`` registers.
 
 The collector raises ``res_ready`` to the tile at the head of the queue as soon
 as the Gram-Schmidt unit can take all 16 words of the next result at one a
@@ -606,7 +662,7 @@ Rotators   Decomposition limit   Interval limit   Interval, schedule
 =========  ====================  ===============  ==================
 1          8,800                 1,100            about 282
 2          4,400                 550              about 258
-3          2,933                 366.7            about 250
+3          2,933                 366.7            about 251
 =========  ====================  ===============  ==================
 
 The step is bound by latency (the 42-cycle angle path and the block pass), not
@@ -618,16 +674,33 @@ cycles and a decomposition at most 4,300.
 6.2 Hand-off and engine interval
 --------------------------------
 
-Between two decompositions on one tile the top adds a hand-off of 4 cycles.
-``mx_ready`` rises in the cycle after the last result word, the dispatcher
-registers it, chooses the tile and reads word 0 from the SRAM, and the link
-register presents word 0 at the tile's pins in the fourth cycle. A tile's period
-is therefore 2,249 + 4 = 2,253 cycles, and eight tiles complete a matrix every
-2,253 / 8 = 281.6 cycles, 3.9 million a second. This holds only while every
+Between two decompositions on one tile the top adds a hand-off of 6 cycles,
+counted from the cycle in which ``mx_ready`` rises at the tile's pins, the cycle
+after the last result word, to the cycle in which word 0 of the next matrix is
+there. The steps are given in the table below.
+
+=====  ==============================================================
+Cycle  Step
+=====  ==============================================================
+0      ``mx_ready`` high at the tile's pins
+1      Registered in the row's link stage
+2      Registered in the dispatcher (``ready_q``), tile chosen, read of
+       word 0 requested
+3      Request register of the covariance SRAM, SRAM read
+4      Word 0 read, loaded into the dispatcher's link register
+5      Word 0 in the dispatcher's link register
+6      Word 0 in the row's link stage, at the tile's pins
+=====  ==============================================================
+
+A tile's period is therefore 2,249 + 6 = 2,255 cycles, and eight tiles complete
+a matrix every 2,255 / 8 = 281.9 cycles, 3.9 million a second. The link stages
+cost 2 cycles a period, 0.1% of the throughput. This holds only while every
 unit behind the tiles keeps up, so the collector and the Gram-Schmidt unit must
 each take a result at most every 281 cycles. The Gram-Schmidt unit takes one
-every 226 cycles (section 5.3). The top bench's ``workload`` run measures an
-interval of 282 cycles (``matrix_interval_cycles``).
+every 226 cycles (section 5.3). The model gives the hand-off, period and
+interval for each rotator count (``python3 -m model.cycles``). The top bench's
+``workload`` run measures an interval of 282 cycles
+(``matrix_interval_cycles``).
 
 6.3 Choosing ROTATORS
 ---------------------
@@ -721,15 +794,18 @@ flops, so a reset takes effect and ends on running clock edges. Every other flop
 uses a synchronous reset or none, because the kit's scan flops have no
 asynchronous reset. The core synchronizer drives only registers in ``u_rst``:
 one for the control logic (``u_cdc``, ``u_mbist`` and the engine idle flop), one
-each for the accumulator, dispatcher, collector, Gram-Schmidt unit and
-eigenvector store, one for each tile and one for each sample bus column. Each
+each for the accumulator, dispatcher (with the four link stages), collector,
+Gram-Schmidt unit and eigenvector store, one for each tile and one for each
+sample bus column. Each
 drives the reset of its own partition, so the top units leave reset on the fourth
 rising edge of ``clk`` after ``rst_n`` rises. A tile registers its reset once
 more, and so do the sample bus entry and exit registers, so they leave reset one
 cycle after the top units.
 
 Every clock gate's enable flop resets to 1, so each gate is open during its
-domain's reset and every gated flop sees the reset.
+domain's reset and every gated flop sees the reset. The link stages' gates are
+the exception. They take a word's valid as their enable and stay closed in
+reset, because no flop behind them has a reset.
 
 A reset of one domain alone has the effects below. The outcome at every port,
 and in the first cycle after each reset, is given in the interface
@@ -778,6 +854,15 @@ placed MY and the east column R0. The three eigenvector SRAMs stand in a row
 across the south end of the spine, near ``u_gs``. SRAMs keep 4 um between
 neighbours and a 2 um halo. The south and north strips hold each column's entry
 and exit registers directly below and above it.
+
+Each matrix link stage is placed in the spine between its row's two tiles, at
+the height of their link pins, the middle of the tile (73.4 um above its south
+edge). The stages of rows 2 and 3 stand in the logic between the covariance SRAM
+columns and that of row 1 in the open south half. The eigenvector SRAM row
+covers the spine up to 84 um above the column's foot, so the stage of row 0
+stands just north of it, about 13 um above its pins. Every stage is thus within
+about 55 um of wire of both its tiles' pins (section 9.7). The flow finds the
+stages' cells by their instance names, ``u_link_row0`` to ``u_link_row3``.
 
 9.2 Tile outline
 ----------------
@@ -837,14 +922,15 @@ Die height             stack + 2 strips + margins                        648.0 u
 
 The spine is bound by its logic and the two covariance columns rather than by
 the row of eigenvector SRAMs (62.2 um). The top's cells, about
-6,800 um\ :sup:`2` with scan flops at the present synthesis, need about 24.5 um
+7,060 um\ :sup:`2` with scan flops at the present synthesis, need about 25.4 um
 of width at 45% utilization over the height of the tile stack, and the two
 covariance columns take 41.4 um. Rounding the die width to its quantum leaves
-the spine at 67.8 um.
+the spine at 67.8 um. Above about 7,210 um\ :sup:`2` of top cells the die
+grows by one width quantum.
 
 The channels between tiles are 10 um, the limit of the requirements. A 5 um
-channel separates each column from the spine. It holds the link repeaters and
-gives the tiles' M4 pins room to escape, because the SRAMs block M1 to M4 over
+channel separates each column from the spine. It holds repeaters and gives the
+tiles' M4 pins room to escape, because the SRAMs block M1 to M4 over
 their whole area. The tile links cross the SRAM columns on M6 and M7. The four
 tiles of a column bring at most 920 link wires, which use about 17% of the M6
 tracks over the 348 um of a covariance SRAM column.
@@ -910,6 +996,33 @@ channel and its repeaters get the remaining 122 ps. The tile is therefore
 constrained with 500 ps input and output delays in ``func``, and with 40% of the
 period in ``shift``. The top's port budgets are given in the integration notes.
 
+The top must hold its side of every tile port within the 500 ps. Without the
+link stages the matrix link did not. In sign-off run R64 on the routed top R61
+the worst setup path ran from a dispatcher link register, clocked 131 ps after
+the registers' mean, through 91 ps of clock-to-output and 8 repeaters of
+447 ps into ``u_tile_e0/mx_last``, arriving at 1,444 ps against 1,371 ps
+required (-72.9 ps). The flat timing read -131.8 ps on the same kind of path.
+The dispatcher reads the covariance SRAMs at the spine's north end, and its
+register with the spine wire to the south row took about 540 ps, more than the
+outside share.
+
+With the stages, the paths of the matrix link are budgeted as in the table
+below. The stage-to-tile hops are the only link paths that use the tile's
+budget, and they are short because each stage sits at its row.
+
+==============================  ================================================  ==============
+Path                            Length                                            Budget
+==============================  ================================================  ==============
+Dispatcher to stage             Spine, up to about 450 ps of repeated wire        882 ps, whole
+                                                                                  cycle in the top
+Stage to tile input             Across the spine and channel, about 55 um         500 ps
+Tile output to stage (ready)    As above                                          500 ps
+Stage to dispatcher (ready)     Spine, as from dispatcher to stage                882 ps
+==============================  ================================================  ==============
+
+The result links keep their direct paths between the tiles and the collector.
+Their slack at the tile's 500 ps is read again on the next layout.
+
 
 10 Power
 ========
@@ -934,12 +1047,16 @@ loaded by an enable on the free clock, so that an input driven at the clock edge
 cannot race a gated clock.
 
 The top gates the accumulator, dispatcher, collector, Gram-Schmidt unit, MBIST
-controller, ring registers and sample bus data registers in the same way, and
-the test value registers of each SRAM wrapper run only while test access is
-selected. At the present synthesis 7,878 of the top's 8,512 flops (92.6%) are
-behind gates, close to the limit. Each SRAM is clocked only when enabled. At
-least 92% of the flops of each level sit behind gates. No SRAM is enabled when
-the engine is idle.
+controller, ring registers, sample bus data registers and link stage word
+registers in the same way, and the test value registers of each SRAM wrapper
+run only while test access is selected. A link stage's gate is enabled by the
+valid of a word for its row, so only the row that takes a word toggles, and
+the stage's four valid and ready flops run on the free clock (section 8.2 gives
+the gate's behaviour in reset).
+At the present synthesis 8,486 of the top's 9,137 flops (92.9%) are behind
+gates (``scripts/gated_flops.py`` on the synthesized netlist), close to the
+limit. Each SRAM is clocked only when enabled. At least 92% of the flops of each
+level sit behind gates. No SRAM is enabled when the engine is idle.
 
 10.2 Threshold voltage
 ----------------------
@@ -1044,7 +1161,8 @@ registers are given in the interface specification (section 5).
 A Python model, bit-exact with the RTL, comes before the RTL. It covers the
 accumulator with saturation, the tile's normalization, schedule, vectoring and
 sign-bit mapping, rotators and truncation, and the Gram-Schmidt unit with its
-rounding. It gives the decomposition cycles for one, two and three rotators and
+rounding. It gives the decomposition cycles for one, two and three rotators,
+with the tile period and engine interval that the top's hand-off leaves, and
 generates the testbenches' vectors.
 
 The accuracy check (``python3 -m model.check_accuracy``) compares the model with

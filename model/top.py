@@ -248,6 +248,30 @@ ORTHONORMALITY_BOUND = 2.5e-3
 
 
 # ----------------------------------------------------------------------------
+# Matrix link timing
+# ----------------------------------------------------------------------------
+
+TILES = 8
+
+# Hand-off, from a tile's mx_ready rising at its pins to word 0 of its next
+# matrix at its pins while a marked slot waits
+READY_REGISTERS = 2     # row stage, dispatcher
+READ_CYCLES = 2         # covariance request register, SRAM read
+LINK_REGISTERS = 2      # dispatcher link register, row stage
+HANDOFF_CYCLES = READY_REGISTERS + READ_CYCLES + LINK_REGISTERS
+
+
+def tile_period(decomposition_cycles):
+    """Cycles between word 0 of two matrices on one tile, tiles kept busy."""
+    return decomposition_cycles + HANDOFF_CYCLES
+
+
+def engine_interval(decomposition_cycles):
+    """Cycles between completed matrices with every tile busy."""
+    return tile_period(decomposition_cycles) / TILES
+
+
+# ----------------------------------------------------------------------------
 # Engine
 # ----------------------------------------------------------------------------
 

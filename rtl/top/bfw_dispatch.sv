@@ -23,6 +23,7 @@ module bfw_dispatch (
   output logic [127:0] mx_data,
   output logic         mx_last,
   output logic [5:0]   mx_slot,
+  input  logic [7:0]   stage_valid,
 
   output logic         queue_valid,
   output logic [2:0]   queue_tile,
@@ -95,6 +96,10 @@ module bfw_dispatch (
         active <= 1'b0;
       end
       reading <= reading_next;
+
+      // mx_ready comes through the row stage's register and ready_q, so a
+      // chosen tile's ready_q falls only up to 8 cycles after the choice.
+      // sent holds the tile busy until then.
       for (int t = 0; t < 8; t++) begin
         if (start_send && free_tile == 3'(t)) begin
           sent[t] <= 1'b1;
@@ -224,6 +229,8 @@ module bfw_dispatch (
   assign queue_valid = queue_write != queue_read;
   assign queue_tile  = queue[queue_read[2:0]];
 
-  assign busy = active || reading || data_phase || |mx_valid || |sent || |(cfg_tile_enable & ~ready_q);
+  // Words still in the row stages count as a running transfer
+  assign busy = active || reading || data_phase || |mx_valid || |stage_valid || |sent
+                || |(cfg_tile_enable & ~ready_q);
 
 endmodule

@@ -303,11 +303,13 @@ module bfw_top (
   // Dispatch and collection
   // ==========================================================================
 
+  logic [7:0]   link_valid;
+  logic [7:0]   link_ready;
+  logic [127:0] link_data;
+  logic         link_last;
+  logic [5:0]   link_slot;
   logic [7:0]   mx_valid;
   logic [7:0]   mx_ready;
-  logic [127:0] mx_data;
-  logic         mx_last;
-  logic [5:0]   mx_slot;
   logic         queue_valid;
   logic [2:0]   queue_tile;
   logic         queue_pop;
@@ -325,15 +327,91 @@ module bfw_top (
     .read_lane       (dispatch_read_lane),
     .read_address    (dispatch_read_address),
     .read_data       (dispatch_read_data),
-    .mx_valid        (mx_valid),
-    .mx_ready        (mx_ready),
-    .mx_data         (mx_data),
-    .mx_last         (mx_last),
-    .mx_slot         (mx_slot),
+    .mx_valid        (link_valid),
+    .mx_ready        (link_ready),
+    .mx_data         (link_data),
+    .mx_last         (link_last),
+    .mx_slot         (link_slot),
+    .stage_valid     (mx_valid),
     .queue_valid     (queue_valid),
     .queue_tile      (queue_tile),
     .queue_pop       (queue_pop),
     .busy            (dispatch_busy)
+  );
+
+  // ==========================================================================
+  // Matrix link stages, one for each tile row
+  // ==========================================================================
+
+  // Each stage is placed in the spine beside its row's link pins, so the
+  // tiles' input budget holds only the short hop from the stage. Bit 0 of a
+  // stage serves the west tile r, bit 1 the east tile 4 + r.
+  logic [3:0][127:0] row_data;
+  logic [3:0]        row_last;
+  logic [3:0][5:0]   row_slot;
+
+  bfw_link_stage u_link_row0 (
+    .clk      (clk),
+    .rst_n    (dispatch_rst_n),
+    .scan_en  (scan_en),
+    .in_valid ({link_valid[4], link_valid[0]}),
+    .in_data  (link_data),
+    .in_last  (link_last),
+    .in_slot  (link_slot),
+    .ready    ({link_ready[4], link_ready[0]}),
+    .mx_valid ({mx_valid[4], mx_valid[0]}),
+    .mx_data  (row_data[0]),
+    .mx_last  (row_last[0]),
+    .mx_slot  (row_slot[0]),
+    .mx_ready ({mx_ready[4], mx_ready[0]})
+  );
+
+  bfw_link_stage u_link_row1 (
+    .clk      (clk),
+    .rst_n    (dispatch_rst_n),
+    .scan_en  (scan_en),
+    .in_valid ({link_valid[5], link_valid[1]}),
+    .in_data  (link_data),
+    .in_last  (link_last),
+    .in_slot  (link_slot),
+    .ready    ({link_ready[5], link_ready[1]}),
+    .mx_valid ({mx_valid[5], mx_valid[1]}),
+    .mx_data  (row_data[1]),
+    .mx_last  (row_last[1]),
+    .mx_slot  (row_slot[1]),
+    .mx_ready ({mx_ready[5], mx_ready[1]})
+  );
+
+  bfw_link_stage u_link_row2 (
+    .clk      (clk),
+    .rst_n    (dispatch_rst_n),
+    .scan_en  (scan_en),
+    .in_valid ({link_valid[6], link_valid[2]}),
+    .in_data  (link_data),
+    .in_last  (link_last),
+    .in_slot  (link_slot),
+    .ready    ({link_ready[6], link_ready[2]}),
+    .mx_valid ({mx_valid[6], mx_valid[2]}),
+    .mx_data  (row_data[2]),
+    .mx_last  (row_last[2]),
+    .mx_slot  (row_slot[2]),
+    .mx_ready ({mx_ready[6], mx_ready[2]})
+  );
+
+  bfw_link_stage u_link_row3 (
+    .clk      (clk),
+    .rst_n    (dispatch_rst_n),
+    .scan_en  (scan_en),
+    .in_valid ({link_valid[7], link_valid[3]}),
+    .in_data  (link_data),
+    .in_last  (link_last),
+    .in_slot  (link_slot),
+    .ready    ({link_ready[7], link_ready[3]}),
+    .mx_valid ({mx_valid[7], mx_valid[3]}),
+    .mx_data  (row_data[3]),
+    .mx_last  (row_last[3]),
+    .mx_slot  (row_slot[3]),
+    .mx_ready ({mx_ready[7], mx_ready[3]})
   );
 
   logic [7:0]   res_valid;
@@ -424,7 +502,7 @@ module bfw_top (
     if (!control_rst_n) begin
       engine_idle <= 1'b0;
     end else begin
-      engine_idle <= !(accum_busy || dispatch_busy || collect_busy || gs_busy || ev_store_busy) && &mx_ready;
+      engine_idle <= !(accum_busy || dispatch_busy || collect_busy || gs_busy || ev_store_busy) && &link_ready;
     end
   end
 
@@ -493,9 +571,9 @@ module bfw_top (
     .rst_n          (tile_rst_n[0]),
     .mx_valid       (mx_valid[0]),
     .mx_ready       (mx_ready[0]),
-    .mx_data        (mx_data),
-    .mx_last        (mx_last),
-    .mx_slot        (mx_slot),
+    .mx_data        (row_data[0]),
+    .mx_last        (row_last[0]),
+    .mx_slot        (row_slot[0]),
     .res_valid      (res_valid[0]),
     .res_ready      (res_ready[0]),
     .res_data       (res_data[63:0]),
@@ -516,9 +594,9 @@ module bfw_top (
     .rst_n          (tile_rst_n[1]),
     .mx_valid       (mx_valid[1]),
     .mx_ready       (mx_ready[1]),
-    .mx_data        (mx_data),
-    .mx_last        (mx_last),
-    .mx_slot        (mx_slot),
+    .mx_data        (row_data[1]),
+    .mx_last        (row_last[1]),
+    .mx_slot        (row_slot[1]),
     .res_valid      (res_valid[1]),
     .res_ready      (res_ready[1]),
     .res_data       (res_data[127:64]),
@@ -539,9 +617,9 @@ module bfw_top (
     .rst_n          (tile_rst_n[2]),
     .mx_valid       (mx_valid[2]),
     .mx_ready       (mx_ready[2]),
-    .mx_data        (mx_data),
-    .mx_last        (mx_last),
-    .mx_slot        (mx_slot),
+    .mx_data        (row_data[2]),
+    .mx_last        (row_last[2]),
+    .mx_slot        (row_slot[2]),
     .res_valid      (res_valid[2]),
     .res_ready      (res_ready[2]),
     .res_data       (res_data[191:128]),
@@ -562,9 +640,9 @@ module bfw_top (
     .rst_n          (tile_rst_n[3]),
     .mx_valid       (mx_valid[3]),
     .mx_ready       (mx_ready[3]),
-    .mx_data        (mx_data),
-    .mx_last        (mx_last),
-    .mx_slot        (mx_slot),
+    .mx_data        (row_data[3]),
+    .mx_last        (row_last[3]),
+    .mx_slot        (row_slot[3]),
     .res_valid      (res_valid[3]),
     .res_ready      (res_ready[3]),
     .res_data       (res_data[255:192]),
@@ -585,9 +663,9 @@ module bfw_top (
     .rst_n          (tile_rst_n[4]),
     .mx_valid       (mx_valid[4]),
     .mx_ready       (mx_ready[4]),
-    .mx_data        (mx_data),
-    .mx_last        (mx_last),
-    .mx_slot        (mx_slot),
+    .mx_data        (row_data[0]),
+    .mx_last        (row_last[0]),
+    .mx_slot        (row_slot[0]),
     .res_valid      (res_valid[4]),
     .res_ready      (res_ready[4]),
     .res_data       (res_data[319:256]),
@@ -608,9 +686,9 @@ module bfw_top (
     .rst_n          (tile_rst_n[5]),
     .mx_valid       (mx_valid[5]),
     .mx_ready       (mx_ready[5]),
-    .mx_data        (mx_data),
-    .mx_last        (mx_last),
-    .mx_slot        (mx_slot),
+    .mx_data        (row_data[1]),
+    .mx_last        (row_last[1]),
+    .mx_slot        (row_slot[1]),
     .res_valid      (res_valid[5]),
     .res_ready      (res_ready[5]),
     .res_data       (res_data[383:320]),
@@ -631,9 +709,9 @@ module bfw_top (
     .rst_n          (tile_rst_n[6]),
     .mx_valid       (mx_valid[6]),
     .mx_ready       (mx_ready[6]),
-    .mx_data        (mx_data),
-    .mx_last        (mx_last),
-    .mx_slot        (mx_slot),
+    .mx_data        (row_data[2]),
+    .mx_last        (row_last[2]),
+    .mx_slot        (row_slot[2]),
     .res_valid      (res_valid[6]),
     .res_ready      (res_ready[6]),
     .res_data       (res_data[447:384]),
@@ -654,9 +732,9 @@ module bfw_top (
     .rst_n          (tile_rst_n[7]),
     .mx_valid       (mx_valid[7]),
     .mx_ready       (mx_ready[7]),
-    .mx_data        (mx_data),
-    .mx_last        (mx_last),
-    .mx_slot        (mx_slot),
+    .mx_data        (row_data[3]),
+    .mx_last        (row_last[3]),
+    .mx_slot        (row_slot[3]),
     .res_valid      (res_valid[7]),
     .res_ready      (res_ready[7]),
     .res_data       (res_data[511:448]),
