@@ -292,3 +292,139 @@ architecture, so it is kept here in the same form.
      - Pending: the top's next layout. Top bench with the stages (16 of 16,
        ``matrix_interval_cycles`` 282), model cycle table
        (``python3 -m model.cycles``)
+
+The link stages of L1 were reviewed from their RTL (``bfw_link_stage``, and
+the changes to ``bfw_dispatch`` and ``bfw_top``), the tile's link receiver, the
+model and the specification. The findings are given in the table below, each
+with its argument or failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 32 22
+
+   * - ID
+     - Severity
+     - Finding
+     - Verdict
+     - Covered by
+   * - L1.1
+     - none
+     - No word can be lost, duplicated or sent to a busy tile. The valid flops
+       load the dispatcher's valids every cycle, and the word registers load
+       on the same edge whenever either valid of the row is high, so each word
+       is at its tile's pins with its valid for exactly one cycle. The
+       dispatcher sends one word a cycle, so the two tiles of a row never need
+       the shared registers at once. With the choice in cycle S, word 0 is at
+       the pins in S + 4 and ``mx_ready`` is low there in S + 6, in the stage
+       in S + 7 and in ``ready_q`` in S + 8, while the sent flag holds the
+       tile from S + 1. The next choice comes at S + 17 at the earliest, after
+       the 16 reads, so the sent flag is a guard that the present read-out
+       never needs.
+     - Holds.
+     - Top bench link checks in every run: each matrix at a tile's pins is 16
+       consecutive words, each the word that the dispatcher read from the
+       covariance SRAM 3 cycles before, with ``mx_last`` on word 15 only and
+       one slot, and ``mx_ready`` is high at the pins in word 0's cycle and
+       the 6 before it
+   * - L1.2
+     - none
+     - The hand-off is 6 cycles at its tightest: ``mx_ready`` high at the pins
+       in cycle 0, in the stage in 1, in ``ready_q`` with the choice in 2,
+       word 0 at the pins in 6. The model's 2 + 2 + 2 cycles, the period of
+       2,255 cycles and the interval of 281.9 (258.1 and 250.5 with two and
+       three rotators) agree with the specification and the interface
+       specification.
+     - Holds.
+     - Top ``workload`` (``handoff_cycles`` 6, ``matrix_interval_cycles``
+       282), no hand-off under 6 cycles in any run
+   * - L1.3
+     - low
+     - A core reset clears the stages' valids on the same edge as the
+       dispatcher's, and the tiles enter reset one edge later. At most one word
+       reaches a tile whose ``rst_n`` is already low, and the tile discards it
+       (interface specification, section 9.3). After the reset ``ready_q``
+       stays low until the tile's ``mx_ready`` has risen and passed both
+       registers. The word registers keep stale words, which is harmless
+       because the receiver counts words and takes the slot only with a valid
+       word. Section 8.2 says that the stages' gates stay closed in reset, but
+       on the first reset edge the dispatcher's register can still hold a
+       word, so the gate opens once and the word registers load while the
+       valids clear.
+     - Holds. Section 8.2 should say that the gates are closed from the second
+       reset cycle on.
+     - Top ``reset_core`` (12 matrices cut by short resets, no ``mx_valid`` in
+       a tile's second reset cycle or later, no word 0 before ``mx_ready`` has
+       been high for 6 cycles after the reset)
+   * - L1.4
+     - none
+     - In ``shift`` the gate is opened by ``scan_en``, so the word registers
+       shift. Every stage flop is on ``clk``, and the valid and ready flops
+       reset from ``dispatch_rst_n``, which ``test_mode`` takes from the pin
+       as for every other partition. The stage needs no ``test_mode`` of its
+       own.
+     - Holds, by reading.
+     - Not simulated: the scan shift simulation needs a netlist of this RTL
+   * - L1.5
+     - none
+     - Quiet cannot read 1 with a word in flight. The engine idle flop takes
+       ``&link_ready``, and a word in a stage has either the next word in the
+       dispatcher's register or, from its fourth word on, a tile whose
+       ``mx_ready`` is already low in the stage. The ``stage_valid`` term in
+       the dispatcher's busy is therefore redundant, at the cost of one gate.
+     - Holds.
+     - Top ``ring_mbist`` (quiet held at 0 while the engine drains, MBIST
+       after it), ``reset_core``
+   * - L1.6
+     - low
+     - 540 of the 556 new flops are gated. The two valid flops of a stage must
+       run free, and the two ready flops follow the tiles' levels. The gate's
+       enable is the OR of the row's two valids after the spine wire from the
+       dispatcher, and the gate's clock pin lies ahead of its flops in the
+       tree, so its enable check is the tightest of the dispatcher-to-stage
+       paths.
+     - Holds. The gate's enable check is to be read at the next layout.
+     - Top bench link checks: a row's word registers change only with a word
+       for one of its two tiles, or on the first edge of a reset
+   * - L1.7
+     - high
+     - Section 9.1 states that the flow finds the stages by instance name and
+       places each beside its row, but no script in ``flow/``,
+       ``constraints/`` or ``scripts/`` of this change names ``u_link_row0``
+       to ``u_link_row3``. Left to global placement, a stage can settle
+       anywhere between the dispatcher and its tiles, and a stage near the
+       dispatcher puts the spine wire back into the tile's 500 ps, the failing
+       case of L1.
+     - Open. Each stage needs a placement region at its row in the floorplan
+       before the next layout.
+     - Pending: the top's next layout
+   * - L1.8
+     - low
+     - The stage table's flops sum to 9,136 with the engine idle flop
+       outside, 8,486 of 9,137 flops gated is 92.88%, and the 92.60% before is
+       the same synthesis without the stages. Two other figures do not follow
+       from the documents. The 47 cycles of section 5.1 from the close to
+       word 0 hold when slot 0 is marked, since the dispatcher spends a cycle
+       on each unmarked slot before the first marked one. With the figures of
+       section 9.3 the spine has 67.76 - 41.44 = 26.32 um for logic, which at
+       45% over the 617.5 um stack holds about 7,310 um\ :sup:`2` of cells,
+       not the 7,210 stated.
+     - Wording and one figure to correct in the specification.
+     - Reading only
+
+The top bench samples each tile's link pins through a probe bound to the tile,
+and takes the words that the dispatcher read from the covariance SRAM model. A
+netlist flattened through the tiles, as in the mutant runs, leaves no tile to
+bind to, and the link checks are then skipped with a note. The checks were
+shown to fail on six faulty copies of the stage, each run outside the
+repository, as given in the table below with the bench before the checks.
+
+===================================================  ===========  =============================
+Fault in ``bfw_link_stage``                          Runs failed  Runs failed before the checks
+===================================================  ===========  =============================
+Valid passed one cycle ahead of its word             10 of 12     10 of 12
+Word 15 dropped                                      10 of 12     10 of 12
+Word registers clocked in every cycle                10 of 12     0 of 12
+``mx_ready`` passed without its register             6 of 12      0 of 12
+The two tiles' ready swapped                         5 of 12      4 of 12
+Valid flops without reset                            1 of 12      0 of 12
+===================================================  ===========  =============================

@@ -53,6 +53,10 @@ module bfw_top_tb;
   localparam int QUICK_CUT_MARK        = 200;
   localparam int CLOSE_READY_CYCLES    = 42;
   localparam int RING_RESET_CYCLES     = 12;
+  localparam int MATRIX_WORDS          = 16;
+  localparam int HANDOFF_CYCLES        = 6;
+  localparam int CHOICE_READY_CYCLES   = 6;
+  localparam int READ_TO_PIN_CYCLES    = 3;
 
   // ==========================================================================
   // Case files
@@ -153,6 +157,21 @@ module bfw_top_tb;
 
   assign scan_en = 1'b0;
   assign scan_in = '0;
+
+  // The link stages drive only the tiles, so each tile's link pins are
+  // sampled by a probe bound to the tile macro. A marker in each stage shows
+  // that the top's hierarchy is intact.
+  bind bfw_tile bfw_link_probe u_link_probe (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .mx_valid (mx_valid),
+    .mx_ready (mx_ready),
+    .mx_data  (mx_data),
+    .mx_last  (mx_last),
+    .mx_slot  (mx_slot)
+  );
+
+  bind bfw_link_stage bfw_link_marker u_link_marker ();
 
   initial begin
     test_mode = 1'b0;
@@ -762,6 +781,224 @@ module bfw_top_tb;
         fail($sformatf("%s: sample bus column %0d latency %0d cycles, %0d expected",
                        why, c, sbus_measured[c], SBUS_LATENCY));
       end
+    end
+  endtask
+
+  // ==========================================================================
+  // Matrix link at the tile pins
+  // ==========================================================================
+
+  // The probes sample in the middle of each cycle and the checker reads the
+  // samples at the next rising edge. A word that a covariance SRAM reads in
+  // cycle k is at its tile's pins in cycle k + 3. The dispatcher chooses a
+  // tile by its mx_ready of two cycles before, and word 0 follows the choice
+  // by four cycles, so the tile's mx_ready must be high in the six cycles
+  // before word 0 and in its cycle.
+  bit           link_check_on = 1'b0;
+  int           link_cycle    = 0;
+  int           link_word           [0:7];
+  logic [5:0]   link_matrix_slot    [0:7];
+  bit   [6:0]   link_ready_history  [0:7];
+  int           link_ready_rise     [0:7];
+  logic         link_previous_rst_n [0:7];
+  int           link_reset_cycles   [0:7];
+  logic         link_previous_ready [0:7];
+  logic         link_previous_last  [0:7];
+  logic [5:0]   link_previous_slot  [0:7];
+  logic [127:0] link_previous_data  [0:7];
+  int           link_matrices       [0:7];
+  int           link_words    = 0;
+  int           link_cuts     = 0;
+  int           link_handoffs = 0;
+  int           link_tightest = 0;
+
+  initial begin
+    for (int t = 0; t < 8; t++) begin
+      link_word[t]          = 0;
+      link_ready_history[t] = '0;
+      link_ready_rise[t]    = -1;
+      link_reset_cycles[t]  = 0;
+      link_matrices[t]      = 0;
+    end
+  end
+
+  // The RTL, with its four stages, needs all eight probes. A netlist keeps
+  // the module bfw_tile only for the tiles it leaves as macros under that
+  // name, none when it is flattened through the tiles and seven in the power
+  // script's runs, so a netlist runs the link checks only with all eight.
+  function automatic bit link_probes_placed();
+    if (bfw_bench_pkg::link_stages == 0 && bfw_bench_pkg::link_probes != 8'hFF) begin
+      $display("link checks not run: this netlist leaves probes at tiles %08b only", bfw_bench_pkg::link_probes);
+      return 1'b0;
+    end
+    if (bfw_bench_pkg::link_stages != 0 && bfw_bench_pkg::link_stages != 4) begin
+      fail($sformatf("%0d link stage markers found, 4 expected", bfw_bench_pkg::link_stages));
+    end
+    if (bfw_bench_pkg::link_probes != 8'hFF || bfw_bench_pkg::link_probe_faults != 0) begin
+      fail($sformatf("link probes found at tiles %08b with %0d unplaced, one at each of the eight expected",
+                     bfw_bench_pkg::link_probes, bfw_bench_pkg::link_probe_faults));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string tile_name(input int t);
+    return $sformatf("%s%0d", t < 4 ? "w" : "e", t % 4);
+  endfunction
+
+  function automatic realtime time_apart(input realtime a, input realtime b);
+    return a > b ? a - b : b - a;
+  endfunction
+
+  // Word w of slot m is read from SRAM 4 x side + w mod 4 at address
+  // 4m + w div 4, on the side the dispatcher owns.
+  function automatic void check_link_word(input int t, input int w, input logic [5:0] slot,
+                                          input logic [127:0] data, input realtime sample_ns);
+    realtime      read_ns;
+    int           index;
+    int           address;
+    bit           found;
+    bit           matched;
+    logic [127:0] read_data;
+    read_ns = sample_ns - clk_high_ns - real'(READ_TO_PIN_CYCLES - 1) * period_ns;
+    address = 4 * int'(slot) + w / 4;
+    found   = 1'b0;
+    matched = 1'b0;
+    read_data = '0;
+    for (int side = 0; side < 2; side++) begin
+      index = 4 * side + w % 4;
+      for (int k = 0; k < 2; k++) begin
+        if (time_apart(bfw_bench_pkg::cov_read_ns[index][address][k], read_ns) < period_ns / 4.0) begin
+          found     = 1'b1;
+          read_data = bfw_bench_pkg::cov_read_data[index][address][k];
+          matched   = matched || read_data == data;
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("tile %s: word %0d of slot %0d with no read of SRAM lane %0d address %0d %0d cycles before",
+                     tile_name(t), w, slot, w % 4, address, READ_TO_PIN_CYCLES));
+    end else if (!matched) begin
+      fail($sformatf("tile %s: word %0d of slot %0d is %032h, the dispatcher read %032h",
+                     tile_name(t), w, slot, data, read_data));
+    end
+  endfunction
+
+  function automatic void check_tile_link(input int t);
+    logic         rst_n_now;
+    logic         valid;
+    logic         ready;
+    logic         last;
+    logic [5:0]   slot;
+    logic [127:0] data;
+    int           handoff;
+    rst_n_now = bfw_bench_pkg::link_rst_n[t];
+    valid     = bfw_bench_pkg::link_valid[t];
+    ready     = bfw_bench_pkg::link_ready[t];
+    last      = bfw_bench_pkg::link_last[t];
+    slot      = bfw_bench_pkg::link_slot[t];
+    data      = bfw_bench_pkg::link_data[t];
+
+    if (time_apart(bfw_bench_pkg::link_sample_ns[t], $realtime - clk_low_ns) > 0.01) begin
+      fail($sformatf("tile %s: the link probe took no sample in the last cycle", tile_name(t)));
+    end
+
+    // Word registers of the row load only for a word to one of its tiles.
+    // On the edge after the first reset cycle a word in the dispatcher's
+    // register still loads them while the stage's valids are cleared.
+    if ((data !== link_previous_data[t] || last !== link_previous_last[t] || slot !== link_previous_slot[t])
+        && valid !== 1'b1 && bfw_bench_pkg::link_valid[t ^ 4] !== 1'b1 && link_reset_cycles[t] != 1) begin
+      fail($sformatf("tile %s: row %0d link stage word registers changed with no word for tile %s or %s",
+                     tile_name(t), t % 4, tile_name(t % 4), tile_name(t % 4 + 4)));
+    end
+
+    link_ready_history[t] = {link_ready_history[t][5:0], ready === 1'b1};
+    if (ready === 1'b1 && link_previous_ready[t] !== 1'b1) begin
+      link_ready_rise[t] = link_cycle;
+    end
+
+    if (link_previous_rst_n[t] !== 1'b1) begin
+      // The stage clears its valids on the edge after the first reset cycle
+      if (valid !== 1'b0) begin
+        fail($sformatf("tile %s: mx_valid %b in the second cycle of its reset or later", tile_name(t), valid));
+      end
+      link_word[t] = 0;
+    end else if (rst_n_now !== 1'b1) begin
+      // The tile discards a matrix cut by the reset
+      if (valid === 1'b1 || link_word[t] > 0) begin
+        link_cuts++;
+      end
+      link_word[t] = 0;
+    end else if (valid === 1'b1) begin
+      if (link_word[t] == 0) begin
+        if (link_ready_history[t] != 7'h7F) begin
+          fail($sformatf("tile %s: word 0 of slot %0d with mx_ready low within the %0d cycles before (%b, oldest first)",
+                         tile_name(t), slot, CHOICE_READY_CYCLES, link_ready_history[t]));
+        end
+        if (link_ready_rise[t] >= 0) begin
+          handoff = link_cycle - link_ready_rise[t];
+          if (handoff < HANDOFF_CYCLES) begin
+            fail($sformatf("tile %s: word 0 of slot %0d %0d cycles after mx_ready rose, at least %0d expected",
+                           tile_name(t), slot, handoff, HANDOFF_CYCLES));
+          end
+          if (link_handoffs == 0 || handoff < link_tightest) begin
+            link_tightest = handoff;
+          end
+          link_handoffs++;
+        end
+        link_matrix_slot[t] = slot;
+      end else if (slot !== link_matrix_slot[t]) begin
+        fail($sformatf("tile %s: word %0d carries slot %0d, word 0 slot %0d",
+                       tile_name(t), link_word[t], slot, link_matrix_slot[t]));
+      end
+      if (last !== (link_word[t] == MATRIX_WORDS - 1)) begin
+        fail($sformatf("tile %s: mx_last %b on word %0d of slot %0d", tile_name(t), last, link_word[t], slot));
+      end
+      check_link_word(t, link_word[t], slot, data, bfw_bench_pkg::link_sample_ns[t]);
+      link_words++;
+      link_word[t]++;
+      if (link_word[t] == MATRIX_WORDS) begin
+        link_word[t] = 0;
+        link_matrices[t]++;
+      end
+    end else if (valid !== 1'b0 || link_word[t] > 0) begin
+      fail($sformatf("tile %s: matrix of slot %0d stopped after %0d words with mx_valid %b and no reset",
+                     tile_name(t), link_matrix_slot[t], link_word[t], valid));
+      link_word[t] = 0;
+    end
+  endfunction
+
+  always @(posedge clk) begin : link_checker
+    if (link_check_on) begin
+      for (int t = 0; t < 8; t++) begin
+        check_tile_link(t);
+      end
+      link_cycle++;
+    end
+    for (int t = 0; t < 8; t++) begin
+      link_reset_cycles[t]   = bfw_bench_pkg::link_rst_n[t] === 1'b1 ? 0 : link_reset_cycles[t] + 1;
+      link_previous_rst_n[t] = bfw_bench_pkg::link_rst_n[t];
+      link_previous_ready[t] = bfw_bench_pkg::link_ready[t];
+      link_previous_last[t]  = bfw_bench_pkg::link_last[t];
+      link_previous_slot[t]  = bfw_bench_pkg::link_slot[t];
+      link_previous_data[t]  = bfw_bench_pkg::link_data[t];
+    end
+  end
+
+  task automatic report_link();
+    int total;
+    if (!link_check_on) begin
+      return;
+    end
+    total = 0;
+    for (int t = 0; t < 8; t++) begin
+      total += link_matrices[t];
+    end
+    $display("link: %0d matrices at the tile pins (w0 to e3: %0d %0d %0d %0d %0d %0d %0d %0d), %0d words, %0d cut by a reset, tightest hand-off %0d cycles of %0d",
+             total, link_matrices[0], link_matrices[1], link_matrices[2], link_matrices[3], link_matrices[4],
+             link_matrices[5], link_matrices[6], link_matrices[7], link_words, link_cuts, link_tightest, link_handoffs);
+    if (results_checked > 0 && total == 0) begin
+      fail("results were checked but no matrix was seen at a tile's pins");
     end
   endtask
 
@@ -1822,6 +2059,7 @@ module bfw_top_tb;
     end
     repeat (6) @(negedge clk);
     ready_check_on       = 1'b1;
+    link_check_on        = link_probes_placed();
     ev_response_expected = 1'b1;
     repeat (14) @(negedge clk);
     #(0.3);
@@ -2030,6 +2268,14 @@ module bfw_top_tb;
 
   task automatic epilogue_workload();
     report_matrix_interval();
+    if (link_check_on) begin
+      if (link_handoffs == 0) begin
+        fail("workload: no hand-off was measured at the tile pins");
+      end else if (link_tightest != HANDOFF_CYCLES) begin
+        fail($sformatf("workload: tightest hand-off %0d cycles, %0d specified", link_tightest, HANDOFF_CYCLES));
+      end
+      $display("FIGURE handoff_cycles %0d", link_tightest);
+    end
     $display("FIGURE rotators %0d", rotators);
     sbus_stop();
     check_overflow_clear("STATUS after the workload");
@@ -2461,8 +2707,73 @@ module bfw_top_tb;
       default: begin
       end
     endcase
+    report_link();
     $display("run %s: %0d cycles, %0d snapshots, %0d results checked", test_name, cycle, snap_accepted, results_checked);
     finish_run();
+  end
+
+endmodule
+
+
+// ============================================================================
+// Link probe, bound to each tile
+// ============================================================================
+
+// The tile is found from the probe's path, which a flat netlist may escape or
+// prefix (u_u_tile_w0), so only the name's end is read.
+module bfw_link_probe (
+  input logic         clk,
+  input logic         rst_n,
+  input logic         mx_valid,
+  input logic         mx_ready,
+  input logic [127:0] mx_data,
+  input logic         mx_last,
+  input logic [5:0]   mx_slot
+);
+
+  int    tile = -1;
+  string path;
+
+  initial begin
+    path = $sformatf("%m");
+    for (int i = 0; i + 6 < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "tile_w" || path.substr(i, i + 5) == "tile_e") begin
+        if (path[i + 6] >= "0" && path[i + 6] <= "3") begin
+          tile = (path[i + 5] == "e" ? 4 : 0) + int'(path[i + 6] - "0");
+        end
+      end
+    end
+    if (tile < 0 || bfw_bench_pkg::link_probes[tile]) begin
+      bfw_bench_pkg::link_probe_faults++;
+      $display("link probe at %s names no tile of its own", path);
+    end else begin
+      bfw_bench_pkg::link_probes[tile] = 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (tile >= 0) begin
+      bfw_bench_pkg::link_rst_n[tile]     = rst_n;
+      bfw_bench_pkg::link_valid[tile]     = mx_valid;
+      bfw_bench_pkg::link_ready[tile]     = mx_ready;
+      bfw_bench_pkg::link_last[tile]      = mx_last;
+      bfw_bench_pkg::link_slot[tile]      = mx_slot;
+      bfw_bench_pkg::link_data[tile]      = mx_data;
+      bfw_bench_pkg::link_sample_ns[tile] = $realtime;
+    end
+  end
+
+endmodule
+
+
+// ============================================================================
+// Link stage marker, bound to each stage
+// ============================================================================
+
+module bfw_link_marker;
+
+  initial begin
+    bfw_bench_pkg::link_stages++;
   end
 
 endmodule

@@ -29,6 +29,8 @@ module fakeram_256x128 (
   string fault_path;
   string own_path;
   string raw_path;
+  string unit_path;
+  int    own_index = -1;
   bit    faulty = 1'b0;
 
   // %m is read at module level: inside a block that declares a variable it
@@ -39,6 +41,18 @@ module fakeram_256x128 (
     for (int i = 0; i < raw_path.len(); i++) begin
       if (raw_path[i] != "\\" && raw_path[i] != " ") begin
         own_path = {own_path, raw_path.substr(i, i)};
+      end
+    end
+    for (int i = 0; i < 11; i++) begin
+      if (i < 8) begin
+        unit_path = $sformatf("u_cov_store.g_sram[%0d].u_sram.u_macro", i);
+      end else begin
+        unit_path = $sformatf("u_ev_store.g_sram[%0d].u_sram.u_macro", i - 8);
+      end
+      if (own_path.len() > unit_path.len()) begin
+        if (own_path.substr(own_path.len() - unit_path.len(), own_path.len() - 1) == unit_path) begin
+          own_index = i;
+        end
       end
     end
     if ($value$plusargs("sram_fault=%d", fault_index)) begin
@@ -71,6 +85,17 @@ module fakeram_256x128 (
   always @(posedge clk) begin
     if (ce_in === 1'b1 && sram_idle_window) begin
       $error("%m: SRAM enabled while the engine is idle");
+    end
+  end
+
+  // Covariance reads, as rd_out takes them
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b0 && own_index >= 0 && own_index < 8) begin
+      if (faulty && addr_in == FAULT_ADDRESS) begin
+        note_cov_read(own_index, addr_in, mem[addr_in] | FAULT_MASK, $realtime);
+      end else begin
+        note_cov_read(own_index, addr_in, mem[addr_in], $realtime);
+      end
     end
   end
 
