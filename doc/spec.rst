@@ -510,8 +510,9 @@ A snapshot with ``snap_close`` closes the interval. Its last write-back is done
 40 cycles after its transfer. The sides then swap, as soon as the dispatcher has
 finished the other side, and until the swap ``snap_ready`` stays low. The side
 handed back to the accumulator has its mask cleared in the cycle of the swap.
-When every tile is free, the first word of the first marked slot is at the
-chosen tile's pins 47 cycles after the close transfer.
+When every tile is free and slot 0 is marked, its first word is at the
+chosen tile's pins 47 cycles after the close transfer, and each unmarked
+slot ahead of the first marked one adds a cycle.
 
 5.2 Dispatch and collection
 ---------------------------
@@ -804,8 +805,10 @@ cycle after the top units.
 
 Every clock gate's enable flop resets to 1, so each gate is open during its
 domain's reset and every gated flop sees the reset. The link stages' gates are
-the exception. They take a word's valid as their enable and stay closed in
-reset, because no flop behind them has a reset.
+the exception. They take a word's valid as their enable, because no flop
+behind them has a reset. A gate can open once, on the first reset edge, for
+a word that was in flight, and the tile discards that word, since its own
+reset is then asserted.
 
 A reset of one domain alone has the effects below. The outcome at every port,
 and in the first cycle after each reset, is given in the interface
@@ -925,7 +928,7 @@ the row of eigenvector SRAMs (62.2 um). The top's cells, about
 7,060 um\ :sup:`2` with scan flops at the present synthesis, need about 25.4 um
 of width at 45% utilization over the height of the tile stack, and the two
 covariance columns take 41.4 um. Rounding the die width to its quantum leaves
-the spine at 67.8 um. Above about 7,210 um\ :sup:`2` of top cells the die
+the spine at 67.8 um. Above about 7,300 um\ :sup:`2` of top cells the die
 grows by one width quantum.
 
 The channels between tiles are 10 um, the limit of the requirements. A 5 um
