@@ -21,13 +21,16 @@ MODES = ("func", "shift")
 CHECKS = {"SS": "max", "FF": "min"}
 
 
-def level_inputs(level, netlist=None):
+def level_inputs(level, netlist=None, stem=None):
     """Final netlist and parasitics of a level, or the placed netlist without them."""
     folder = os.path.join(ROOT, "build", level)
     if netlist:
         return os.path.abspath(netlist), None, "given"
-    # An ECO on the routed database supersedes it.
-    stage = "12_eco" if os.path.isfile(os.path.join(folder, "12_eco.v")) else "9_final"
+    if stem:
+        return os.path.abspath(stem + ".v"), os.path.abspath(stem + ".spef"), "routed"
+    # The tile's delivered database is the Makefile's TILE_FINAL: R59's ECO
+    # (12_eco) is not delivered and must not be timed in its place.
+    stage = os.environ.get("TILE_FINAL", "9_final") if level == "bfw_tile" else "9_final"
     final = os.path.join(folder, f"{stage}.v")
     spef = os.path.join(folder, f"{stage}.spef")
     if os.path.isfile(final):
@@ -149,6 +152,8 @@ def main():
     parser.add_argument("--mode", action="append", choices=MODES, help="SDC mode (default both)")
     parser.add_argument("--tile-netlist", help="tile netlist in place of the flow's")
     parser.add_argument("--top-netlist", help="top netlist in place of the flow's")
+    parser.add_argument("--tile-stem", help="routed tile's netlist and SPEF as STEM.v and STEM.spef, "
+                        "in place of the flow's")
     parser.add_argument("--work", help="run folder (default build/power/flat)")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each sta session")
     arguments = parser.parse_args()
@@ -164,8 +169,9 @@ def main():
         parasitics = {}
         notes = []
         routed = True
-        for level, given in (("bfw_tile", arguments.tile_netlist), ("bfw_top", arguments.top_netlist)):
-            netlist, spef, stage = level_inputs(level, given)
+        for level, given, stem in (("bfw_tile", arguments.tile_netlist, arguments.tile_stem),
+                                   ("bfw_top", arguments.top_netlist, None)):
+            netlist, spef, stage = level_inputs(level, given, stem)
             if not os.path.isfile(netlist):
                 raise CheckError(f"no file {netlist}")
             routed = routed and stage == "routed"
