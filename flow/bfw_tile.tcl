@@ -101,6 +101,13 @@ set register_tree_macros  {}
 set macro_clock_pin       clk
 set hold_margin           10
 
+# Hold repair takes delay cells, and leaves setup this margin (ps) for the
+# legalization after it. With buffers alone it put seven BUFx2 on mx_data
+# paths, which legalization spread until they missed setup by 81 to 130 ps
+# (R68's first trees).
+set hold_cells            {HB*xp67_ASAP7_75t_L}
+set hold_setup_margin     30
+
 # The routed ECO repairs setup by resizing and Vt alone (eco_repair.tcl)
 set eco_sizing_only       1
 

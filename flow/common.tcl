@@ -199,7 +199,7 @@ proc check_constraints {report} {
 # buffers keeps those it has placed, and the remaining misses stand in the
 # stage's summary.
 proc repair_hold {} {
-  global hold_margin hold_cells
+  global hold_margin hold_cells hold_setup_margin
   # Repair prunes its buffer list to a few drive strengths, which leaves the
   # delay cells out (7,115 BUFx2 on the top's tree in a trial, against 2,388
   # HB4xp67 with pruning off).
@@ -208,7 +208,8 @@ proc repair_hold {} {
     unset_dont_use [get_lib_cells $cells]
     set_opt_config -disable_buffer_pruning true
   }
-  set status [catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]
+  set setup [expr {[info exists hold_setup_margin] ? [list -setup_margin $hold_setup_margin] : {}}]
+  set status [catch {repair_timing -hold -hold_margin $hold_margin {*}$setup -max_buffer_percent 10} message]
   if {[llength $cells]} {
     set_dont_use [get_lib_cells $cells]
     set_opt_config -disable_buffer_pruning false
