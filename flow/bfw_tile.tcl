@@ -79,6 +79,11 @@ set design_margins      {-slew_margin 15 -cap_margin 10}
 # this factor, fitted to the routed tile's extraction.
 set grt_resistance_scale 1.5
 
+# Repair at global route keeps its buffers: removing one in R68's first
+# global route stopped it with GRT-0229 (an edge's usage read 65535), as on
+# the top in R45.
+set grt_skip_buffer_removal 1
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -87,6 +87,12 @@ set evacuation_spread 10.0
 # relays in the spine channel, not over the tile columns (strip_relay.tcl).
 set strip_relay_cell  BUFx4f_ASAP7_75t_L
 
+# Each row's link stage stands in a region of the spine this tall (um),
+# centred on its two tiles' link pins and kept off the SRAMs (place.tcl).
+set link_stages       {u_link_row0 u_tile_w0 u_tile_e0 u_link_row1 u_tile_w1 u_tile_e1
+                       u_link_row2 u_tile_w2 u_tile_e2 u_link_row3 u_tile_w3 u_tile_e3}
+set link_stage_height 30
+
 # Long nets get a repeater every 70 um. Scan and link nets cross the die
 # from the west edge, and a scan_in wire to an east tile took 888 ps
 # unbuffered and still 405 ps with a repeater every 150 um (run R12).
@@ -101,6 +107,14 @@ set global_route_repair 1
 
 # Repair at global route keeps its buffers (global_route.tcl, run R45).
 set grt_skip_buffer_removal 1
+
+# Slew and capacitance are repaired with margins after the tree and at
+# global route: R67 read 94 pins over the slew limit at SS, at the inputs
+# of repair's wire repeaters. The slow corner's resistance at global route
+# takes the tile's fitted scale (runs/rc_correlation.rst), since R66 read
+# -7.6 ps after global route's repair and -76.2 ps extracted.
+set design_margins      {-slew_margin 15 -cap_margin 10}
+set grt_resistance_scale 1.5
 
 # Hold repair after the tree placed 7,143 buffers and still missed, and the
 # spine could not legalize them (DPL-0036, run R21), while the tree spread

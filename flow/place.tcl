@@ -14,62 +14,6 @@ set block [ord::get_db_block]
 # Global placement
 # ----------------------------------------------------------------------------
 
-# ----------------------------------------------------------------------------
-# Link stages
-# ----------------------------------------------------------------------------
-
-# Each row's link stage stands in the spine beside its two tiles' link pins,
-# so that the spine wire lies ahead of the stage and only a short run to the
-# tiles after it. Without it R64 read -72.9 ps on 450 ps of spine wire ahead
-# of the tiles' 500 ps input budget. The region keeps clear of the SRAMs.
-set dbu [$block getDbUnitsPerMicron]
-if {[info exists link_stages]} {
-  foreach {prefix west east} $link_stages {
-    set west_box [[$block findInst $west] getBBox]
-    set east_box [[$block findInst $east] getBBox]
-    set low 1e12
-    set high -1e12
-    foreach tile [list $west $east] {
-      foreach iterm [[$block findInst $tile] getITerms] {
-        if {[string match mx_* [[$iterm getMTerm] getName]]} {
-          set box [$iterm getBBox]
-          set low [expr {min($low, [$box yMin])}]
-          set high [expr {max($high, [$box yMax])}]
-        }
-      }
-    }
-    set height [expr {round($link_stage_height * $dbu)}]
-    set y1 [expr {($low + $high - $height) / 2}]
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {![$master isBlock] || [$master getName] in $insertion_macros} {
-        continue
-      }
-      set box [$inst getBBox]
-      if {[$box yMin] < $y1 + $height && [$box yMax] > $y1} {
-        set y1 [expr {[$box yMax] + round($sram_halo * $dbu)}]
-      }
-    }
-    set x1 [expr {[$west_box xMax] + round($spine_channel * $dbu)}]
-    set x2 [expr {[$east_box xMin] - round($spine_channel * $dbu)}]
-    set region [odb::dbRegion_create $block $prefix]
-    odb::dbBox_create $region $x1 $y1 $x2 [expr {$y1 + $height}]
-    set group [odb::dbGroup_create $region $prefix]
-    set members 0
-    foreach inst [$block getInsts] {
-      if {[string match $prefix.* [$inst getName]]} {
-        $group addInst $inst
-        incr members
-      }
-    }
-    if {!$members} {
-      error "link stage $prefix has no cells"
-    }
-    puts [format "place: %s, %d cells in %.1f to %.1f x %.1f to %.1f um" $prefix $members \
-      [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {($y1 + $height) / double($dbu)}]]
-  }
-}
-
 global_placement -density $place_density
 
 # Soft blockages (the top's channels between tiles) keep the placer's
@@ -84,6 +28,7 @@ global_placement -density $place_density
 # the die's boundary; legalization spreads them from there. Port buffers
 # and repeaters, placed after this, may still be legalized in a channel.
 set evacuated 0
+set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
 set boxes {}
@@ -134,6 +79,78 @@ foreach box $boxes {
   }
 }
 puts "place: $evacuated cells moved out of soft blockages and off the tiles"
+
+# ----------------------------------------------------------------------------
+# Link stages
+# ----------------------------------------------------------------------------
+
+# Each row's link stage stands in the spine beside its two tiles' link pins,
+# so that the spine wire lies ahead of the stage and only a short run to the
+# tiles after it. Without it R64 read -72.9 ps on 450 ps of spine wire ahead
+# of the tiles' 500 ps input budget. Global placement with a region for each
+# stage diverged (GPL-0304, R69's first placement), so the stage's cells
+# are spread over their box after it, clear of the SRAMs, and legalized
+# with the rest.
+if {[info exists link_stages]} {
+  foreach {prefix west east} $link_stages {
+    set low 1e12
+    set high -1e12
+    foreach tile [list $west $east] {
+      foreach iterm [[$block findInst $tile] getITerms] {
+        if {[string match mx_* [[$iterm getMTerm] getName]]} {
+          set box [$iterm getBBox]
+          set low [expr {min($low, [$box yMin])}]
+          set high [expr {max($high, [$box yMax])}]
+        }
+      }
+    }
+    set height [expr {round($link_stage_height * $dbu)}]
+    set y1 [expr {($low + $high - $height) / 2}]
+    set x1 [expr {[[[$block findInst $west] getBBox] xMax] + round(($spine_channel + 1.0) * $dbu)}]
+    set x2 [expr {[[[$block findInst $east] getBBox] xMin] - round(($spine_channel + 1.0) * $dbu)}]
+    # An SRAM column at the spine's edge narrows the box, and a row of SRAMs
+    # across the spine pushes it north.
+    set halo [expr {round($sram_halo * $dbu)}]
+    foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getInsts]] {
+      set master [$inst getMaster]
+      if {![$master isBlock] || [$master getName] in $insertion_macros} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box yMin] >= $y1 + $height || [$box yMax] <= $y1 || [$box xMin] >= $x2 || [$box xMax] <= $x1} {
+        continue
+      }
+      set middle [expr {($x1 + $x2) / 2}]
+      if {[$box xMax] < $middle} {
+        set x1 [expr {[$box xMax] + $halo}]
+      } elseif {[$box xMin] > $middle} {
+        set x2 [expr {[$box xMin] - $halo}]
+      } else {
+        set y1 [expr {[$box yMax] + $halo}]
+      }
+    }
+    set members {}
+    foreach inst [$block getInsts] {
+      if {[string match $prefix.* [$inst getName]]} {
+        lappend members $inst
+      }
+    }
+    if {![llength $members]} {
+      error "link stage $prefix has no cells"
+    }
+    set columns [expr {int(ceil(sqrt([llength $members] * double($x2 - $x1) / $height)))}]
+    set rows [expr {int(ceil([llength $members] / double($columns)))}]
+    set k 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
+      set x [expr {$x1 + ($k % $columns) * ($x2 - $x1) / $columns}]
+      set y [expr {$y1 + ($k / $columns) * $height / $rows}]
+      $inst setLocation [expr {round($x)}] [expr {round($y)}]
+      incr k
+    }
+    puts [format "place: %s, %d cells spread over %.1f to %.1f x %.1f to %.1f um" $prefix $k \
+      [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {($y1 + $height) / double($dbu)}]]
+  }
+}
 
 # Spine-to-strip nets get relays in the spine channel (strip_relay.tcl)
 if {[info exists strip_relay_cell]} {
