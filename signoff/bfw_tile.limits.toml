@@ -35,3 +35,7 @@ max = 8800
 figure = "bench_sbus_latency_cycles"
 min = 1
 max = 1
+
+[[goal]]
+figure = "die_area_um2"
+max = 18275

@@ -79,3 +79,7 @@ max = 1100
 [[goal]]
 figure = "bench_sbus_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 212752
