@@ -257,8 +257,9 @@ covered by the runs given in the table below.
 3 Cases found in layout
 =======================
 
-The case below was found in a sign-off run of a routed top. Its fix changes the
-architecture, so it is kept here in the same form.
+The cases below were found in sign-off runs of the routed levels. Their fixes
+change the architecture or the clock trees, so they are kept here in the same
+form.
 
 .. list-table::
    :header-rows: 1
@@ -292,6 +293,31 @@ architecture, so it is kept here in the same form.
      - Pending: the top's next layout. Top bench with the stages (16 of 16,
        ``matrix_interval_cycles`` 282), model cycle table
        (``python3 -m model.cycles``)
+
+   * - L2
+     - high
+     - The tile's scheduler select registers are clocked about 95 ps after
+       the rotator registers that capture from them (sign-off R62 and R65 on
+       the routed tile R32, setup -75.8 ps). The tree builder's latency
+       balancing put five delay buffers ahead of the ungated registers and
+       none ahead of the rotator and CORDIC gates.
+     - The tree stage measures every leaf gate's registers against the
+       register mean and removes or adds delay buffers in rounds
+       (``flow/branch_balance.tcl``). The input registers' branches aim
+       30 ps ahead of the mean, and the SDC is read again after the balance.
+       A registered copy of each select beside its bank slice was not made.
+     - R68's tree: -56.8 ps before repair on R32's tree, -33.4 ps on R68's;
+       R68's routed sign-off (``runs/closure_classes.rst``)
+   * - L3
+     - high
+     - The top's tree is patched rather than designed. Sign-off R67 on the
+       routed top R66 reads port skew 99.9 ps at SS against 45.45 ps (452 of
+       1,405 port registers over); R50 on R47 read 281.5 ps and 240.7 ps of
+       clock-pin slew at TT.
+     - Open. A trunk down the spine with taps for each tile row, strip and
+       port group, buffered for 60 ps of slew at TT, with an insertion target
+       derived in the specification, is not built yet.
+     - R67 (``runs/closure_classes.rst``)
 
 The link stages of L1 were reviewed from their RTL (``bfw_link_stage``, and
 the changes to ``bfw_dispatch`` and ``bfw_top``), the tile's link receiver, the

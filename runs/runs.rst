@@ -789,13 +789,46 @@ placed cell area over the core.
    * - R66
      - top
      - R61's placement, commit f77a4d9
-     - tree with gated groups kept under their gates; global route 0 overflow, repair; detailed route started at the end of the session
+     - tree with gated groups kept under their gates; global route 0 overflow, repair; routed to 0 router markers (12 threads), extracted setup -76.2, hold -46.3 (SS, the raw reset's target)
      - -7.6 (global route)
      - -0.01
      - +19.7 (SS), -39.5 (FF, reset target)
      - 0
      - n/a
      - 61,903
+     - n/a
+   * - R67
+     - top
+     - R66 routed, RTL of commit c4cb8a2 (checkout 17fb955), R32's tile views
+     - sign-off without coverage and mutants (DRC on its own): 16 passed; equiv, rtl, gatesim, power, ir pass under stale pending rows; slack, clocks (port skew 99.9), electrical (94 pins), levels open
+     - -76.2
+     - -2.7
+     - -8.7 (FF)
+     - 0
+     - see closure_classes.rst
+     - n/a
+     - n/a
+   * - R68
+     - tile
+     - R32's placement, commits 4f066c5 to ca54af6
+     - branch balance, margins, input launch skew, delay-cell hold repair, global-route resistance x 1.5; four trees, the last -16.4 after legalization; global route 0 overflow, -87.8 after repair (link inputs); routed to 0 router markers (10 threads); own extraction setup -80.4 (scan_in into u_mbank; the rotator's worst -43.4), hold -8.0 (SS) and -34.6 (FF, mx_valid inputs)
+     - -80.4
+     - -2.8
+     - -34.6 (FF)
+     - 0
+     - 0 (router)
+     - 65,253
+     - n/a
+   * - R69
+     - top
+     - link stages (commit c92603e), R32's tile views, own build folder
+     - placement -4.8 with the stages spread at their rows; tree -34.1 (west strip); global route 0 overflow, -99.2 after repair with the resistance x 1.5 (accumulator), no link path failing; not routed
+     - -99.2 (global route)
+     - -26.3
+     - +10.9 (SS), -37.3 (FF, reset target)
+     - 0
+     - n/a
+     - 64,016
      - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
@@ -815,4 +848,6 @@ and the tile's ECO with its clock held, R49), and ``top_rtl_and_tree.rst``
 step and R53's tree and global route, the tile's ECO by sizing, R54 and R55),
 and ``top_placement_relays.rst`` (the rebuild, the strip relays and cells
 moved off the tiles, R57 and R58, and the layouts built on them and their
-sign-off runs, R59 to R66).
+sign-off runs, R59 to R66), and ``closure_classes.rst`` (R67 to R69, with
+``rc_correlation.rst``, ``stage_equiv.rst``, ``make_keys.rst`` and
+``ci_timing.rst``).
