@@ -122,6 +122,42 @@ Hold, SS / FF                      -6.8 / -10.7 ps      -8.0 / -34.6 ps
 Cells                              65,240               65,253
 =================================  ===================  ===================
 
+R70 is R68's sign-off run (every check but coverage and mutants, whose RTL
+did not change)::
+
+   FAIL  clocks       6 of 10 items passed, 1744 s
+           fail port_skew/func/SS/clk: 0.062252 ns (at most 0.04545), u_sbus.cell_774/CLK at 0.3903, mean 0.4526; 1 of 481 port registers over
+           fail slew/func/TT: 63.323 ps (at most 60), u_sbus.cell_774/CLK; 1 of 9786 pins over
+   OPEN  slack        26 of 30 items passed, 576 s
+           fail setup/func/SS: -0.14951 ns (at least 0), scan_in[4] to u_mbank.cell_17068/SI; 422 of 19672 endpoints miss, by 13.88 ns in all
+           fail hold/func/FF: -0.000705 ns (at least 0), mx_valid to u_link_rx.cell_5007/D; 2 of 19672 endpoints miss
+   OPEN  electrical   5 of 13 items passed, 560 s
+           fail slew/func/SS: 42 pins over; worst u_link_rx.cell_4120/A1 0.3531 ns (at most 0.32)
+   PASS  drc          3 of 3 items passed, 1836 s
+   SIGNOFF FAIL bfw_tile (not signed off): 22 passed; failed: clocks, record; open: slack, electrical
+
+The table below sets R70 against R65 on R32.
+
+=============================  ======================  ======================
+Item                           R65 on R32              R70 on R68
+=============================  ======================  ======================
+Setup, SS                      -75.8 ps, 153 ends      -149.5 ps, 422 ends
+Worst setup path               rotator                 scan input into SI
+Hold, FF                       -12.3 ps, 21 ends       -0.7 ps, 2 ends
+Slew over 0.32 ns, SS          361 pins                42 pins
+Port skew, clock-pin slew      40.3 ps, 53.6 ps        62.3 ps, 63.3 ps (one)
+Power, drop (VSS)              30.06 mW, 0.285%        29.93 mW, 0.380%
+Routed utilization             57.90%                  58.21%
+=============================  ======================  ======================
+
+The skew fix of this section and the slew margins did what they aimed at,
+and the input budget of section 5 met the tile's input hold, but it made the
+scan inputs' paths into scan-in pins long enough to miss setup in the
+functional mode, where sign-off still times them, and the early target of
+the input registers' branch left the sample bus's valid flop, on a branch
+without a leaf buffer, 62 ps ahead of the mean. R68 is therefore no better
+tile than R32 by sign-off's verdict. The flow at this commit builds R68.
+
 3 Parasitics of the flow
 ========================
 

@@ -819,6 +819,17 @@ placed cell area over the core.
      - 0 (router)
      - 65,253
      - n/a
+   * - R70
+     - tile
+     - R68 routed
+     - sign-off without coverage and mutants: SIGNOFF FAIL, 22 passed (DRC, LVS, IR, equiv, rtl, gatesim, power); clocks fail (one port register 62.3 ps early, 63.3 ps of clock slew); slack and electrical open (42 slew pins)
+     - -149.5
+     - -13.9
+     - -0.7 (FF)
+     - n/a
+     - 0
+     - 65,253 placed
+     - 58.2%
    * - R69
      - top
      - link stages (commit c92603e), R32's tile views, own build folder
@@ -848,6 +859,6 @@ and the tile's ECO with its clock held, R49), and ``top_rtl_and_tree.rst``
 step and R53's tree and global route, the tile's ECO by sizing, R54 and R55),
 and ``top_placement_relays.rst`` (the rebuild, the strip relays and cells
 moved off the tiles, R57 and R58, and the layouts built on them and their
-sign-off runs, R59 to R66), and ``closure_classes.rst`` (R67 to R69, with
+sign-off runs, R59 to R66), and ``closure_classes.rst`` (R67 to R70, with
 ``rc_correlation.rst``, ``stage_equiv.rst``, ``make_keys.rst`` and
 ``ci_timing.rst``).

@@ -45,7 +45,7 @@ scales the global route's resistance to the extraction. Its layout R68
 routes with no router markers; the rotator's worst path improves from
 -75.8 to -43.4 ps on the flow's extraction, but the link inputs now miss
 (-63.3 ps), since the 45 ps launch skew and the 500 ps input budget leave no
-window for the fan-out of `mx_valid`. Its sign-off run is R70, below. Every open
+window for the fan-out of `mx_valid`. Its sign-off run R70 passes 22 checks (DRC, LVS, IR, equivalence among them) and fails clocks on one port register; its setup (-149.5 ps, scan and link inputs lengthened by hold repair for the new input budget) and slew (42 pins, from 361) stay open. Every open
 item is listed in `signoff/pending`, and `runs/closure_classes.rst` gives
 each class of this session's work.
 
@@ -57,17 +57,17 @@ commit and command that gave it.
 |---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, placed tile | WNS >= -45 ps at placement | -12.5 ps | R13, commit b1726c3 | met |
 | Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -4.8 ps with the link stages of commit c92603e (R69, routed tile R32's views); before them R63 -13.1 ps (22 endpoints, accumulator and Gram-Schmidt), R58 -9.5 ps, R45 -97.7 ps, R53 -149.2 ps, R57 -97.4 ps | R69, `runs/closure_classes.rst`; R63, commit 5719bb6; `runs/top_placement_relays.rst` | met |
-| `signoff run` of the routed tile, all checks | SIGNOFF PASS | SIGNOFF OPEN: 26 passed (DRC, LVS, IR, equivalence, gate-level bench, clocks, mutants, coverage among them); slack and electrical open, with R38's figures; the ECO R59's run R62 read setup -29.6 ps with hold met but failed DRC and routing (corner spacing beside held clock nets) | R65 on the rebuilt R32, this session; R62 on R59, `runs/top_placement_relays.rst` | open |
-| Setup, routed tile, sign-off | WNS >= 0 | -75.8 ps (SS, func), 153 endpoints | R38 and R65 sign-off | open |
+| `signoff run` of the routed tile, all checks | SIGNOFF PASS | R70 on R68: SIGNOFF FAIL, 22 passed (DRC, LVS, IR, equivalence, rtl, gate-level bench, power, routing among them); clocks fail (one port register 62.3 ps early, its clock pin 63.3 ps of slew), record fails (setup moved); slack and electrical open; coverage and mutants not rerun (RTL unchanged); R65 on R32: SIGNOFF OPEN, 26 passed | R70, `runs/closure_classes.rst`; R65 | open |
+| Setup, routed tile, sign-off | WNS >= 0 | -149.5 ps (SS, func), 422 endpoints: scan inputs into scan-in pins and the link input `mx_valid`, lengthened by hold repair for the 45 ps input launch skew; the rotator's worst path -43.4 ps on the flow's extraction; R65 on R32: -75.8 ps (the rotator) | R70 on R68; R65 | open |
 | Tile ECO, routed, its own extraction | WNS >= 0, hold >= 0 | R43: 0 router markers, setup -268.7 ps, hold -120.5 ps (FF): rerouted upper clock nets doubled their capacitance; R46 (clock wires kept): 0 markers, setup -299.8 ps, hold -48.0 ps (FF), the router rerouted the kept clock nets; R49 (clock nets held as special wiring): repair +0.3 ps / +10.0 ps, routed with 0 markers, setup -317.7 ps, hold -49.4 ps (FF); R59 (setup by resizing and Vt alone): 0 markers, setup -29.6 ps, hold +11.8 / +9.4 ps, but 46 DRC errors in sign-off (R62) | R59, this session, `runs/top_placement_relays.rst`; R43, commit 03a966a; R46, commit 584c01a; R49, commit ba21800; `runs/closure.rst`, `runs/top_route.rst` | open |
-| Hold, routed tile, sign-off | WNS >= 0 | -12.3 ps (FF), sample-bus input ports, 21 endpoints | R38 and R65 sign-off | open |
-| Slew and capacitance, routed tile | within Liberty's limits | 361 pins over 0.32 ns at SS (worst 0.378 ns), one output 0.3 fF over | R38 and R65 sign-off | open |
-| Clock slew and port skew, routed tile | <= 60 ps at TT, <= 45.45 ps | 53.6 ps, 40.3 ps | R38 and R65 sign-off | met |
-| Tile DRC, LVS, equivalence, gate-level bench | pass | pass | R38 and R65 sign-off | met |
-| Tile power at the workload | measured | 30.06 mW | R38 and R65 sign-off | recorded |
-| Tile static drop at its workload power | <= 0.4% (its share) | 0.266% (VDD), 0.285% (VSS), M5 straps at 2.7 um | R38 and R65 sign-off | met |
-| Tile clock insertion, SS / FF | measured | 457.7 / 258.5 ps, mean register arrival | R38 and R65 sign-off | recorded |
-| Tile DRC after detailed route | no markers | 0 | R32, `8_drt_summary.txt` | met |
+| Hold, routed tile, sign-off | WNS >= 0 | -0.7 ps (FF), 2 endpoints (`mx_valid`), with the 45 ps launch skew; R65 on R32: -12.3 ps, 21 endpoints | R70 on R68; R65 | open |
+| Slew and capacitance, routed tile | within Liberty's limits | 42 pins over 0.32 ns at SS (worst 0.353 ns, the fan-out of `mx_valid`), one output 0.1 fF over; R65 on R32: 361 pins | R70 on R68; R65 | open |
+| Clock slew and port skew, routed tile | <= 60 ps at TT, <= 45.45 ps | 63.3 ps (1 pin), 62.3 ps (1 register, `u_sbus.cell_774`); R65 on R32: 53.6 ps, 40.3 ps | R70 on R68; R65 | open |
+| Tile DRC, LVS, equivalence, gate-level bench | pass | pass | R70 on R68; R65 on R32 | met |
+| Tile power at the workload | measured | 29.93 mW (R65 on R32: 30.06 mW) | R70 sign-off | recorded |
+| Tile static drop at its workload power | <= 0.4% (its share) | 0.312% (VDD), 0.380% (VSS) | R70 sign-off | met |
+| Tile clock insertion, SS / FF | measured | 452.6 / 253.6 ps, mean register arrival (R65: 457.7 / 258.5 ps) | R70 sign-off | recorded |
+| Tile DRC after detailed route | no markers | 0 | R68, `8_drt_summary.txt` | met |
 | Top clock tree, after hold repair | no negative slack | R69 (link stages): setup -34.1 ps (SS, west strip), hold +19.7 ps (SS) / -43.4 ps (FF, the flow's own hold target on the raw reset); R66 (gated groups kept under their gates): -1.1 ps, +12.8 ps / -43.3 ps | R69, R66, `runs/closure_classes.rst`, `runs/top_placement_relays.rst` | open |
 | Top register clock arrival, SS / FF | measured | 730.3 to 936.8 ps (mean 774.9) / 441.9 to 594.6 ps (mean 473.6) | R61, `6_cts_clock.txt` | recorded |
 | Top clock tree with the slew split and port balancing | no negative slack | R61: 39 clock nets split (88 buffers), 11 SRAM gates resized, 8 more nets split on the global routes; the 46 port register groups that needed it balanced to within -23.9 to +30.0 ps of the mean on placement parasitics | R61, `6_cts_clock_slew.txt`, `6_cts_port_branches.txt` | recorded |
