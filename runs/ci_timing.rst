@@ -167,4 +167,4 @@ worktree:
   jobs is assumed.
 * The Liberty prerequisite names ``build/flow/lib/asap7_LVT_SS.lib``. If the
   Makefile renames that file, ``make ci`` stops with no rule for it.
-* Without the ``../shared`` folder the lock check read N/A in every run here.
+* The measurement checkout had no lock beside it, so the lock check read N/A in every run here.
