@@ -805,7 +805,7 @@ placed cell area over the core.
      - -2.7
      - -8.7 (FF)
      - 0
-     - see closure_classes.rst
+     - pass (own run, 429 windows)
      - n/a
      - n/a
    * - R68
