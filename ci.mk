@@ -6,7 +6,7 @@ SIGNOFF_CI := build/signoff_ci
 CI_LOGS    := build/ci_logs
 CI_JOBS    ?= 4
 PYTHON     ?= python3
-CI_GROUPS  := ci-model ci-docs ci-function-tile ci-function-top ci-flow ci-early-top ci-early-tile ci-own-bad
+CI_GROUPS  := ci-model ci-docs ci-function-tile ci-function-top ci-link ci-flow ci-early-top ci-early-tile ci-own-bad
 
 .PHONY: ci ci-early $(CI_GROUPS) $(CI_GROUPS:%=log-%)
 
@@ -22,6 +22,7 @@ JOBS_ci-model         := 1
 JOBS_ci-docs          := 1
 JOBS_ci-function-tile := 2
 JOBS_ci-function-top  := 7
+JOBS_ci-link          := 2
 JOBS_ci-flow          := 4
 JOBS_ci-early-top     := 1
 JOBS_ci-early-tile    := 3
@@ -75,6 +76,13 @@ ci-function-tile:
 
 ci-function-top:
 	signoff run signoff/bfw_top.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(SIGNOFF_CI)/bfw_top
+
+# The link checks at the tiles' pins, which sign-off's bench leaves out since
+# they bind probes inside the design: the RTL passes, and a stage whose word
+# registers skip their clock gate fails.
+ci-link:
+	LINK_BENCH_JOBS=$(CI_JOBS) scripts/link_bench.sh
+	$(call expect_fail,LINK_BENCH_JOBS=$(CI_JOBS) scripts/link_bench.sh --stage tests/cases/link/word_every_cycle.sv > /dev/null)
 
 # ----------------------------------------------------------------------------
 # Tile through placement, floorplan check, early sign-off of both levels

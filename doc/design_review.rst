@@ -361,8 +361,9 @@ with its argument or failing case.
        three rotators) agree with the specification and the interface
        specification.
      - Holds.
-     - Top ``workload`` (``handoff_cycles`` 6, ``matrix_interval_cycles``
-       282), no hand-off under 6 cycles in any run
+     - Link bench ``workload`` (``handoff_cycles`` 6, no hand-off under
+       6 cycles; before the probes left sign-off's bench, the same in every
+       top run), top ``workload`` (``matrix_interval_cycles`` 282)
    * - L1.3
      - low
      - A core reset clears the stages' valids on the same edge as the
@@ -437,12 +438,16 @@ with its argument or failing case.
      - Wording and one figure to correct in the specification.
      - Reading only
 
-The top bench samples each tile's link pins through a probe bound to the tile,
-and takes the words that the dispatcher read from the covariance SRAM model. A
-netlist flattened through the tiles, as in the mutant runs, leaves no tile to
-bind to, and the link checks are then skipped with a note. The checks were
-shown to fail on six faulty copies of the stage, each run outside the
-repository, as given in the table below with the bench before the checks.
+The link bench (``scripts/link_bench.sh``, run by ``make ci-link``) builds the
+top bench with a probe bound to each tile's link pins and a marker bound to
+each stage (``tb/bfw_top_link_probes.sv``), and takes the words that the
+dispatcher read from the covariance SRAM model. Sign-off's bench may not reach
+inside the design, so its runs compile no probes and say that the link checks
+are not run there; the hand-off figure ``handoff_cycles`` comes from the link
+bench. The checks were shown to fail on six faulty copies of the stage, each
+run outside the repository, as given in the table below with the bench before
+the checks. The third of them is kept as ``tests/cases/link/word_every_cycle.sv``,
+on which ``make ci-link`` expects the link bench to fail.
 
 ===================================================  ===========  =============================
 Fault in ``bfw_link_stage``                          Runs failed  Runs failed before the checks

@@ -158,13 +158,39 @@ worktree:
   the flow and the own checks, each failed ``make ci`` (exit 2), printed the
   end of the failing group's log and listed the group after it as not run.
 
-6 Open items
+6 The first whole run, on the CI machine
+=========================================
+
+The landing of commit 6bc08fe ran ``make ci`` on the CI machine from an empty
+build folder. It took 883 s in all (894 s with the installation), within the
+aim of 20 minutes, and failed in one group:
+
+==================  =======  ====================================================
+Group               Seconds  Result
+==================  =======  ====================================================
+ci-model            41       pass
+ci-docs             15       pass
+ci-function-tile    772      pass
+ci-function-top     883      fail: sign-off's design check (the bench bound probes
+                             inside the design); bench, coverage and mutants
+                             passed, mutants in 879 s at seven jobs
+ci-flow             608      pass
+ci-early-top        507      pass
+ci-early-tile       235      pass
+ci-own-bad          152      pass
+==================  =======  ====================================================
+
+The probes moved to a bench file of their own, compiled only by the link bench
+(``scripts/link_bench.sh``), which the new group ``ci-link`` runs on the RTL
+and on a faulty stage. On this machine the link bench took about 100 s to
+build and run. The top's function group remains the longest, set by its
+mutant runs.
+
+7 Open items
 ============
 
-* No whole ``make ci`` has run side by side, since the machine's cores were in
-  use by other runs, so the plan of section 4 is an estimate.
-* Jobs above three were not tried, so the scaling of the mutant runs to seven
-  jobs is assumed.
+* The whole run above is the CI machine's; no whole ``make ci`` with the
+  ``ci-link`` group has run yet.
 * The Liberty prerequisite names ``build/flow/lib/asap7_LVT_SS.lib``. If the
   Makefile renames that file, ``make ci`` stops with no rule for it.
 * The measurement checkout had no lock beside it, so the lock check read N/A in every run here.

@@ -158,20 +158,11 @@ module bfw_top_tb;
   assign scan_en = 1'b0;
   assign scan_in = '0;
 
-  // The link stages drive only the tiles, so each tile's link pins are
-  // sampled by a probe bound to the tile macro. A marker in each stage shows
-  // that the top's hierarchy is intact.
-  bind bfw_tile bfw_link_probe u_link_probe (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .mx_valid (mx_valid),
-    .mx_ready (mx_ready),
-    .mx_data  (mx_data),
-    .mx_last  (mx_last),
-    .mx_slot  (mx_slot)
-  );
-
-  bind bfw_link_stage bfw_link_marker u_link_marker ();
+  // The link stages drive only the tiles, and sign-off's bench may not reach
+  // inside the design, so the tiles' link pins are sampled by probes bound in
+  // tb/bfw_top_link_probes.sv, which only the link bench compiles
+  // (scripts/link_bench.sh, run by `make ci-link`). With +link_probes the bench
+  // fails unless all eight probes and four stage markers are found.
 
   initial begin
     test_mode = 1'b0;
@@ -822,16 +813,16 @@ module bfw_top_tb;
     end
   end
 
-  // The RTL, with its four stages, needs all eight probes. A netlist keeps
-  // the module bfw_tile only for the tiles it leaves as macros under that
-  // name, none when it is flattened through the tiles and seven in the power
-  // script's runs, so a netlist runs the link checks only with all eight.
+  // The link checks run only in the link bench, which binds a probe to each
+  // of the eight tiles and a marker to each of the four stages and passes
+  // +link_probes. Sign-off's runs bind nothing, and say that the checks are
+  // not run there.
   function automatic bit link_probes_placed();
-    if (bfw_bench_pkg::link_stages == 0 && bfw_bench_pkg::link_probes != 8'hFF) begin
-      $display("link checks not run: this netlist leaves probes at tiles %08b only", bfw_bench_pkg::link_probes);
+    if (!$test$plusargs("link_probes")) begin
+      $display("link checks not run: no probes are bound in this build (scripts/link_bench.sh binds them)");
       return 1'b0;
     end
-    if (bfw_bench_pkg::link_stages != 0 && bfw_bench_pkg::link_stages != 4) begin
+    if (bfw_bench_pkg::link_stages != 4) begin
       fail($sformatf("%0d link stage markers found, 4 expected", bfw_bench_pkg::link_stages));
     end
     if (bfw_bench_pkg::link_probes != 8'hFF || bfw_bench_pkg::link_probe_faults != 0) begin
@@ -2710,70 +2701,6 @@ module bfw_top_tb;
     report_link();
     $display("run %s: %0d cycles, %0d snapshots, %0d results checked", test_name, cycle, snap_accepted, results_checked);
     finish_run();
-  end
-
-endmodule
-
-
-// ============================================================================
-// Link probe, bound to each tile
-// ============================================================================
-
-// The tile is found from the probe's path, which a flat netlist may escape or
-// prefix (u_u_tile_w0), so only the name's end is read.
-module bfw_link_probe (
-  input logic         clk,
-  input logic         rst_n,
-  input logic         mx_valid,
-  input logic         mx_ready,
-  input logic [127:0] mx_data,
-  input logic         mx_last,
-  input logic [5:0]   mx_slot
-);
-
-  int    tile = -1;
-  string path;
-
-  initial begin
-    path = $sformatf("%m");
-    for (int i = 0; i + 6 < path.len(); i++) begin
-      if (path.substr(i, i + 5) == "tile_w" || path.substr(i, i + 5) == "tile_e") begin
-        if (path[i + 6] >= "0" && path[i + 6] <= "3") begin
-          tile = (path[i + 5] == "e" ? 4 : 0) + int'(path[i + 6] - "0");
-        end
-      end
-    end
-    if (tile < 0 || bfw_bench_pkg::link_probes[tile]) begin
-      bfw_bench_pkg::link_probe_faults++;
-      $display("link probe at %s names no tile of its own", path);
-    end else begin
-      bfw_bench_pkg::link_probes[tile] = 1'b1;
-    end
-  end
-
-  always @(negedge clk) begin
-    if (tile >= 0) begin
-      bfw_bench_pkg::link_rst_n[tile]     = rst_n;
-      bfw_bench_pkg::link_valid[tile]     = mx_valid;
-      bfw_bench_pkg::link_ready[tile]     = mx_ready;
-      bfw_bench_pkg::link_last[tile]      = mx_last;
-      bfw_bench_pkg::link_slot[tile]      = mx_slot;
-      bfw_bench_pkg::link_data[tile]      = mx_data;
-      bfw_bench_pkg::link_sample_ns[tile] = $realtime;
-    end
-  end
-
-endmodule
-
-
-// ============================================================================
-// Link stage marker, bound to each stage
-// ============================================================================
-
-module bfw_link_marker;
-
-  initial begin
-    bfw_bench_pkg::link_stages++;
   end
 
 endmodule

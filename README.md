@@ -98,7 +98,7 @@ commit and command that gave it.
 | Top cells without tiles (planned 18,000, bar 36,000) | estimate | 44,031 | R16 synthesis | plan corrected |
 | Coverage, tile / top | >= 90% lines and branches | 100% / 100% (four reasoned exclusions at the top) | `signoff --only coverage` | met |
 | Mutants, tile / top | 26 of 30 and 14 of 20 | 30 and 18 / 27 and 17 | `signoff --only mutants` | met |
-| `signoff` lock, design, bench, tile and top | PASS | PASS | `make ci-function-tile`, `make ci-function-top` | met |
+| `signoff` lock, design, bench, tile and top | PASS | PASS (the top's design check failed in CI on commit 6bc08fe, whose bench bound probes inside the design; passes since the probes moved to the link bench) | `make ci-function-tile`, `signoff run signoff/bfw_top.toml --only lock,design,bench` | met |
 | Model accuracy (excess over exact four sweeps) | <= 1e-3 | 4.0e-4 residual, 2.7e-4 eigenvalue | `python3 -m model.check_accuracy` | met |
 
 The size figures exceed the plan's estimates because the CORDIC datapath is
@@ -118,7 +118,7 @@ docutils, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: installs the packages, then runs `make ci` |
-| `make ci` | Model checks, documents, `signoff --only lock,design,bench,mutants,coverage` at both levels, the tile through placement, the floorplan check, `signoff --early` at both levels, and every own check on its bad input. The groups run side by side within 15 cores, each with its log in `build/ci_logs/` (3,642 s one after another at the last landing; side by side about 20 minutes, estimated from runs at three jobs and not yet timed as a whole, `runs/ci_timing.rst`) |
+| `make ci` | Model checks, documents, `signoff --only lock,design,bench,mutants,coverage` at both levels, the tile through placement, the floorplan check, `signoff --early` at both levels, the link bench (`scripts/link_bench.sh`, the top bench with probes at the tiles' link pins) on the RTL and on a faulty stage, and every own check on its bad input. The groups run side by side within 15 cores, each with its log in `build/ci_logs/` (883 s in all on the CI machine for commit 6bc08fe, which failed on the bench's binds into the design; `runs/ci_timing.rst`) |
 | `make place-bfw_tile` | One level to one stage (`synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `drt`, `final`, `gds`, `eco`) |
 | `make abstract-bfw_tile` | The tile's LEF and Liberty views, one session a corner, from the routed tile (`TILE_VIEW_STAGE=5_place` or `6_cts` for earlier views) |
 | `make ir-bfw_tile`, `make ir-bfw_top` | Static drop of a level at full load and at 1.25 times full load |
