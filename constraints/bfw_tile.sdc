@@ -72,23 +72,67 @@ if {$mode eq "func"} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-if {$mode eq "func"} {
-  set input_budget  500
-  set output_budget 500
-} else {
-  set input_budget  [expr {0.4 * $clk_period}]
-  set output_budget [expr {0.4 * $clk_period}]
-}
-
+# In func every input has 500 ps outside the tile and every output 500 ps
+# (specification, section 9.7), except where the source or sink sits beside
+# the tile:
+# - mx_valid, mx_data, mx_last and mx_slot come from the top's link stage of
+#   the tile's row, a register about 55 um from the pins. Its clock-to-output
+#   (about 90 ps at SS), the wire and a launch up to 45.45 ps after the mean
+#   fit in 300 ps.
+# - sbus_in comes from the neighbour tile's sbus_out port registers across
+#   the 10 um channel, or from the top's strip entry register beside the
+#   tile. The tile's sbus_out is held to 909 - 27 - 560 = 322 ps after the
+#   mean, which with the channel and the launch skew fits in 400 ps.
+# In shift every port has 40% of the period.
 set inputs [get_ports {rst_n mx_valid mx_data* mx_last mx_slot* res_ready sbus_in_* scan_en test_mode scan_in*}]
 set outputs [get_ports {mx_ready res_valid res_data* res_last res_slot* sbus_out_* scan_out*}]
+if {$mode eq "func"} {
+  set input_budgets [list \
+    [get_ports {rst_n res_ready scan_en test_mode scan_in*}] 500 \
+    [get_ports {mx_valid mx_data* mx_last mx_slot*}]         300 \
+    [get_ports {sbus_in_*}]                                  400]
+  set output_budgets [list \
+    [get_ports {mx_ready res_valid res_data* res_last res_slot* scan_out*}] 500 \
+    [get_ports {sbus_out_*}]                                                560]
+} else {
+  set input_budgets  [list $inputs  [expr {0.4 * $clk_period}]]
+  set output_budgets [list $outputs [expr {0.4 * $clk_period}]]
+}
+foreach {ports budget} $input_budgets {
+  set_input_delay  {*}$outside -max $budget $ports
+}
+foreach {ports budget} $output_budgets {
+  set_output_delay {*}$outside -max $budget $ports
+}
 
-set_input_delay  {*}$outside -max $input_budget $inputs
 # The top holds its port registers within 5% of the functional period of
 # its mean, so an input may be launched that much ahead of the tile's own
 # mean. With a minimum of 0, the flat timing of R32 and R47 read -98.6 ps of
-# hold at sbus_in_valid[0].
-set launch_skew  [expr {0.05 * 909}]
-set_input_delay  {*}$outside -min [expr {-$launch_skew}] $inputs
-set_output_delay {*}$outside -max $output_budget $outputs
+# hold at sbus_in_valid[0]. Every input but scan_in is launched by a
+# register (a neighbour tile's port register, a strip or link stage
+# register, the collector's res_ready register or the reset register), so
+# its earliest arrival adds that register's clock-to-output: the kit's
+# fastest flop (DFFHQNx1 in SLVT) takes 22.3 ps at FF at its smallest load
+# and input slew, 21 ps with the 0.95 early derate. The tile's scan_in pins
+# are driven from the top's scan_in ports, with no register in between.
+set launch_skew      [expr {0.05 * 909}]
+set launch_clock_out 21
+set_input_delay  {*}$outside -min [expr {$launch_clock_out - $launch_skew}] \
+  [get_ports {rst_n mx_valid mx_data* mx_last mx_slot* res_ready sbus_in_* scan_en test_mode}]
+set_input_delay  {*}$outside -min [expr {-$launch_skew}] [get_ports scan_in*]
 set_output_delay {*}$outside -min 0 $outputs
+
+# ----------------------------------------------------------------------------
+# Scan ports in func
+# ----------------------------------------------------------------------------
+
+if {$mode eq "func"} {
+  # scan_in carries data in shift only (integration notes, section 3). In
+  # func scan_en is held 0, so the SI pins that the scan_in ports reach are
+  # deselected. That each scan_in port reaches only SI pins, and every SE
+  # pin scan_en, is checked on the netlist by scripts/scan_ports.py. Their
+  # setup is left out in func; their hold is kept. Run R70 read -149.5 ps
+  # of func setup on scan_in[4], through the delay cells that hold repair
+  # put there for the shift mode's launch skew.
+  set_false_path -setup -from [get_ports scan_in*]
+}

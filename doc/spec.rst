@@ -999,6 +999,34 @@ channel and its repeaters get the remaining 122 ps. The tile is therefore
 constrained with 500 ps input and output delays in ``func``, and with 40% of the
 period in ``shift``. The top's port budgets are given in the integration notes.
 
+Two port groups have their source beside the tile, and their budgets follow it,
+as the table below gives. The tile gets the difference for the delay cells that
+its input hold needs. In sign-off run R70, with 500 ps on every input, the link
+inputs missed setup by up to 132 ps and the sample-bus inputs by up to 73 ps,
+each through an input buffer, two or three delay cells and a long fan-out net.
+
+==============================  ==============================================  ==========
+Ports                           Source or sink outside the tile                 Budget
+==============================  ==============================================  ==========
+``mx_valid``, ``mx_data``,      Link stage register of the tile's row, about    300 ps in
+``mx_last``, ``mx_slot``        55 um away (clock-to-output about 90 ps)
+``sbus_in_*``                   Neighbour tile's ``sbus_out`` register across   400 ps in
+                                the 10 um channel, or the strip entry register
+``sbus_out_*``                  Neighbour tile's ``sbus_in`` registers, or the  560 ps out
+                                strip exit register
+Other ports                     Registers of the top's spine                    500 ps
+==============================  ==============================================  ==========
+
+A tile's ``sbus_out`` is thus held to 882 - 560 = 322 ps after the mean, which
+with the channel stays inside the next tile's 400 ps.
+
+Each input may be launched up to 5% of the period (45.45 ps) before the tile's
+mean, since the top holds its port registers within that window. Every input but
+``scan_in`` is launched by a register, whose clock-to-output adds at least 21 ps
+(the kit's fastest flop at FF, with the 0.95 early derate), so their minimum
+input delay is -24.45 ps. The ``scan_in`` pins are driven from the top's scan
+ports, with -45.45 ps.
+
 The top must hold its side of every tile port within the 500 ps. Without the
 link stages the matrix link did not. In sign-off run R64 on the routed top R61
 the worst setup path ran from a dispatcher link register, clocked 131 ps after

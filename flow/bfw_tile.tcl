@@ -60,6 +60,13 @@ set root_gates        {u_core_gate.u_icg}
 set repair_tns        20
 set repair_passes     100
 
+# Repair splits nets of more fan-out than this (flow only). In R68 the
+# link input mx_valid reached 166 receiver multiplexers through one BUFx24
+# on 83 fF, with up to 200 ps of wire delay to its far sinks at SS, and
+# bank select nets of 60 to 90 sinks were driven by BUFx2 cells at up to
+# 180 ps of slew on the scheduler-to-rotator paths (R70).
+set max_fanout        32
+
 # Long nets get a repeater every 150 um. At the top, scan and link nets
 # cross the die from the west edge, and one unbuffered scan_in wire to an
 # east tile took 888 ps.
@@ -94,13 +101,13 @@ set clock_buffer          BUFx12_ASAP7_75t_L
 # this window (ps) of the register mean (branch_balance.tcl).
 set branch_window         12
 
-# The ungated registers hold the link and sample-bus inputs. Clocked at the
-# mean at the slow corner, they stood 36 ps after it at the fast one, and
-# hold repair for the inputs' 45 ps launch skew put up to eight buffers on
-# mx_data paths, which then missed setup by 130 ps (R68's first tree).
-# They are clocked this much (ps) ahead of the mean instead, which their
-# 409 ps input budget affords.
-set branch_targets        {root -30 u_sbus.u_data_gate.u_icg -30}
+# The ungated registers hold the link and sample-bus inputs. R68 clocked
+# them and the sample-bus data registers 30 ps ahead of the mean to spare
+# hold repair on the inputs, which left one port register 62.3 ps early
+# (R70, clocks) and cost the inputs setup. With the inputs' budgets and
+# earliest launch taken from their sources (constraints, port budgets),
+# every group is brought to the mean.
+set branch_targets        {}
 set clock_wire_layer      M5
 set register_tree_macros  {}
 set macro_clock_pin       clk

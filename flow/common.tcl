@@ -175,6 +175,13 @@ proc read_constraints {{sdc ""}} {
       set_min_delay -ignore_clock_latency -from [get_ports $port] $reset_hold_delay
     }
   }
+
+  # A level may cap the fan-out that repair_design leaves on a net. The
+  # flow sets it after each reading of the SDC; sign-off reads none.
+  global max_fanout
+  if {[info exists max_fanout] && (![info exists ::timing_model_views] || !$::timing_model_views)} {
+    set_max_fanout $max_fanout [current_design]
+  }
 }
 
 # An endpoint without a constraint, or a clock that reaches no register,
