@@ -103,8 +103,10 @@ so a sample presented at ``sbus_in`` in cycle t is at ``sbus_out`` in cycle t + 
 The beamformer's limit is 7 cycles.
 
 Inside the engine each tile is constrained with 500 ps input and output delays
-in ``func`` and 40% of the period in ``shift``. These are the engine's own
-budgets and need no action from the chip.
+in ``func``, with 300 ps on the link inputs, 400 ps on the sample-bus inputs
+and 560 ps on the sample-bus outputs, and with 40% of the period in ``shift``
+(specification, section 9.7). These are the engine's own budgets and need no
+action from the chip.
 
 
 4 Placement
