@@ -19,7 +19,7 @@ LEVELS       := bfw_tile bfw_top
 .SECONDARY:
 .PHONY: FORCE flow flow-ci check-floorplan clean-flow \
         $(foreach level,$(LEVELS),$(foreach stage,synth floorplan scan pdn place cts equiv grt drt final gds eco,$(stage)-$(level))) \
-        abstract-bfw_tile ir-bfw_tile ir-bfw_top signoff adopt-keys
+        abstract-bfw_tile ir-bfw_tile ir-bfw_top signoff adopt-keys handoff handoff-bfw_tile handoff-bfw_top
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -370,6 +370,100 @@ $(call at_levels,12_eco.odb): $(BUILD)/%/12_eco.odb: $(BUILD)/%/12_eco.odb.key |
 	@cat $(BUILD)/$*/12_eco_summary.txt
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each level's views come from its delivered database, built by make flow:
+# the tile's TILE_FINAL and the top's 9_final. The GDS (with its filler
+# cells) and the SPEF are copies of the database's own. The kit has one
+# extraction rule set (rcx_patterns.rules, model 0), which sign-off takes at
+# every corner, so each level has one SPEF, named nominal. Timing views take
+# one session a corner, and the top is read with the tile's hand-off views.
+HANDOFF      := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+
+HANDOFF_STAGE_bfw_tile := $(TILE_FINAL)
+HANDOFF_STAGE_bfw_top  := 9_final
+HANDOFF_TILE_bfw_tile  :=
+HANDOFF_TILE_bfw_top   := $(addprefix $(HANDOFF)/bfw_tile/bfw_tile,.lef _SS.lib _TT.lib _FF.lib)
+HANDOFF_TILE_KEYS_bfw_tile :=
+HANDOFF_TILE_KEYS_bfw_top  := $(patsubst $(HANDOFF)/%,$(HANDOFF_WORK)/%.key,$(HANDOFF_TILE_bfw_top))
+
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _physical.v _SS.lib _TT.lib _FF.lib \
+                _nominal.spef _func.sdc _shift.sdc)
+
+HANDOFF_DATABASES := $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/database.sha)
+HANDOFF_LIBS      := $(foreach level,$(LEVELS),$(foreach corner,SS TT FF,$(HANDOFF)/$(level)/$(level)_$(corner).lib))
+HANDOFF_SDCS      := $(foreach level,$(LEVELS),$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+HANDOFF_LEFS      := $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).lef)
+HANDOFF_NETLISTS  := $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level)_physical.v)
+HANDOFF_COPIES    := $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).gds $(HANDOFF)/$(level)/$(level)_nominal.spef)
+HANDOFF_SESSIONS  := $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_LEFS)
+HANDOFF_KEYS      := $(patsubst $(HANDOFF)/%,$(HANDOFF_WORK)/%.key,$(HANDOFF_SESSIONS))
+HANDOFF_MANIFESTS := $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/manifest.txt)
+
+.NOTINTERMEDIATE: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(HANDOFF_MANIFESTS)
+
+HANDOFF_RUN = DESIGN_NAME=$(*D) RESULTS_DIR=$(BUILD)/$(*D) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+              HANDOFF_DIR=$(HANDOFF)/$(*D) HANDOFF_WORK=$(HANDOFF_WORK)/$(*D) HANDOFF_STAGE=$(HANDOFF_STAGE_$(*D)) \
+              $(if $(HANDOFF_TILE_$(*D)),TILE_VIEWS=$(HANDOFF)/bfw_tile)
+handoff_log = $(HANDOFF_WORK)/$(*D)/logs/$(notdir $*)
+
+# The time and commit that wrote each file, -dirty when the checkout has
+# changes, for the manifest
+handoff_made = @commit=$$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo -dirty); \
+	for file in $(1); do echo "$$(date -u +%Y-%m-%dT%H:%MZ)  $$commit" > $(HANDOFF_WORK)/$(*D)/$$(basename $$file).made; done
+
+# The database's files are hashed on every run, 1.2 GB in all, and the
+# stamp is rewritten only when they change.
+$(HANDOFF_DATABASES): $(HANDOFF_WORK)/%/database.sha: FORCE
+	@+mkdir -p $(dir $@)/logs
+	@+cd $(BUILD)/$* && sha256sum $(addprefix $(HANDOFF_STAGE_$*),.odb .spef .gds) > $(abspath $@).new || \
+	  (rm -f $(abspath $@).new; echo "$*: no routed database in $(BUILD)/$*, run make flow first"; exit 1)
+	@+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_KEYS): $(HANDOFF_WORK)/%.key: $(HANDOFF_WORK)/$$(*D)/database.sha flow/handoff.tcl flow/common.tcl \
+                 flow/$$(*D).tcl constraints/$$(*D).sdc $(BUILD)/flow/kit.sha $$(HANDOFF_TILE_KEYS_$$(*D)) FORCE
+	$(call key)
+
+$(HANDOFF_COPIES): $(HANDOFF)/%: $(HANDOFF_WORK)/$$(*D)/database.sha
+	@mkdir -p $(dir $@)
+	cp $(BUILD)/$(*D)/$(HANDOFF_STAGE_$(*D))$(suffix $@) $@.tmp && mv $@.tmp $@
+	$(call handoff_made,$@)
+
+$(HANDOFF_LIBS): $(HANDOFF)/%.lib: $(HANDOFF_WORK)/%.lib.key | $$(HANDOFF_TILE_$$(*D))
+	@mkdir -p $(dir $@)
+	$(HANDOFF_RUN) HANDOFF_VIEW=lib CORNER=$(lastword $(subst _, ,$*)) \
+	$(OPENROAD) flow/handoff.tcl > $(handoff_log).log 2>&1 || (tail -20 $(handoff_log).log; exit 1)
+	$(call handoff_made,$@)
+
+$(HANDOFF_SDCS): $(HANDOFF)/%.sdc: $(HANDOFF_WORK)/%.sdc.key | $$(HANDOFF_TILE_$$(*D))
+	@mkdir -p $(dir $@)
+	$(HANDOFF_RUN) HANDOFF_VIEW=$(lastword $(subst _, ,$*)) $(TWO_CORNERS) \
+	$(OPENROAD) flow/handoff.tcl > $(handoff_log).log 2>&1 || (tail -20 $(handoff_log).log; exit 1)
+	$(call handoff_made,$@)
+
+$(HANDOFF_LEFS): $(HANDOFF)/%.lef: $(HANDOFF_WORK)/%.lef.key | $$(HANDOFF_TILE_$$(*D))
+	@mkdir -p $(dir $@)
+	$(HANDOFF_RUN) HANDOFF_VIEW=layout \
+	$(OPENROAD) flow/handoff.tcl > $(handoff_log).log 2>&1 || (tail -20 $(handoff_log).log; exit 1)
+	$(call handoff_made,$@ $(HANDOFF)/$*.v $(HANDOFF)/$*_physical.v)
+
+$(HANDOFF_NETLISTS): $(HANDOFF)/%.v: $(HANDOFF)/$$(*D)/$$(*D).lef ;
+
+$(HANDOFF_MANIFESTS): $(HANDOFF)/%/manifest.txt: $$(call handoff_files,$$*)
+	@(echo "# Hand-off views of $*, written by make handoff (Makefile)"; \
+	  echo "# From the routed database $(BUILD)/$*/$(HANDOFF_STAGE_$*):"; \
+	  sed 's/^/#   /' $(HANDOFF_WORK)/$*/database.sha; \
+	  printf '%-24s %11s  %-64s  %-18s  %-17s  %s\n' file bytes sha256 from made commit; \
+	  for file in $^; do \
+	    case $$file in *.gds) from=gds;; *.spef) from=spef;; *.lib|*.sdc) from=odb+spef;; *) from=odb;; esac; \
+	    printf '%-24s %11s  %-64s  %-18s  %s\n' $$(basename $$file) $$(stat -c %s $$file) \
+	      $$(sha256sum < $$file | cut -d' ' -f1) $(HANDOFF_STAGE_$*).$$from "$$(cat $(HANDOFF_WORK)/$*/$$(basename $$file).made)"; \
+	  done) > $@.tmp && mv $@.tmp $@
+	@cat $@
+
+# ----------------------------------------------------------------------------
 # Named targets
 # ----------------------------------------------------------------------------
 
@@ -387,6 +481,9 @@ $(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/9_final.gds))
 $(foreach level,$(LEVELS),$(eval eco-$(level): $(BUILD)/$(level)/12_eco.odb))
 
 abstract-bfw_tile: $(MACROS_bfw_top) $(TILE_DELIVERED)
+
+$(foreach level,$(LEVELS),$(eval handoff-$(level): $(HANDOFF)/$(level)/manifest.txt))
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 check-floorplan: $(BUILD)/bfw_tile/5_place.odb
 	CHECK_DIRS="$(BUILD)/bfw_tile $(if $(wildcard $(BUILD)/bfw_top/5_place.odb),$(BUILD)/bfw_top)" \

@@ -122,6 +122,7 @@ docutils, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 | `make place-bfw_tile` | One level to one stage (`synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `drt`, `final`, `gds`, `eco`) |
 | `make abstract-bfw_tile` | The tile's LEF and Liberty views, one session a corner, from the routed tile (`TILE_VIEW_STAGE=5_place` or `6_cts` for earlier views) |
 | `make ir-bfw_tile`, `make ir-bfw_top` | Static drop of a level at full load and at 1.25 times full load |
+| `make handoff` | The hand-off views of both levels in `build/handoff/LEVEL/`, from the routed databases that `make flow` builds: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, the SDC of each mode, and a manifest with each file's sha256 and commit (`make handoff-bfw_tile` for one level; `runs/handoff.rst`) |
 | `make signoff` | Both levels to GDS, the tile's views, the drop runs, `signoff run` at both levels and every own check, ending with a list of verdicts (`scripts/signoff_all.sh`; hours) |
 | `python3 scripts/NAME.py` | The own checks: `scan_shift`, `scan_ports`, `four_state`, `gated_flops`, `slvt_share`, `outline`, `power_ratio`, `flat_timing`, `ir_total` |
 
