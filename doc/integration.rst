@@ -6,20 +6,30 @@ Dayflower-BFW integration notes
 ================
 
 Dayflower-BFW is delivered as one hard macro, ``bfw_top``, which contains the
-eight ``bfw_tile`` macros and the eleven SRAMs. The Makefile builds the views in
-the table below from the routed databases of both levels. The tile's views are
-delivered too, because the top's views refer to them.
+eight ``bfw_tile`` macros and the eleven SRAMs. ``make handoff`` writes the views
+in the table below from the routed databases of both levels into
+``build/handoff/LEVEL/``. The tile's views are delivered too, because the top's
+views refer to them.
 
 =======  =============================  ===========================================================
 View     Content                        Note
 =======  =============================  ===========================================================
-GDS      Layout of each level           Streamed with the kit's layer map
-LEF      Abstract of each level         Pins, obstructions, power pins on the top metal of the grid
-Liberty  Timing model of each level     SS 0.63 V 100 C and FF 0.77 V 25 C
-Netlist  Verilog after routing and ECO  Scan flops stitched, clock gates mapped
-SPEF     Extracted parasitics           One file per corner and level
+GDS      Layout of each level           The routed database's own stream, filler cells included
+LEF      Abstract of each level         Pins, obstructions by layer, power pins on the grid's top metal
+Liberty  Timing model of each level     SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, ``func``
+Netlist  Verilog after routing          ``LEVEL.v`` without, ``LEVEL_physical.v`` with filler and
+                                        tap cells and supply pins
+SPEF     Extracted parasitics           One file per level (``LEVEL_nominal.spef``)
 SDC      Constraints of each level      One file per mode, ``func`` and ``shift``
 =======  =============================  ===========================================================
+
+The kit has one extraction rule set, which sign-off applies at every corner, so
+each level has one SPEF. The Liberty views are written without a driving cell on
+the inputs, since the timing model would otherwise count the driver's delay into
+every arc. The SDC files are written by the timer after the mode's constraints
+are read, so each port budget names its reference register by pin. Each folder
+holds ``manifest.txt``, which gives every file's size, SHA-256 hash, source
+database and the commit that wrote it.
 
 The kit gives the SRAM (``fakeram_256x128``) as an abstract, a LEF and a Liberty
 view, with no layout. The SRAM cells in the top's GDS therefore hold no layout,
