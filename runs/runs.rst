@@ -861,4 +861,5 @@ and ``top_placement_relays.rst`` (the rebuild, the strip relays and cells
 moved off the tiles, R57 and R58, and the layouts built on them and their
 sign-off runs, R59 to R66), and ``closure_classes.rst`` (R67 to R70, with
 ``rc_correlation.rst``, ``stage_equiv.rst``, ``make_keys.rst`` and
-``ci_timing.rst``).
+``ci_timing.rst``). The hand-off views of both levels and their check against
+the GDS are recorded in ``handoff.rst``.
