@@ -253,12 +253,11 @@ $(EQUIV_RESULTS): $(BUILD)/%_equiv.txt: $(BUILD)/%_equiv.txt.key | $(BUILD)/%.od
 # GDS
 # ----------------------------------------------------------------------------
 
-# The tile's delivered database. Its ECO (12_eco, run R59) read setup
-# -29.6 ps and met hold in sign-off (R62), against -75.8 and -12.3 ps here,
-# but its clock nets, held as special wiring while the rest was routed,
-# left 46 corner-to-corner spacing errors in the GDS (M2.S.6, M3.S.6), so
-# the routed database, clean in DRC and LVS, stays the delivered one.
-TILE_FINAL     := 9_final
+# The tile's delivered database is its Vt ECO (12_vt, eco_vt.tcl), which
+# keeps the routed wires. The routed ECO 12_eco (R59) left 46 corner-to-
+# corner spacing errors in the GDS (M2.S.6, M3.S.6) with its clock nets held
+# as special wiring, and is not used.
+TILE_FINAL     := 12_vt
 GDS_bfw_tile   :=
 GDS_bfw_top    := $(BUILD)/bfw_tile/$(TILE_FINAL).gds
 LEF_bfw_tile   :=
@@ -368,6 +367,27 @@ $(call at_levels,12_eco.odb.key): $(BUILD)/%/12_eco.odb.key: $(BUILD)/%/12_eco_r
 $(call at_levels,12_eco.odb): $(BUILD)/%/12_eco.odb: $(BUILD)/%/12_eco.odb.key | $(BUILD)/%/12_eco_repair.odb
 	$(RUN) $(TWO_CORNERS) THREADS=$(ROUTE_THREADS_$*) $(OPENROAD_ROUTE) flow/eco_route.tcl > $(BUILD)/$*/logs/12_eco.log 2>&1 || (tail -20 $(BUILD)/$*/logs/12_eco.log; exit 1)
 	@cat $(BUILD)/$*/12_eco_summary.txt
+
+# The tile's Vt ECO swaps flavours on the routed database, which keeps
+# every wire, so it is streamed from its DEF with no routing step.
+$(call at_levels,12_vt.odb.key): $(BUILD)/%/12_vt.odb.key: $(BUILD)/%/9_final.odb.key flow/eco_vt.tcl $$(STAGE_FILES) FORCE
+	$(call key)
+
+$(call at_levels,12_vt.odb): $(BUILD)/%/12_vt.odb: $(BUILD)/%/12_vt.odb.key | $(BUILD)/%/9_final.odb
+	$(RUN) $(TWO_CORNERS) $(OPENROAD) flow/eco_vt.tcl > $(BUILD)/$*/logs/12_vt.log 2>&1 || (tail -20 $(BUILD)/$*/logs/12_vt.log; exit 1)
+	@cat $(BUILD)/$*/12_vt_summary.txt
+
+$(call at_levels,12_vt.def): $(BUILD)/%/12_vt.def: $(BUILD)/%/12_vt.odb ;
+$(call at_levels,12_vt.spef): $(BUILD)/%/12_vt.spef: $(BUILD)/%/12_vt.odb ;
+
+$(call at_levels,12_vt.gds.key): $(BUILD)/%/12_vt.gds.key: $(BUILD)/%/12_vt.odb.key flow/stream.py $$(GDS_KEYS_$$*) FORCE
+	$(call key)
+
+$(call at_levels,12_vt.gds): $(BUILD)/%/12_vt.gds: $(BUILD)/%/12_vt.gds.key | $(BUILD)/%/12_vt.def $$(GDS_$$*) $$(LEF_$$*)
+	klayout -zz -rd design=$* -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd in_def=$(BUILD)/$*/12_vt.def \
+	  -rd lefs="$(KIT_LEFS) $(LEF_$*)" -rd gds="$(KIT_GDS) $(GDS_$*)" -rd blackbox=fakeram_256x128 \
+	  -rd out=$@.tmp -r flow/stream.py > $(BUILD)/$*/logs/12_vt_gds.log 2>&1 || (tail -20 $(BUILD)/$*/logs/12_vt_gds.log; exit 1)
+	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -479,6 +499,7 @@ $(foreach level,$(LEVELS),$(eval drt-$(level): $(BUILD)/$(level)/8_drt.odb))
 $(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/9_final.odb))
 $(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/9_final.gds))
 $(foreach level,$(LEVELS),$(eval eco-$(level): $(BUILD)/$(level)/12_eco.odb))
+$(foreach level,$(LEVELS),$(eval vt-$(level): $(BUILD)/$(level)/12_vt.gds))
 
 abstract-bfw_tile: $(MACROS_bfw_top) $(TILE_DELIVERED)
 
@@ -507,7 +528,7 @@ signoff:
 # since no stage of it will run again until an input changes.
 STAGE_OUTPUTS := 1_synth.v 2_floorplan.odb 3_scan.odb 4_pdn.odb 5_place.odb 6_cts.odb 7_grt.odb \
                  8_drt.odb 9_final.odb 9_final.gds 11_ir_summary.txt 11_ir_x125_summary.txt \
-                 12_eco_repair.odb 12_eco.odb 12_eco.gds
+                 12_eco_repair.odb 12_eco.odb 12_eco.gds 12_vt.odb 12_vt.gds
 KEYS          := $(BUILD)/flow/lib/asap7_LVT_SS.lib.key \
                  $(foreach level,$(LEVELS),$(foreach output,$(STAGE_OUTPUTS),$(BUILD)/$(level)/$(output).key)) \
                  $(TILE_VIEWS:=.key) $(TILE_FINAL_VIEWS:=.key) $(EQUIV_RESULTS:=.key)

@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/bfw_tile/1_synth.v"
-odb   = "build/bfw_tile/9_final.odb"
-gds   = "build/bfw_tile/9_final.gds"
+odb   = "build/bfw_tile/12_vt.odb"
+gds   = "build/bfw_tile/12_vt.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -28,6 +28,24 @@ vars = { SIGNOFF_MODE = "shift" }
 # ----------------------------------------------------------------------------
 # Port budgets of the tile (the top's channel takes the rest of each path)
 # ----------------------------------------------------------------------------
+
+# The link inputs come from the top's link stage beside the tile, the
+# sample bus from the neighbour tile or the top's strip register across the
+# channel (specification, section 9.7).
+[[timing.port]]
+name      = ["mx_valid", "mx_data*", "mx_last", "mx_slot*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.3]
+
+[[timing.port]]
+name      = ["sbus_in_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+
+[[timing.port]]
+name      = ["sbus_out_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.56]
 
 [[timing.port]]
 name      = ["*"]

@@ -1,0 +1,250 @@
+# ============================================================================
+# eco_vt.tcl : threshold-voltage ECO on the routed database
+# ============================================================================
+#
+# The kit's three Vt flavours of a cell share one layout outline and pin
+# placement, so a swap between them changes no wire: the routed database
+# keeps every route, and only the netlist, the parasitics' pin loads and the
+# GDS's cell references change. No cell is added, moved or resized, no net
+# is touched, and the clock tree's cells are left as they are.
+#
+# Setup: the cells on each path that misses the setup target at the slow
+# corner go from LVT or RVT to SLVT, a pass at a time from the worst path.
+# A swap that takes any hold path at the fast corner below the hold target
+# is undone. Hold: the cells of a path below the hold target at the fast
+# corner go to RVT, each only where its own setup slack keeps the setup
+# target. The routed tile R71 read -38.3 ps of setup and -7.4 ps of hold
+# after extraction (9_final_summary.txt), on paths whose wires the six
+# routed ECOs of R37 to R59 could not shorten.
+
+source [file dirname [info script]]/common.tcl
+
+read_checkpoint 9_final
+set ::clock_tree_built 1
+read_constraints
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $results/9_final.spef
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set summary $results/12_vt_summary.txt
+timing_summary_header $summary
+timing_summary $summary "routed"
+
+# Targets in ps: the tile's setup figure against sign-off's extraction has
+# read up to 10 ps worse than the flow's (R70), and hold at the top reads
+# 4 to 6 ps worse than alone (the kit notes of 'signoff help closing').
+set setup_target [expr {[info exists vt_setup_target] ? $vt_setup_target : 12.0}]
+set hold_target  [expr {[info exists vt_hold_target]  ? $vt_hold_target  : 6.0}]
+set passes       [expr {[info exists vt_passes]       ? $vt_passes       : 12}]
+
+proc flavour_of {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+    return [list $stem $vt]
+  }
+  return {}
+}
+
+# Clock buffers, inverters and gates, from the clock port down to the
+# registers' clock pins. A path's pins include its clock network, and a
+# swap there would move the tree's arrivals.
+proc clock_network {} {
+  set block [ord::get_db_block]
+  set seen {}
+  set nets [list [[$block findBTerm clk] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[dict exists $seen $inst] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        continue
+      }
+      dict set seen $inst 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $seen
+}
+set clock_cells [clock_network]
+puts "eco_vt: [dict size $clock_cells] cells in the clock network, left as they are"
+
+# The instances on a path's data part, from the launch register's output to
+# the capture pin, without clock-gating cells.
+proc path_insts {path_end} {
+  global clock_cells
+  set insts {}
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $clock_cells $inst] || [lsearch -exact $insts $inst] >= 0} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [string match *CKINV* $master]} {
+      continue
+    }
+    lappend insts $inst
+  }
+  return $insts
+}
+
+proc swap_to {inst vt} {
+  global db
+  lassign [flavour_of [[$inst getMaster] getName]] stem now
+  if {$stem eq "" || $now eq $vt} {
+    return 0
+  }
+  set master [$db findMaster $stem$vt]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  return [$inst swapMaster $master]
+}
+
+proc worst {kind} {
+  set worst 1e30
+  foreach scene [sta::scenes] {
+    set worst [expr {min($worst, 1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $kind])}]
+  }
+  return $worst
+}
+
+# Output pin's setup slack of an instance, in ps
+proc inst_setup_slack {inst} {
+  set slack 1e30
+  set cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set slack [expr {min($slack, 1e12 * [get_property $pin slack_max])}]
+  }
+  return $slack
+}
+
+set swapped_sl {}
+set undone 0
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set ends [find_timing_paths -path_delay max -slack_max [expr {$setup_target * 1e-12}] \
+    -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    break
+  }
+  # Old masters of this pass's swaps, to undo those that break hold
+  set pass_swaps {}
+  foreach path_end $ends {
+    foreach inst [path_insts $path_end] {
+      set old [[$inst getMaster] getName]
+      if {[swap_to $inst SL]} {
+        dict set pass_swaps $inst $old
+      }
+    }
+  }
+  if {[dict size $pass_swaps] == 0} {
+    puts "eco_vt: pass $pass, [llength $ends] paths under the setup target, no cell left to swap"
+    break
+  }
+  # Undo the swaps that lie on hold paths under the hold target
+  set holds [find_timing_paths -path_delay min -slack_max [expr {$hold_target * 1e-12}] \
+    -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+  foreach path_end $holds {
+    foreach inst [path_insts $path_end] {
+      if {[dict exists $pass_swaps $inst]} {
+        set master [$db findMaster [dict get $pass_swaps $inst]]
+        $inst swapMaster $master
+        dict unset pass_swaps $inst
+        incr undone
+      }
+    }
+  }
+  foreach inst [dict keys $pass_swaps] {
+    dict set swapped_sl $inst 1
+  }
+  puts [format "eco_vt: pass %d, %d paths under the setup target, %d cells to SLVT, setup %.1f ps, hold %.1f ps" \
+    $pass [llength $ends] [dict size $pass_swaps] [worst max] [worst min]]
+  if {[dict size $pass_swaps] == 0} {
+    break
+  }
+}
+timing_summary $summary "setup swaps"
+
+# Hold: slow the cells of short paths, where their setup slack allows
+set swapped_r 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set holds [find_timing_paths -path_delay min -slack_max [expr {$hold_target * 1e-12}] \
+    -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $holds] == 0} {
+    break
+  }
+  set count 0
+  foreach path_end $holds {
+    foreach inst [path_insts $path_end] {
+      # The capture register is the path's last instance: its clock-to-output
+      # is not on this path, but its setup time is, on the paths into it.
+      if {[inst_setup_slack $inst] < $setup_target + 40.0} {
+        continue
+      }
+      lassign [flavour_of [[$inst getMaster] getName]] stem now
+      if {$now eq "SL"} {
+        set target L
+      } elseif {$now eq "L"} {
+        set target R
+      } else {
+        continue
+      }
+      if {[swap_to $inst $target]} {
+        incr count
+      }
+    }
+  }
+  incr swapped_r $count
+  puts [format "eco_vt: hold pass %d, %d paths under the hold target, %d cells slowed, setup %.1f ps, hold %.1f ps" \
+    $pass [llength $holds] $count [worst max] [worst min]]
+  if {$count == 0} {
+    break
+  }
+}
+timing_summary $summary "hold swaps"
+
+lassign [slvt_share] slvt cells
+puts "eco_vt: [dict size $swapped_sl] cells to SLVT, $undone undone for hold, $swapped_r slowed for hold"
+
+# ----------------------------------------------------------------------------
+# Database, netlist and parasitics
+# ----------------------------------------------------------------------------
+
+write_checkpoint 12_vt
+write_def $results/12_vt.def
+write_verilog $results/12_vt.v
+write_verilog -include_pwr_gnd $results/12_vt_power.v
+
+# The wires are those of 9_final, extracted again as final.tcl does.
+set_parasitics
+foreach {layer resistance} $upper_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $results/12_vt.spef
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $results/12_vt.spef
+}
+timing_summary $summary "extracted"
+violations_by_unit $results/12_vt_units.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $results/12_vt_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $results/12_vt_hold.txt
+set channel [open $summary a]
+puts $channel [format "%-22s %d" "cells to SLVT" [dict size $swapped_sl]]
+puts $channel [format "%-22s %d" "cells slowed for hold" $swapped_r]
+puts $channel [format "%-22s %d of %d (%.1f%%)" "SLVT cells" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+close $channel
