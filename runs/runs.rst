@@ -841,6 +841,61 @@ placed cell area over the core.
      - n/a
      - 64,016
      - n/a
+   * - R71
+     - tile
+     - commit d98dd1b, synthesis to GDS, new build folder
+     - port budgets of the specification's section 9.7, branches at the register mean; global route 0 overflow, -20.9 after repair; routed to 0 router markers (10 threads); own extraction setup -38.3 (sched to rotator), hold -7.4 (FF)
+     - -38.3
+     - -1.19
+     - -7.4 (FF)
+     - 0
+     - 0 (router)
+     - 65,400
+     - n/a
+   * - R72
+     - tile
+     - R71 routed (``9_final``)
+     - sign-off without coverage and mutants: SIGNOFF FAIL, 21 passed; clocks pass (port skew 21.8, clock slew 57.4) under a stale pending row; sdc fails on the configuration's old 500 ps input bar; slack and electrical open (1 slew pin, 1 capacitance pin)
+     - -38.3
+     - -1.19
+     - -7.4 (FF)
+     - n/a
+     - 0
+     - 65,400 placed
+     - n/a
+   * - R73
+     - tile
+     - Vt ECO ``12_vt`` on R71 (commit 11d2166)
+     - 509 cells to SLVT, 2 to RVT, no wire touched; sign-off without coverage and mutants: setup, hold, clocks, sdc, DRC, LVS, IR, equiv, gate-level bench pass; electrical open (1 slew pin 0.329 ns, 1 output 23.41 fF)
+     - +1.4
+     - 0
+     - +1.3 (FF)
+     - n/a
+     - 0
+     - 65,400 placed
+     - n/a
+   * - R74
+     - tile
+     - ``12_vt``, as R73
+     - the same checks with ``--record``, figures written to ``signoff.csv``
+     - +1.4
+     - 0
+     - +1.3 (FF)
+     - n/a
+     - 0
+     - 65,400 placed
+     - n/a
+   * - R75
+     - top
+     - commit d98dd1b, R71's tile views, synthesis to global route
+     - tree spread 262.3 (SS); global route 0 overflow, -172.7 before repair and -61.8 after (accumulator, strips), hold -41.3 (FF, raw reset target); not routed
+     - -61.8 (global route)
+     - -6.89
+     - +17.9 (SS), -41.3 (FF)
+     - 0
+     - n/a
+     - 63,522
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and
@@ -862,4 +917,5 @@ moved off the tiles, R57 and R58, and the layouts built on them and their
 sign-off runs, R59 to R66), and ``closure_classes.rst`` (R67 to R70, with
 ``rc_correlation.rst``, ``stage_equiv.rst``, ``make_keys.rst`` and
 ``ci_timing.rst``). The hand-off views of both levels and their check against
-the GDS are recorded in ``handoff.rst``.
+the GDS are recorded in ``handoff.rst``, and R71 to R75, the tile's Vt ECO
+and its sign-off, in ``tile_vt_eco.rst``.

@@ -12,7 +12,7 @@ eleven 256x128 SRAMs.
 
 ![Routed tile, cells coloured by unit](runs/bfw_tile_route.png)
 
-The picture is the routed tile of run R68 (`runs/closure_classes.rst`): the
+The picture is the routed tile of run R71 with its Vt ECO (`runs/tile_vt_eco.rst`): the
 vectoring CORDIC and link logic along the west interface edge, the matrix and
 vector banks, the rotator and the sample-bus feedthrough at the east edge.
 The top's placement R69, with the link stages in the spine beside their tile
@@ -38,15 +38,17 @@ slew (94 pins) stay open. The link stages place at -4.8 ps and reach global
 route with no overflow and no link path failing (R69, on R32's tile views),
 but have no routed layout yet.
 
-The tile flow now balances the tree's clock gate branches after the tree,
-repairs slew with margins, budgets its inputs for the top's port skew and
-scales the global route's resistance to the extraction. Its layout R68
-routes with no router markers; the rotator's worst path improves from
--75.8 to -43.4 ps on the flow's extraction, but the link inputs now miss
-(-63.3 ps), since the 45 ps launch skew and the 500 ps input budget leave no
-window for the fan-out of `mx_valid`. Its sign-off run R70 passes 22 checks (DRC, LVS, IR, equivalence among them) and fails clocks on one port register; its setup (-149.5 ps, scan and link inputs lengthened by hold repair for the new input budget) and slew (42 pins, from 361) stay open. Every open
-item is listed in `signoff/pending`, and `runs/closure_classes.rst` gives
-each class of this session's work.
+The routed tile R71, with the specification's port budgets and its clock
+branches at the register mean, signs off at -38.3 ps of setup and -7.4 ps of
+hold (R72). A Vt ECO on the routed database (`flow/eco_vt.tcl`, stage
+`12_vt`) swaps 511 cells between flavours and touches no wire. Its sign-off
+run R73 passes setup (+1.4 ps), hold (+1.3 ps at FF), clocks, sdc, DRC, LVS,
+IR, equivalence and the gate-level bench. One slew pin and one capacitance
+pin stay open (electrical), so the tile is SIGNOFF OPEN, not signed off. The
+top reaches global route on the new tile's views with no overflow at
+-61.8 ps (R75) and is not yet routed. Every open item is listed in
+`signoff/pending`, and `runs/tile_vt_eco.rst` and `runs/closure_classes.rst`
+give the runs.
 
 The table compares the targets of the specification with the measured results.
 Each figure names its run (records in `runs/`, table in `runs/runs.rst`) or the
@@ -56,23 +58,23 @@ commit and command that gave it.
 |---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, placed tile | WNS >= -45 ps at placement | -12.5 ps | R13, commit b1726c3 | met |
 | Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -4.8 ps with the link stages of commit c92603e (R69, routed tile R32's views); before them R63 -13.1 ps (22 endpoints, accumulator and Gram-Schmidt), R58 -9.5 ps, R45 -97.7 ps, R53 -149.2 ps, R57 -97.4 ps | R69, `runs/closure_classes.rst`; R63, commit 5719bb6; `runs/top_placement_relays.rst` | met |
-| `signoff run` of the routed tile, all checks | SIGNOFF PASS | R70 on R68: SIGNOFF FAIL, 22 passed (DRC, LVS, IR, equivalence, rtl, gate-level bench, power, routing among them); clocks fail (one port register 62.3 ps early, its clock pin 63.3 ps of slew), record fails (setup moved); slack and electrical open; coverage and mutants not rerun (RTL unchanged); R65 on R32: SIGNOFF OPEN, 26 passed | R70, `runs/closure_classes.rst`; R65 | open |
-| Setup, routed tile, sign-off | WNS >= 0 | -149.5 ps (SS, func), 422 endpoints: scan inputs into scan-in pins and the link input `mx_valid`, lengthened by hold repair for the 45 ps input launch skew; the rotator's worst path -43.4 ps on the flow's extraction; R65 on R32: -75.8 ps (the rotator) | R70 on R68; R65 | open |
-| Tile ECO, routed, its own extraction | WNS >= 0, hold >= 0 | R43: 0 router markers, setup -268.7 ps, hold -120.5 ps (FF): rerouted upper clock nets doubled their capacitance; R46 (clock wires kept): 0 markers, setup -299.8 ps, hold -48.0 ps (FF), the router rerouted the kept clock nets; R49 (clock nets held as special wiring): repair +0.3 ps / +10.0 ps, routed with 0 markers, setup -317.7 ps, hold -49.4 ps (FF); R59 (setup by resizing and Vt alone): 0 markers, setup -29.6 ps, hold +11.8 / +9.4 ps, but 46 DRC errors in sign-off (R62) | R59, this session, `runs/top_placement_relays.rst`; R43, commit 03a966a; R46, commit 584c01a; R49, commit ba21800; `runs/closure.rst`, `runs/top_route.rst` | open |
-| Hold, routed tile, sign-off | WNS >= 0 | -0.7 ps (FF), 2 endpoints (`mx_valid`), with the 45 ps launch skew; R65 on R32: -12.3 ps, 21 endpoints | R70 on R68; R65 | open |
-| Slew and capacitance, routed tile | within Liberty's limits | 42 pins over 0.32 ns at SS (worst 0.353 ns, the fan-out of `mx_valid`), one output 0.1 fF over; R65 on R32: 361 pins | R70 on R68; R65 | open |
-| Clock slew and port skew, routed tile | <= 60 ps at TT, <= 45.45 ps | 63.3 ps (1 pin), 62.3 ps (1 register, `u_sbus.cell_774`); R65 on R32: 53.6 ps, 40.3 ps | R70 on R68; R65 | open |
-| Tile DRC, LVS, equivalence, gate-level bench | pass | pass | R70 on R68; R65 on R32 | met |
-| Tile power at the workload | measured | 29.93 mW (R65 on R32: 30.06 mW) | R70 sign-off | recorded |
-| Tile static drop at its workload power | <= 0.4% (its share) | 0.312% (VDD), 0.380% (VSS) | R70 sign-off | met |
+| `signoff run` of the routed tile, all checks | SIGNOFF PASS | R73 on the Vt ECO of R71: SIGNOFF OPEN, every check passes but electrical (1 slew pin, 1 capacitance pin), which is pending; coverage and mutants not rerun (RTL unchanged); R72 on R71 before the ECO: SIGNOFF FAIL (slack, electrical, a stale clocks row, the old input bar) | R73, R74 (`--record`), `runs/tile_vt_eco.rst` | open |
+| Setup, routed tile, sign-off | WNS >= 0 | +1.4 ps (SS, func; the scheduler into the rotator); R72 before the ECO: -38.3 ps, 78 endpoints; R70 on R68: -149.5 ps | R73 on commit 11d2166 | met |
+| Tile ECO on the routed database | WNS >= 0, hold >= 0 | R73: Vt swaps only (509 to SLVT, 2 to RVT), no wire touched, own extraction +1.4 ps / +2.7 ps (FF); the routed ECOs R43 to R59 rerouted the clock or left 46 DRC errors | R73, `runs/tile_vt_eco.rst`; `runs/top_placement_relays.rst` | met |
+| Hold, routed tile, sign-off | WNS >= 0 | +1.3 ps (FF, sbus_in_data[162]); R72: -7.4 ps, 1 endpoint | R73 on commit 11d2166 | met |
+| Slew and capacitance, routed tile | within Liberty's limits | 1 pin over 0.32 ns at SS (0.329 ns, u_sbus.cell_658/D) and 1 output at 23.41 fF against 23.04 fF (an AOI21x1 in the matrix bank); R70 on R68: 42 pins; R65 on R32: 361 | R73 | open |
+| Clock slew and port skew, routed tile | <= 60 ps at TT, <= 45.45 ps | 57.4 ps, 21.8 ps (SS); R70 on R68: 63.3 ps, 62.3 ps | R72, R73 | met |
+| Tile DRC, LVS, equivalence, gate-level bench | pass | pass | R73 on `12_vt`; R70 on R68 | met |
+| Tile power at the workload | measured | 30.02 mW (R72 before the ECO: 29.98 mW) | R73 sign-off | recorded |
+| Tile static drop at its workload power | <= 0.4% (its share) | 0.319% (VDD), 0.282% (VSS) | R73 sign-off | met |
 | Tile clock insertion, SS / FF | measured | 452.6 / 253.6 ps, mean register arrival (R65: 457.7 / 258.5 ps) | R70 sign-off | recorded |
-| Tile DRC after detailed route | no markers | 0 | R68, `8_drt_summary.txt` | met |
+| Tile DRC after detailed route | no markers | 0 | R71, `8_drt_summary.txt` | met |
 | Top clock tree, after hold repair | no negative slack | R69 (link stages): setup -34.1 ps (SS, west strip), hold +19.7 ps (SS) / -43.4 ps (FF, the flow's own hold target on the raw reset); R66 (gated groups kept under their gates): -1.1 ps, +12.8 ps / -43.3 ps | R69, R66, `runs/closure_classes.rst`, `runs/top_placement_relays.rst` | open |
 | Top register clock arrival, SS / FF | measured | 730.3 to 936.8 ps (mean 774.9) / 441.9 to 594.6 ps (mean 473.6) | R61, `6_cts_clock.txt` | recorded |
 | Top clock tree with the slew split and port balancing | no negative slack | R61: 39 clock nets split (88 buffers), 11 SRAM gates resized, 8 more nets split on the global routes; the 46 port register groups that needed it balanced to within -23.9 to +30.0 ps of the mean on placement parasitics | R61, `6_cts_clock_slew.txt`, `6_cts_port_branches.txt` | recorded |
 | Top port registers within 5% of the period of the mean | <= 45.45 ps at every corner | 99.9 ps at SS (452 of 1,405 over, worst u_accum.cell_12667), 86.4 ps at TT, 78.2 ps at FF; R50 on R47: 281.5 ps | R67 sign-off on R66 | open |
 | Top clock-pin slew | <= 60 ps at TT | 53.1 ps; R50 on R47: 240.7 ps | R67 sign-off on R66 | met |
-| Top global route with the rebuilt tree | no overflow | R69 (link stages, slow-corner resistance x 1.5): 0, -178.8 ps before repair and -99.2 ps after (accumulator, strips, Gram-Schmidt; no link path failing), hold +10.9 ps (SS); R66: 0, -125.8 and -7.6 ps with the kit's values; R61: 0 after 10 extra iterations; R60: 44, stopped | R69 (commit ca54af6 flow), R66 (commit f77a4d9), `runs/closure_classes.rst` | met (overflow) |
+| Top global route with the rebuilt tree | no overflow | R75 on R71's views: 0, -172.7 ps before repair and -61.8 ps after (accumulator, strips), hold -41.3 ps (FF, raw reset target); R69 on R32's views: 0, -99.2 ps after repair; R66: 0, -7.6 ps with the kit's values | R75, `runs/tile_vt_eco.rst`; R69, `runs/closure_classes.rst` | met (overflow) |
 | Top routed, extracted | WNS >= 0 | R66: setup -76.2 ps (SS, the dispatcher's link registers into the south tiles), hold -46.3 ps (SS, the raw reset's own target); R61 -72.9 ps; R47 -85.2 ps | R66, `9_final_summary.txt`, `runs/closure_classes.rst` | open |
 | Top DRC after detailed route | no markers | 0 | R66, `8_drt_summary.txt` (R61, R47: 0) | met (router) |
 | `signoff run` of the top, all checks | SIGNOFF PASS | R67 on the routed R66 (no coverage or mutants; DRC in its own run): 16 passed (bench, crossings, LVS, grid, placement, corners, macros, sdc among them); equiv, rtl, gatesim, power and ir pass but failed on their stale pending rows (removed); slack, clocks, electrical and levels open; record fails against R50's figures | R67, `runs/closure_classes.rst` | open |
@@ -119,7 +121,7 @@ docutils, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `.ci/run` | The test command: installs the packages, then runs `make ci` |
 | `make ci` | Model checks, documents, `signoff --only lock,design,bench,mutants,coverage` at both levels, the tile through placement, the floorplan check, `signoff --early` at both levels, the link bench (`scripts/link_bench.sh`, the top bench with probes at the tiles' link pins) on the RTL and on a faulty stage, and every own check on its bad input. The groups run side by side within 15 cores, each with its log in `build/ci_logs/` (883 s in all on the CI machine for commit 6bc08fe, which failed on the bench's binds into the design; `runs/ci_timing.rst`) |
-| `make place-bfw_tile` | One level to one stage (`synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `drt`, `final`, `gds`, `eco`) |
+| `make place-bfw_tile` | One level to one stage (`synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `drt`, `final`, `gds`, `eco`, and `vt` for the tile's Vt ECO, its delivered database) |
 | `make abstract-bfw_tile` | The tile's LEF and Liberty views, one session a corner, from the routed tile (`TILE_VIEW_STAGE=5_place` or `6_cts` for earlier views) |
 | `make ir-bfw_tile`, `make ir-bfw_top` | Static drop of a level at full load and at 1.25 times full load |
 | `make handoff` | The hand-off views of both levels in `build/handoff/LEVEL/`, from the routed databases that `make flow` builds: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, the SDC of each mode, and a manifest with each file's sha256 and commit (`make handoff-bfw_tile` for one level; `runs/handoff.rst`) |
