@@ -2,19 +2,19 @@ name,figure,value
 bfw_tile,bench_decomposition_cycles,2249
 bfw_tile,bench_rotators,1
 bfw_tile,bench_sbus_latency_cycles,1
-bfw_tile,cell_area_um2,10218.3
+bfw_tile,cell_area_um2,10256
 bfw_tile,core_area_um2,17755.4
 bfw_tile,die_area_um2,18274.2
-bfw_tile,excepted_endpoints,0
-bfw_tile,exceptions,4
-bfw_tile,hold_slack_ns,-0.012329
+bfw_tile,excepted_endpoints,8
+bfw_tile,exceptions,5
+bfw_tile,hold_slack_ns,0.001331
 bfw_tile,period_ns,0.909
-bfw_tile,power_mw,30.0615
+bfw_tile,power_mw,30.0199
 bfw_tile,rotator_cycles,2249
-bfw_tile,setup_slack_ns,-0.075753
+bfw_tile,setup_slack_ns,0.001388
 bfw_tile,synth_cells,60232
-bfw_tile,timed_endpoints,40020
-bfw_tile,wire_length_um,443921
+bfw_tile,timed_endpoints,40012
+bfw_tile,wire_length_um,449344
 bfw_top,bench_idle_end_ns,5210
 bfw_top,bench_idle_start_ns,665
 bfw_top,bench_matrix_interval_cycles,282
