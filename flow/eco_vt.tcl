@@ -49,10 +49,19 @@ proc flavour_of {master} {
 # Clock buffers, inverters and gates, from the clock port down to the
 # registers' clock pins. A path's pins include its clock network, and a
 # swap there would move the tree's arrivals.
+# Every clock port of the level is traced (the top has clk and ring_clk),
+# and the trace ends at hard blocks (the tiles, the SRAMs), whose outputs
+# are data.
 proc clock_network {} {
   set block [ord::get_db_block]
   set seen {}
-  set nets [list [[$block findBTerm clk] getNet]]
+  set nets {}
+  foreach port {clk ring_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -62,7 +71,8 @@ proc clock_network {} {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[dict exists $seen $inst] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+      if {[dict exists $seen $inst] || [$master isBlock] ||
+          ([$master isSequential] && ![string match ICG* [$master getName]])} {
         continue
       }
       dict set seen $inst 1
@@ -216,11 +226,167 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 timing_summary $summary "hold swaps"
 
-lassign [slvt_share] slvt cells
 puts "eco_vt: [dict size $swapped_sl] cells to SLVT, $undone undone for hold, $swapped_r slowed for hold"
 
 # ----------------------------------------------------------------------------
-# Database, netlist and parasitics
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The wires are those of 9_final, extracted again as final.tcl does.
+proc extract_again {} {
+  global upper_layer_rc kit results
+  set_parasitics
+  foreach {layer resistance} $upper_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $results/12_vt.spef
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $results/12_vt.spef
+  }
+}
+extract_again
+timing_summary $summary "extracted"
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+
+# Sign-off R73 on this stage read one pin over the 0.32 ns slew limit
+# (u_sbus.cell_658/D, 0.329 ns, driven by a repair buffer) and one output
+# over its cell's capacitance limit (u_mbank.cell_10865/Y, an AOI21x1, 23.41
+# fF against 23.04 fF). The driver of a slow pin goes to SLVT, whose output
+# edges are faster, without a wire. The capacitance pin's net is 21.3 fF of
+# wire and four BUFx2 inputs: a smaller Vt of the loads saves about 0.08
+# fF, and every flavour of the driver has the same limit, so that net is
+# left to the routed ECO (eco_electrical.tcl). The slew check counts pins
+# within electrical_slew_margin ps of the limit, since sign-off's slew has
+# read above the flow's. Swaps that take a hold path under the hold target
+# are undone.
+set slew_limit   [expr {[info exists electrical_slew_limit]  ? $electrical_slew_limit  : 320.0}]
+set slew_margin  [expr {[info exists electrical_slew_margin] ? $electrical_slew_margin : 12.0}]
+
+# {pin limit actual} of each violator that report_check_types lists, in
+# the report's units (ps and fF)
+proc check_violators {kind} {
+  global results
+  set path $results/12_vt_check.rpt
+  file delete -force $path
+  report_check_types -$kind -violators -digits 4 > $path
+  if {![file exists $path]} {
+    error "eco_vt: report_check_types -$kind wrote no report"
+  }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set found {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\(VIOLATED\)} $line -> pin limit actual slack]} {
+      lappend found [list $pin $limit $actual]
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "eco_vt: unparsed check line: $line"
+    }
+  }
+  return $found
+}
+
+# {pin limit actual slack} of the worst pin of a check, over both corners
+proc worst_check {kind} {
+  global results
+  set path $results/12_vt_check.rpt
+  file delete -force $path
+  report_check_types -$kind -digits 4 > $path
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\((MET|VIOLATED)\)} $line -> pin limit actual slack]} {
+      return [list $pin $limit $actual $slack]
+    }
+  }
+  error "eco_vt: no $kind line in the report"
+}
+
+# A reported pin name as a pattern that matches only itself
+proc pin_named {name} {
+  return [get_pins [string map {[ \\[ ] \\] * \\* ? \\?} $name]]
+}
+
+proc hold_undo {swaps} {
+  global hold_target db
+  set undone 0
+  set holds [find_timing_paths -path_delay min -slack_max [expr {$hold_target * 1e-12}] \
+    -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+  foreach path_end $holds {
+    foreach inst [path_insts $path_end] {
+      if {[dict exists $swaps $inst]} {
+        $inst swapMaster [$db findMaster [dict get $swaps $inst]]
+        dict unset swaps $inst
+        incr undone
+      }
+    }
+  }
+  return [list $swaps $undone]
+}
+
+set electrical_log $results/12_vt_electrical.txt
+set channel [open $electrical_log w]
+puts $channel "# Slew and capacitance repair by Vt swap (flow/eco_vt.tcl), at the slow corner on the extracted parasitics"
+puts $channel [format "%-44s %-8s %10s %10s  %s" pin check limit before action]
+
+# Slew: the design's limit less the margin, so that near pins are listed
+set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
+set electrical_swaps {}
+foreach entry [check_violators max_slew] {
+  lassign $entry pin limit actual
+  set net [get_nets -of_objects [pin_named $pin]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set action "no driver"
+  if {[llength $driver] == 1} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set old [[$inst getMaster] getName]
+    if {[dict exists $clock_cells $inst]} {
+      set action "driver [$inst getName] in the clock network, left"
+    } elseif {[dict exists $electrical_swaps $inst]} {
+      set action "driver [$inst getName] to SLVT (above)"
+    } elseif {[swap_to $inst SL]} {
+      dict set electrical_swaps $inst $old
+      set action "driver [$inst getName] $old to SLVT"
+    } else {
+      set action "driver [$inst getName] $old already SLVT"
+    }
+  }
+  puts $channel [format "%-44s %-8s %10.1f %10.1f  %s" $pin slew $limit $actual $action]
+}
+set_max_transition $slew_limit [current_design]
+
+lassign [hold_undo $electrical_swaps] electrical_swaps electrical_undone
+puts $channel "swaps kept: [dict size $electrical_swaps], undone for hold: $electrical_undone"
+close $channel
+puts "eco_vt: [dict size $electrical_swaps] cells swapped for slew and capacitance, $electrical_undone undone for hold"
+
+if {[dict size $electrical_swaps] > 0} {
+  extract_again
+}
+timing_summary $summary "electrical swaps"
+
+# What the checks still list, at the limits themselves. report_check_types
+# lists no capacitance violator under -violators on this database (a probe
+# session on R71's 12_vt read an empty report where the plain report showed
+# u_mbank.cell_10865/Y at 23.72 fF against 23.04 fF at the fast corner), so
+# the worst capacitance pin is read from the plain report.
+set channel [open $electrical_log a]
+set left [check_violators max_slew]
+puts $channel "max_slew violators after the swaps: [llength $left]"
+foreach entry $left {
+  puts $channel "  $entry"
+}
+puts $channel "worst max_capacitance pin after the swaps: [worst_check max_capacitance]"
+close $channel
+
+# ----------------------------------------------------------------------------
+# Database and netlist
 # ----------------------------------------------------------------------------
 
 write_checkpoint 12_vt
@@ -228,23 +394,13 @@ write_def $results/12_vt.def
 write_verilog $results/12_vt.v
 write_verilog -include_pwr_gnd $results/12_vt_power.v
 
-# The wires are those of 9_final, extracted again as final.tcl does.
-set_parasitics
-foreach {layer resistance} $upper_layer_rc {
-  set_layer_rc -layer $layer -resistance $resistance
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $results/12_vt.spef
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $results/12_vt.spef
-}
-timing_summary $summary "extracted"
 violations_by_unit $results/12_vt_units.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $results/12_vt_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $results/12_vt_hold.txt
+lassign [slvt_share] slvt cells
 set channel [open $summary a]
 puts $channel [format "%-22s %d" "cells to SLVT" [dict size $swapped_sl]]
 puts $channel [format "%-22s %d" "cells slowed for hold" $swapped_r]
+puts $channel [format "%-22s %d" "electrical swaps" [dict size $electrical_swaps]]
 puts $channel [format "%-22s %d of %d (%.1f%%)" "SLVT cells" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 close $channel

@@ -36,7 +36,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "bfw_tile"
 lef  = "build/bfw_tile/final/bfw_tile.lef"
-gds  = "build/bfw_tile/9_final.gds"
+gds  = "build/bfw_tile/12_vt.gds"
 lib  = { slow = "build/bfw_tile/final/bfw_tile_SS.lib", typical = "build/bfw_tile/final/bfw_tile_TT.lib", fast = "build/bfw_tile/final/bfw_tile_FF.lib" }
 
 # ----------------------------------------------------------------------------
