@@ -232,22 +232,18 @@ puts "eco_vt: [dict size $swapped_sl] cells to SLVT, $undone undone for hold, $s
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The wires are those of 9_final, extracted again as final.tcl does.
-proc extract_again {} {
-  global upper_layer_rc kit results
-  set_parasitics
-  foreach {layer resistance} $upper_layer_rc {
-    set_layer_rc -layer $layer -resistance $resistance
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-  write_spef $results/12_vt.spef
+# A swap leaves its nets' parasitics stale: the timer read -1551.1 ps after
+# the hold swaps of R71's ECO and +1.4 ps once the same wires were extracted
+# again. The swaps change no wire, so 9_final's extraction is read again
+# before the slew check and after it.
+proc annotate {} {
+  global results
   foreach scene [sta::scenes] {
-    read_spef -corner $scene $results/12_vt.spef
+    read_spef -corner $scene $results/9_final.spef
   }
 }
-extract_again
-timing_summary $summary "extracted"
+annotate
+timing_summary $summary "annotated again"
 
 # ----------------------------------------------------------------------------
 # Slew and capacitance
@@ -366,9 +362,7 @@ puts $channel "swaps kept: [dict size $electrical_swaps], undone for hold: $elec
 close $channel
 puts "eco_vt: [dict size $electrical_swaps] cells swapped for slew and capacitance, $electrical_undone undone for hold"
 
-if {[dict size $electrical_swaps] > 0} {
-  extract_again
-}
+annotate
 timing_summary $summary "electrical swaps"
 
 # What the checks still list, at the limits themselves. report_check_types
@@ -386,14 +380,29 @@ puts $channel "worst max_capacitance pin after the swaps: [worst_check max_capac
 close $channel
 
 # ----------------------------------------------------------------------------
-# Database and netlist
+# Database, netlist and parasitics
 # ----------------------------------------------------------------------------
 
+# The database is written before extraction, which drops the router's
+# patches (final.tcl): R71's first ECO with the electrical step wrote it
+# after, and its database lost them.
 write_checkpoint 12_vt
 write_def $results/12_vt.def
 write_verilog $results/12_vt.v
 write_verilog -include_pwr_gnd $results/12_vt_power.v
 
+# The wires are those of 9_final, extracted again as final.tcl does.
+set_parasitics
+foreach {layer resistance} $upper_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $results/12_vt.spef
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $results/12_vt.spef
+}
+timing_summary $summary "extracted"
 violations_by_unit $results/12_vt_units.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $results/12_vt_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $results/12_vt_hold.txt
