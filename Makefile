@@ -8,6 +8,7 @@ BUILD        := build
 THREADS       := 4
 ROUTE_THREADS_bfw_tile := 10
 ROUTE_THREADS_bfw_top  := 12
+ECO_THREADS   := 6
 OPENROAD      := openroad -exit -no_init -threads $(THREADS)
 OPENROAD_ROUTE = openroad -exit -no_init -threads $(ROUTE_THREADS_$*)
 YOSYS        := TMPDIR=/tmp yosys
@@ -258,6 +259,8 @@ $(EQUIV_RESULTS): $(BUILD)/%_equiv.txt: $(BUILD)/%_equiv.txt.key | $(BUILD)/%.od
 # corner spacing errors in the GDS (M2.S.6, M3.S.6) with its clock nets held
 # as special wiring, and is not used.
 TILE_FINAL     := 12_vt
+# The top's delivered database is its own Vt ECO, which keeps every wire.
+TOP_FINAL      := 12_vt
 GDS_bfw_tile   :=
 GDS_bfw_top    := $(BUILD)/bfw_tile/$(TILE_FINAL).gds
 LEF_bfw_tile   :=
@@ -389,12 +392,43 @@ $(call at_levels,12_vt.gds): $(BUILD)/%/12_vt.gds: $(BUILD)/%/12_vt.gds.key | $(
 	  -rd out=$@.tmp -r flow/stream.py > $(BUILD)/$*/logs/12_vt_gds.log 2>&1 || (tail -20 $(BUILD)/$*/logs/12_vt_gds.log; exit 1)
 	mv $@.tmp $@
 
+# The tile's capacitance ECO splits the nets of outputs near their limit
+# (a clone of the driver or a buffer) on the Vt ECO's database, and routes
+# those nets again (eco_electrical.tcl).
+$(call at_levels,13_eco.odb.key): $(BUILD)/%/13_eco.odb.key: $(BUILD)/%/12_vt.odb.key flow/eco_electrical.tcl $$(STAGE_FILES) FORCE
+	$(call key,threads $(ECO_THREADS))
+
+$(call at_levels,13_eco.odb): $(BUILD)/%/13_eco.odb: $(BUILD)/%/13_eco.odb.key | $(BUILD)/%/12_vt.odb
+	rm -f $(BUILD)/$*/13_eco_release.txt
+	for attempt in 1 2 3 4 5; do \
+	  log=$(BUILD)/$*/logs/13_eco_$$attempt.log; \
+	  if $(RUN) $(TWO_CORNERS) THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS) \
+	       flow/eco_electrical.tcl > $$log 2>&1; then cp $$log $(BUILD)/$*/logs/13_eco.log; exit 0; fi; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log); \
+	  [ -n "$$pins" ] || { tail -20 $$log; exit 1; }; \
+	  echo "$$pins" >> $(BUILD)/$*/13_eco_release.txt; \
+	  echo "13_eco: attempt $$attempt stopped on DRT-1231 at" $$pins; \
+	done; exit 1
+	@cat $(BUILD)/$*/13_eco_electrical.txt $(BUILD)/$*/13_eco_summary.txt
+
+$(call at_levels,13_eco.def): $(BUILD)/%/13_eco.def: $(BUILD)/%/13_eco.odb ;
+$(call at_levels,13_eco.spef): $(BUILD)/%/13_eco.spef: $(BUILD)/%/13_eco.odb ;
+
+$(call at_levels,13_eco.gds.key): $(BUILD)/%/13_eco.gds.key: $(BUILD)/%/13_eco.odb.key flow/stream.py $$(GDS_KEYS_$$*) FORCE
+	$(call key)
+
+$(call at_levels,13_eco.gds): $(BUILD)/%/13_eco.gds: $(BUILD)/%/13_eco.gds.key | $(BUILD)/%/13_eco.def $$(GDS_$$*) $$(LEF_$$*)
+	klayout -zz -rd design=$* -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd in_def=$(BUILD)/$*/13_eco.def \
+	  -rd lefs="$(KIT_LEFS) $(LEF_$*)" -rd gds="$(KIT_GDS) $(GDS_$*)" -rd blackbox=fakeram_256x128 \
+	  -rd out=$@.tmp -r flow/stream.py > $(BUILD)/$*/logs/13_eco_gds.log 2>&1 || (tail -20 $(BUILD)/$*/logs/13_eco_gds.log; exit 1)
+	mv $@.tmp $@
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
 # Each level's views come from its delivered database, built by make flow:
-# the tile's TILE_FINAL and the top's 9_final. The GDS (with its filler
+# the tile's TILE_FINAL and the top's TOP_FINAL. The GDS (with its filler
 # cells) and the SPEF are copies of the database's own. The kit has one
 # extraction rule set (rcx_patterns.rules, model 0), which sign-off takes at
 # every corner, so each level has one SPEF, named nominal. Timing views take
@@ -403,7 +437,7 @@ HANDOFF      := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 
 HANDOFF_STAGE_bfw_tile := $(TILE_FINAL)
-HANDOFF_STAGE_bfw_top  := 9_final
+HANDOFF_STAGE_bfw_top  := $(TOP_FINAL)
 HANDOFF_TILE_bfw_tile  :=
 HANDOFF_TILE_bfw_top   := $(addprefix $(HANDOFF)/bfw_tile/bfw_tile,.lef _SS.lib _TT.lib _FF.lib)
 HANDOFF_TILE_KEYS_bfw_tile :=
@@ -500,6 +534,7 @@ $(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/9_final.odb))
 $(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/9_final.gds))
 $(foreach level,$(LEVELS),$(eval eco-$(level): $(BUILD)/$(level)/12_eco.odb))
 $(foreach level,$(LEVELS),$(eval vt-$(level): $(BUILD)/$(level)/12_vt.gds))
+$(foreach level,$(LEVELS),$(eval electrical-$(level): $(BUILD)/$(level)/13_eco.gds))
 
 abstract-bfw_tile: $(MACROS_bfw_top) $(TILE_DELIVERED)
 
@@ -513,14 +548,14 @@ check-floorplan: $(BUILD)/bfw_tile/5_place.odb
 # CI runs the tile, the main partition, through placement and the check.
 flow-ci: place-bfw_tile check-floorplan
 
-flow: $(BUILD)/bfw_tile/$(TILE_FINAL).gds $(BUILD)/bfw_top/9_final.gds $(TILE_DELIVERED)
+flow: $(BUILD)/bfw_tile/$(TILE_FINAL).gds $(BUILD)/bfw_top/$(TOP_FINAL).gds $(TILE_DELIVERED)
 	CHECK_DIRS="$(BUILD)/bfw_tile $(BUILD)/bfw_top" $(OPENROAD) scripts/check_floorplan.tcl
 
 # Every level to GDS, the tile's views, the drop runs, then sign-off at
 # both levels and the own checks, ending with their verdicts.
 signoff:
 	$(MAKE) flow abstract-bfw_tile ir-bfw_tile ir-bfw_top
-	TILE_FINAL=$(TILE_FINAL) scripts/signoff_all.sh
+	TILE_FINAL=$(TILE_FINAL) TOP_FINAL=$(TOP_FINAL) scripts/signoff_all.sh
 
 # Keys of an existing build folder, written without running a stage and
 # dated before every checkpoint. The target trusts the folder: it must have
@@ -528,7 +563,7 @@ signoff:
 # since no stage of it will run again until an input changes.
 STAGE_OUTPUTS := 1_synth.v 2_floorplan.odb 3_scan.odb 4_pdn.odb 5_place.odb 6_cts.odb 7_grt.odb \
                  8_drt.odb 9_final.odb 9_final.gds 11_ir_summary.txt 11_ir_x125_summary.txt \
-                 12_eco_repair.odb 12_eco.odb 12_eco.gds 12_vt.odb 12_vt.gds
+                 12_eco_repair.odb 12_eco.odb 12_eco.gds 12_vt.odb 12_vt.gds 13_eco.odb 13_eco.gds
 KEYS          := $(BUILD)/flow/lib/asap7_LVT_SS.lib.key \
                  $(foreach level,$(LEVELS),$(foreach output,$(STAGE_OUTPUTS),$(BUILD)/$(level)/$(output).key)) \
                  $(TILE_VIEWS:=.key) $(TILE_FINAL_VIEWS:=.key) $(EQUIV_RESULTS:=.key)

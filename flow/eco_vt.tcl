@@ -39,6 +39,17 @@ set setup_target [expr {[info exists vt_setup_target] ? $vt_setup_target : 12.0}
 set hold_target  [expr {[info exists vt_hold_target]  ? $vt_hold_target  : 6.0}]
 set passes       [expr {[info exists vt_passes]       ? $vt_passes       : 12}]
 
+# A swap leaves its nets' parasitics stale: the timer read -1551.1 ps after
+# the hold swaps of R71's ECO and +1.4 ps once the same wires were extracted
+# again. The swaps change no wire, so 9_final's extraction is read again
+# after each group of swaps.
+proc annotate {} {
+  global results
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $results/9_final.spef
+  }
+}
+
 proc flavour_of {master} {
   if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
     return [list $stem $vt]
@@ -111,10 +122,31 @@ proc path_insts {path_end} {
   return $insts
 }
 
+# The kit's RVT views of these cells lack timing arcs at one corner that
+# the other corner has (STA-1111 at every read), and the timer stopped with
+# an index out of range in its edge table (signal 6) on the top's first
+# hold pass, which swaps cells to RVT. They are not swapped to RVT.
+set rvt_mismatched {HAxp5 XNOR2x1 XNOR2x2 XNOR2xp5 XOR2x1 XOR2x2 XOR2xp5}
+
+# The instances of each path, all read before any swap: a swap or a slack
+# query after it updates the timer, and a path end kept from before then
+# pointed at freed data (the top's ECO stopped with signal 11 in
+# sta::Path::vertex on its first hold pass).
+proc path_groups {ends} {
+  set groups {}
+  foreach path_end $ends {
+    lappend groups [path_insts $path_end]
+  }
+  return $groups
+}
+
 proc swap_to {inst vt} {
-  global db
+  global db rvt_mismatched
   lassign [flavour_of [[$inst getMaster] getName]] stem now
   if {$stem eq "" || $now eq $vt} {
+    return 0
+  }
+  if {$vt eq "R" && [regsub {_ASAP7_75t_$} $stem ""] in $rvt_mismatched} {
     return 0
   }
   set master [$db findMaster $stem$vt]
@@ -152,8 +184,8 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   }
   # Old masters of this pass's swaps, to undo those that break hold
   set pass_swaps {}
-  foreach path_end $ends {
-    foreach inst [path_insts $path_end] {
+  foreach insts [path_groups $ends] {
+    foreach inst $insts {
       set old [[$inst getMaster] getName]
       if {[swap_to $inst SL]} {
         dict set pass_swaps $inst $old
@@ -167,8 +199,8 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   # Undo the swaps that lie on hold paths under the hold target
   set holds [find_timing_paths -path_delay min -slack_max [expr {$hold_target * 1e-12}] \
     -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
-  foreach path_end $holds {
-    foreach inst [path_insts $path_end] {
+  foreach insts [path_groups $holds] {
+    foreach inst $insts {
       if {[dict exists $pass_swaps $inst]} {
         set master [$db findMaster [dict get $pass_swaps $inst]]
         $inst swapMaster $master
@@ -186,6 +218,10 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     break
   }
 }
+# The top's first ECO stopped in the timer (an index out of range in its
+# edge table, signal 6) at the first hold search after the setup swaps,
+# on stale parasitics; they are read again here.
+annotate
 timing_summary $summary "setup swaps"
 
 # Hold: slow the cells of short paths, where their setup slack allows
@@ -197,8 +233,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     break
   }
   set count 0
-  foreach path_end $holds {
-    foreach inst [path_insts $path_end] {
+  foreach insts [path_groups $holds] {
+    foreach inst $insts {
       # The capture register is the path's last instance: its clock-to-output
       # is not on this path, but its setup time is, on the paths into it.
       if {[inst_setup_slack $inst] < $setup_target + 40.0} {
@@ -232,16 +268,6 @@ puts "eco_vt: [dict size $swapped_sl] cells to SLVT, $undone undone for hold, $s
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# A swap leaves its nets' parasitics stale: the timer read -1551.1 ps after
-# the hold swaps of R71's ECO and +1.4 ps once the same wires were extracted
-# again. The swaps change no wire, so 9_final's extraction is read again
-# before the slew check and after it.
-proc annotate {} {
-  global results
-  foreach scene [sta::scenes] {
-    read_spef -corner $scene $results/9_final.spef
-  }
-}
 annotate
 timing_summary $summary "annotated again"
 
@@ -314,8 +340,8 @@ proc hold_undo {swaps} {
   set undone 0
   set holds [find_timing_paths -path_delay min -slack_max [expr {$hold_target * 1e-12}] \
     -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
-  foreach path_end $holds {
-    foreach inst [path_insts $path_end] {
+  foreach insts [path_groups $holds] {
+    foreach inst $insts {
       if {[dict exists $swaps $inst]} {
         $inst swapMaster [$db findMaster [dict get $swaps $inst]]
         dict unset swaps $inst

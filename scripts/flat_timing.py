@@ -28,9 +28,10 @@ def level_inputs(level, netlist=None, stem=None):
         return os.path.abspath(netlist), None, "given"
     if stem:
         return os.path.abspath(stem + ".v"), os.path.abspath(stem + ".spef"), "routed"
-    # The tile's delivered database is the Makefile's TILE_FINAL: R59's ECO
-    # (12_eco) is not delivered and must not be timed in its place.
-    stage = os.environ.get("TILE_FINAL", "9_final") if level == "bfw_tile" else "9_final"
+    # Each level's delivered database is the Makefile's TILE_FINAL or
+    # TOP_FINAL: R59's ECO (12_eco) is not delivered and must not be timed
+    # in its place.
+    stage = os.environ.get("TILE_FINAL" if level == "bfw_tile" else "TOP_FINAL", "9_final")
     final = os.path.join(folder, f"{stage}.v")
     spef = os.path.join(folder, f"{stage}.spef")
     if os.path.isfile(final):

@@ -12,6 +12,8 @@ JOBS=${JOBS:-8}
 OUT=build/signoff_all
 # The tile's delivered database (the Makefile's TILE_FINAL)
 TILE=${TILE_FINAL:-9_final}
+# The top's delivered database (the Makefile's TOP_FINAL)
+TOP=${TOP_FINAL:-9_final}
 mkdir -p "$OUT"
 SUMMARY=$OUT/verdicts.txt
 : > "$SUMMARY"
@@ -41,18 +43,18 @@ step signoff_bfw_top  signoff run signoff/bfw_top.toml  -j "$JOBS" --out build/s
 step scan_shift_bfw_tile $PYTHON scripts/scan_shift.py bfw_tile
 step scan_shift_bfw_top  $PYTHON scripts/scan_shift.py bfw_top
 step four_state_bfw_tile $PYTHON scripts/four_state.py bfw_tile --netlist build/bfw_tile/$TILE.v
-step four_state_bfw_top  $PYTHON scripts/four_state.py bfw_top --netlist build/bfw_top/9_final.v \
+step four_state_bfw_top  $PYTHON scripts/four_state.py bfw_top --netlist build/bfw_top/$TOP.v \
   --netlist build/bfw_tile/$TILE.v
 
 # Outline, channels, SLVT share and gated flops
 step outline_bfw_tile    $PYTHON scripts/outline.py build/bfw_tile/3_scan.odb --routed build/bfw_tile/$TILE.def
-step outline_bfw_top     $PYTHON scripts/outline.py build/bfw_top/9_final.def --lef build/bfw_tile/bfw_tile.lef
+step outline_bfw_top     $PYTHON scripts/outline.py build/bfw_top/$TOP.def --lef build/bfw_tile/bfw_tile.lef
 step slvt_share_bfw_tile $PYTHON scripts/slvt_share.py build/bfw_tile/$TILE.def
-step slvt_share_bfw_top  $PYTHON scripts/slvt_share.py build/bfw_top/9_final.def --lef build/bfw_tile/bfw_tile.lef
+step slvt_share_bfw_top  $PYTHON scripts/slvt_share.py build/bfw_top/$TOP.def --lef build/bfw_tile/bfw_tile.lef
 step scan_ports_bfw_tile  $PYTHON scripts/scan_ports.py build/bfw_tile/$TILE.v
-step scan_ports_bfw_top   $PYTHON scripts/scan_ports.py build/bfw_top/9_final.v --lef build/bfw_tile/bfw_tile.lef
+step scan_ports_bfw_top   $PYTHON scripts/scan_ports.py build/bfw_top/$TOP.v --lef build/bfw_tile/bfw_tile.lef
 step gated_flops_bfw_tile $PYTHON scripts/gated_flops.py build/bfw_tile/$TILE.v
-step gated_flops_bfw_top  $PYTHON scripts/gated_flops.py build/bfw_top/9_final.v --lef build/bfw_tile/bfw_tile.lef
+step gated_flops_bfw_top  $PYTHON scripts/gated_flops.py build/bfw_top/$TOP.v --lef build/bfw_tile/bfw_tile.lef
 
 # Power, drop and flat timing
 step power_ratio   $PYTHON scripts/power_ratio.py
