@@ -896,6 +896,83 @@ placed cell area over the core.
      - n/a
      - 63,522
      - n/a
+   * - R76
+     - tile
+     - sign-off of the first 12_vt with the slew step (written after extraction)
+     - stopped: routing, DRC and LVS failed on the database without the router's patches (the stage's fault, mended)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fail (patches)
+     - 65,400
+     - n/a
+   * - R77
+     - tile
+     - sign-off of the corrected 12_vt (commit 7c4ff61's stage on R71's rebuild)
+     - SIGNOFF PARTIAL, 25 checks pass, electrical open on one capacitance pin (23.41 fF at SS against 23.04); the slew pin of R73 is gone
+     - +1.4
+     - 0
+     - +1.3 (FF)
+     - 0
+     - pass
+     - 65,400
+     - n/a
+   * - R78
+     - tile
+     - 13_eco (eco_electrical.tcl) on 12_vt
+     - capacitance pin split by a clone, three attempts (DRT-1231 twice), 0 markers; hold -26.6 (FF) on matrix-bank registers clocked about 80 ps late; not delivered
+     - +0.9
+     - 0
+     - -26.6 (FF)
+     - n/a
+     - 0 markers
+     - 65,401
+     - n/a
+   * - R79
+     - top
+     - this session's flow, R71's tile views, synthesis to 9_final
+     - global route as R75; detailed route 59 min at 12 threads, 0 markers; extracted -93.5 (sample-bus inputs into the strips)
+     - -93.5
+     - -26.70
+     - +27.7 (SS), -42.3 (FF, raw reset target)
+     - 0
+     - 0 markers
+     - 63,522
+     - n/a
+   * - R80
+     - top
+     - 12_vt on R79
+     - Vt ECO: 2,536 cells to SLVT, 33 slowed for hold, 100 swapped for slew; two tries stopped in the timer first (mended)
+     - -27.6
+     - -1.68
+     - +17.5 (SS), -38.7 (FF, raw reset target)
+     - n/a
+     - not run
+     - 63,522 (SLVT 7.4%)
+     - n/a
+   * - R81
+     - tile
+     - sign-off with --record on 12_vt rebuilt by the final stage script (commit 05ef02b)
+     - SIGNOFF PARTIAL, 24 checks pass, electrical open on the one capacitance pin; runs/signoff.csv written
+     - +1.4
+     - 0
+     - +1.3 (FF)
+     - n/a
+     - pass
+     - 65,400
+     - n/a
+   * - R82
+     - top
+     - sign-off of R80 without DRC (commit 05ef02b)
+     - setup -10.6 (3 endpoints, the raw reset rst_n into the core reset synchronizer), hold met at every corner, 31 slew pins (SS); the other checks as in electrical_and_top_route.rst
+     - -10.6
+     - -0.011
+     - +0.1 (FF)
+     - n/a
+     - not run
+     - 63,522
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and
@@ -918,4 +995,6 @@ sign-off runs, R59 to R66), and ``closure_classes.rst`` (R67 to R70, with
 ``rc_correlation.rst``, ``stage_equiv.rst``, ``make_keys.rst`` and
 ``ci_timing.rst``). The hand-off views of both levels and their check against
 the GDS are recorded in ``handoff.rst``, and R71 to R75, the tile's Vt ECO
-and its sign-off, in ``tile_vt_eco.rst``.
+and its sign-off, in ``tile_vt_eco.rst``, and R76 to R82 (the slew step of the
+Vt ECO, the tile's capacitance ECO, the top routed again and its Vt ECO) in
+``electrical_and_top_route.rst``.

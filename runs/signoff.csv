@@ -9,7 +9,7 @@ bfw_tile,excepted_endpoints,8
 bfw_tile,exceptions,5
 bfw_tile,hold_slack_ns,0.001331
 bfw_tile,period_ns,0.909
-bfw_tile,power_mw,30.0199
+bfw_tile,power_mw,30.02
 bfw_tile,rotator_cycles,2249
 bfw_tile,setup_slack_ns,0.001388
 bfw_tile,synth_cells,60232

@@ -17,8 +17,8 @@ vectoring CORDIC and link logic along the west interface edge, the matrix and
 vector banks, the rotator and the sample-bus feedthrough at the east edge.
 The top's placement R69, with the link stages in the spine beside their tile
 rows (accumulator in red, the Gram-Schmidt unit in blue, the dispatcher in
-orange), is in `runs/bfw_top_place.png`, and the routed top R61 in
-`runs/bfw_top_route.png`.
+orange), is in `runs/bfw_top_place.png`, and the routed top R79 with its Vt
+ECO (R80, the RTL with the link stages) in `runs/bfw_top_route.png`.
 
 ## Status
 
@@ -30,25 +30,29 @@ a link stage for each tile row, whose reason is the top's setup miss on the
 spine's link wires (R64, R67; design review, row L1). The hand-off grows from
 4 to 6 cycles and the engine interval stays 282 cycles in the bench.
 
-The routed top R66 (the RTL before the link stages, on the routed tile R32)
-has its first full sign-off run, R67 (DRC in a run of its own): DRC,
-equivalence, rtl, the gate-level benches, power, IR, LVS, crossings, the grid, placement and the corners pass, and setup
-(-76.2 ps on the link wires), hold (-8.7 ps at FF), port skew (99.9 ps) and
-slew (94 pins) stay open. The link stages place at -4.8 ps and reach global
-route with no overflow and no link path failing (R69, on R32's tile views),
-but have no routed layout yet.
+The tile, rebuilt from synthesis on a new machine (figures equal to R71's),
+signs off with every check passing but one: a capacitance pin of the matrix
+bank (u_mbank.cell_10865/Y, 23.41 fF at SS against 23.04 fF), so it is SIGNOFF
+PARTIAL, not signed off (R77; R81 records it). Its delivered database is the
+Vt ECO `12_vt` (`flow/eco_vt.tcl`): 509 cells to SLVT for setup, 2 to RVT for
+hold and 3 drivers to SLVT for slew, no wire touched, setup +1.4 ps, hold
++1.3 ps at FF. A routed split of the capacitance net (stage `13_eco`, R78)
+mended the pin but cost 26.6 ps of hold at FF and is not delivered.
 
-The routed tile R71, with the specification's port budgets and its clock
-branches at the register mean, signs off at -38.3 ps of setup and -7.4 ps of
-hold (R72). A Vt ECO on the routed database (`flow/eco_vt.tcl`, stage
-`12_vt`) swaps 511 cells between flavours and touches no wire. Its sign-off
-run R73 passes setup (+1.4 ps), hold (+1.3 ps at FF), clocks, sdc, DRC, LVS,
-IR, equivalence and the gate-level bench. One slew pin and one capacitance
-pin stay open (electrical), so the tile is SIGNOFF OPEN, not signed off. The
-top reaches global route on the new tile's views with no overflow at
--61.8 ps (R75) and is not yet routed. Every open item is listed in
-`signoff/pending`, and `runs/tile_vt_eco.rst` and `runs/closure_classes.rst`
-give the runs.
+The top with the link stages is routed for the first time (R79: 0 markers,
+-93.5 ps on its own extraction, in the sample-bus strips), and its Vt ECO
+(R80, `12_vt`, now the delivered top) reads -27.6 ps. Its first sign-off run,
+R82 (DRC not run), reads setup -10.6 ps on three endpoints (the raw reset
+into the core reset synchronizer), hold met at every corner and 31 slew pins
+over; its clocks, routing, IR and sdc checks had not finished when this was
+written. The top's clock tree is still the
+patched one: on the worst path of R79, a west strip register is clocked
+186 ps ahead of the input ports' reference arrival, and hold repair had
+filled that input with delay cells. The last full
+sign-off of a top, R67 on R66 (the RTL before the link stages), passed DRC,
+LVS, equivalence and IR. Every open item is listed in `signoff/pending`, and
+`runs/electrical_and_top_route.rst`, `runs/tile_vt_eco.rst` and
+`runs/closure_classes.rst` give the runs.
 
 The table compares the targets of the specification with the measured results.
 Each figure names its run (records in `runs/`, table in `runs/runs.rst`) or the
@@ -58,11 +62,11 @@ commit and command that gave it.
 |---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, placed tile | WNS >= -45 ps at placement | -12.5 ps | R13, commit b1726c3 | met |
 | Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -4.8 ps with the link stages of commit c92603e (R69, routed tile R32's views); before them R63 -13.1 ps (22 endpoints, accumulator and Gram-Schmidt), R58 -9.5 ps, R45 -97.7 ps, R53 -149.2 ps, R57 -97.4 ps | R69, `runs/closure_classes.rst`; R63, commit 5719bb6; `runs/top_placement_relays.rst` | met |
-| `signoff run` of the routed tile, all checks | SIGNOFF PASS | R73 on the Vt ECO of R71: SIGNOFF OPEN, every check passes but electrical (1 slew pin, 1 capacitance pin), which is pending; coverage and mutants not rerun (RTL unchanged); R72 on R71 before the ECO: SIGNOFF FAIL (slack, electrical, a stale clocks row, the old input bar) | R73, R74 (`--record`), `runs/tile_vt_eco.rst` | open |
+| `signoff run` of the routed tile, all checks | SIGNOFF PASS | R81 on the Vt ECO of R71's rebuild: SIGNOFF PARTIAL, 24 checks pass, electrical open on one capacitance pin, which is pending; coverage and mutants not rerun (RTL unchanged); R73: the same with one slew pin more | R81 (`--record`), R77, `runs/electrical_and_top_route.rst` | open |
 | Setup, routed tile, sign-off | WNS >= 0 | +1.4 ps (SS, func; the scheduler into the rotator); R72 before the ECO: -38.3 ps, 78 endpoints; R70 on R68: -149.5 ps | R73 on commit 11d2166 | met |
-| Tile ECO on the routed database | WNS >= 0, hold >= 0 | R73: Vt swaps only (509 to SLVT, 2 to RVT), no wire touched, own extraction +1.4 ps / +2.7 ps (FF); the routed ECOs R43 to R59 rerouted the clock or left 46 DRC errors | R73, `runs/tile_vt_eco.rst`; `runs/top_placement_relays.rst` | met |
+| Tile ECO on the routed database | WNS >= 0, hold >= 0 | Vt swaps only (509 to SLVT, 2 to RVT, 3 drivers to SLVT for slew), no wire touched, own extraction +1.4 ps / +2.7 ps (FF); the routed split of the capacitance net (`13_eco`, R78) +0.9 ps / -26.6 ps (FF), not delivered | R81, R78, `runs/electrical_and_top_route.rst` | met (12_vt) |
 | Hold, routed tile, sign-off | WNS >= 0 | +1.3 ps (FF, sbus_in_data[162]); R72: -7.4 ps, 1 endpoint | R73 on commit 11d2166 | met |
-| Slew and capacitance, routed tile | within Liberty's limits | 1 pin over 0.32 ns at SS (0.329 ns, u_sbus.cell_658/D) and 1 output at 23.41 fF against 23.04 fF (an AOI21x1 in the matrix bank); R70 on R68: 42 pins; R65 on R32: 361 | R73 | open |
+| Slew and capacitance, routed tile | within Liberty's limits | no slew pin over; 1 output at 23.41 fF (SS) against 23.04 fF (an AOI21x1 in the matrix bank, 21.3 fF of wire); R73: 1 slew pin more; R65 on R32: 361 | R81 | open |
 | Clock slew and port skew, routed tile | <= 60 ps at TT, <= 45.45 ps | 57.4 ps, 21.8 ps (SS); R70 on R68: 63.3 ps, 62.3 ps | R72, R73 | met |
 | Tile DRC, LVS, equivalence, gate-level bench | pass | pass | R73 on `12_vt`; R70 on R68 | met |
 | Tile power at the workload | measured | 30.02 mW (R72 before the ECO: 29.98 mW) | R73 sign-off | recorded |
@@ -72,14 +76,14 @@ commit and command that gave it.
 | Top clock tree, after hold repair | no negative slack | R69 (link stages): setup -34.1 ps (SS, west strip), hold +19.7 ps (SS) / -43.4 ps (FF, the flow's own hold target on the raw reset); R66 (gated groups kept under their gates): -1.1 ps, +12.8 ps / -43.3 ps | R69, R66, `runs/closure_classes.rst`, `runs/top_placement_relays.rst` | open |
 | Top register clock arrival, SS / FF | measured | 730.3 to 936.8 ps (mean 774.9) / 441.9 to 594.6 ps (mean 473.6) | R61, `6_cts_clock.txt` | recorded |
 | Top clock tree with the slew split and port balancing | no negative slack | R61: 39 clock nets split (88 buffers), 11 SRAM gates resized, 8 more nets split on the global routes; the 46 port register groups that needed it balanced to within -23.9 to +30.0 ps of the mean on placement parasitics | R61, `6_cts_clock_slew.txt`, `6_cts_port_branches.txt` | recorded |
-| Top port registers within 5% of the period of the mean | <= 45.45 ps at every corner | 99.9 ps at SS (452 of 1,405 over, worst u_accum.cell_12667), 86.4 ps at TT, 78.2 ps at FF; R50 on R47: 281.5 ps | R67 sign-off on R66 | open |
+| Top port registers within 5% of the period of the mean | <= 45.45 ps at every corner | not judged on R80 (R82 landed before its clocks check); R67 on R66: 99.9 ps at SS (452 of 1,405 over), 86.4 ps at TT, 78.2 ps at FF | R67 sign-off on R66 | open |
 | Top clock-pin slew | <= 60 ps at TT | 53.1 ps; R50 on R47: 240.7 ps | R67 sign-off on R66 | met |
-| Top global route with the rebuilt tree | no overflow | R75 on R71's views: 0, -172.7 ps before repair and -61.8 ps after (accumulator, strips), hold -41.3 ps (FF, raw reset target); R69 on R32's views: 0, -99.2 ps after repair; R66: 0, -7.6 ps with the kit's values | R75, `runs/tile_vt_eco.rst`; R69, `runs/closure_classes.rst` | met (overflow) |
-| Top routed, extracted | WNS >= 0 | R66: setup -76.2 ps (SS, the dispatcher's link registers into the south tiles), hold -46.3 ps (SS, the raw reset's own target); R61 -72.9 ps; R47 -85.2 ps | R66, `9_final_summary.txt`, `runs/closure_classes.rst` | open |
-| Top DRC after detailed route | no markers | 0 | R66, `8_drt_summary.txt` (R61, R47: 0) | met (router) |
-| `signoff run` of the top, all checks | SIGNOFF PASS | R67 on the routed R66 (no coverage or mutants; DRC in its own run): 16 passed (bench, crossings, LVS, grid, placement, corners, macros, sdc among them); equiv, rtl, gatesim, power and ir pass but failed on their stale pending rows (removed); slack, clocks, electrical and levels open; record fails against R50's figures | R67, `runs/closure_classes.rst` | open |
+| Top global route with the rebuilt tree | no overflow | R79 and R75 on R71's views: 0, -172.7 ps before repair and -61.8 ps after (accumulator, strips), hold -41.3 ps (FF, raw reset target); R69 on R32's views: 0, -99.2 ps after repair | R79, R75, `runs/tile_vt_eco.rst` | met (overflow) |
+| Top routed, extracted | WNS >= 0 | R80 (R79 with its Vt ECO): -27.6 ps (the west strip's sample-bus inputs), hold -38.7 ps (FF, the flow's own raw reset target); R79 before the ECO: -93.5 ps; R66 (RTL before the link stages): -76.2 ps | R79, R80, `12_vt_summary.txt`, `runs/electrical_and_top_route.rst` | open |
+| Top DRC after detailed route | no markers | 0 (R79, 774,629 vias; R66, R61, R47: 0) | R79, `8_drt_summary.txt` | met (router) |
+| `signoff run` of the top, all checks | SIGNOFF PASS | R82 on R80 (no DRC, coverage or mutants): setup -10.6 ps on 3 endpoints (the raw reset into the core synchronizer), hold met at every corner, 31 slew pins; 16 checks passed when landed (equiv, LVS, gatesim, crossings, power among them), clocks, routing, IR, sdc and levels not finished; R67 on R66: SIGNOFF FAIL | R82, `runs/electrical_and_top_route.rst` | open |
 | Top static drop at its workload power | <= 2.0% (its share) | 1.030% (VDD), 0.894% (VSS) at 263.5 mW (TT workload, estimate for the SRAMs) | R67 sign-off on R66 | met |
-| Top DRC and LVS, sign-off | pass | pass: DRC on R66 (429 of 2,145 windows, 10,764 s; markers only in rules that stock blocks break too), LVS (R67 on R66) | R67, `runs/closure_classes.rst`, section 11 | met |
+| Top DRC and LVS, sign-off | pass | LVS passes on R80 (R82); DRC not run on R80; R67 on R66 (RTL before the link stages): DRC pass (429 of 2,145 windows, 10,764 s) | R82; R67, `runs/closure_classes.rst` | open (DRC) |
 | Flat timing across both levels | no negative slack | func setup -107.5 ps (SS, the dispatcher into u_tile_e0's link receivers; the top's own sign-off reads -76.2 ps there), func hold -52.4 ps (FF, the top's input ports into the strip and accumulator registers), shift hold -9.0 ps (FF, 8 endpoints), shift setup met; R47 with R32: -131.8, -98.6, -142.2 ps | `scripts/flat_timing.py --tile-stem` on R66 and R32 (3,824 s) | open |
 | Decomposition cycles x rotators (tile) | <= 8,800 | 2,249 x 1 | tile bench `workload` | met on RTL |
 | Matrix interval x rotators (engine) | <= 1,100 | 282 x 1 | top bench `workload` | met on RTL |
@@ -88,7 +92,7 @@ commit and command that gave it.
 | Tile aspect | about 1.2 | 1.181 (124.416 x 146.880 um) | R13 | met |
 | Channels between tiles | <= 10 um | 9.984 um | R47 routed, `scripts/outline.py` | met |
 | Control outputs known after reset, four-state simulation | none unknown | 0 of 1,000 samples unknown, top with the routed netlists | R47 and R32, `scripts/four_state.py` | met |
-| SLVT share, tile / top | <= 28% | 2.03% / 3.16%, both routed | R32 / R47, `scripts/slvt_share.py` | met |
+| SLVT share, tile / top | <= 28% | 4.2% / 7.4% after the Vt ECOs (R81 / R80); 2.03% / 3.16% before (R32 / R47) | `12_vt_summary.txt`, `scripts/slvt_share.py` on R32 and R47 | met |
 | Flops behind clock gates, tile / top | >= 92% | 97.71% / 92.88% (with the link stages; 92.61% before) | R32 routed / R69 placed, `scripts/gated_flops.py` | met |
 | Scan chains, at most 2,500 flops | every flop | tile 8 chains, 9,786 flops; top 6 chains, 8,580 flops, and the 64 tile chains through the tile pins | R32 and R47 routed netlists, `scripts/scan_shift.py` PASS | met |
 | Scan ports reach only the chains (the basis of the func scan-port exception) | pass | tile 8 in and 8 out, top 70 and 70 | R32 and R47 netlists, `scripts/scan_ports.py` | met |
@@ -121,7 +125,7 @@ docutils, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `.ci/run` | The test command: installs the packages, then runs `make ci` |
 | `make ci` | Model checks, documents, `signoff --only lock,design,bench,mutants,coverage` at both levels, the tile through placement, the floorplan check, `signoff --early` at both levels, the link bench (`scripts/link_bench.sh`, the top bench with probes at the tiles' link pins) on the RTL and on a faulty stage, and every own check on its bad input. The groups run side by side within 15 cores, each with its log in `build/ci_logs/` (883 s in all on the CI machine for commit 6bc08fe, which failed on the bench's binds into the design; `runs/ci_timing.rst`) |
-| `make place-bfw_tile` | One level to one stage (`synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `drt`, `final`, `gds`, `eco`, and `vt` for the tile's Vt ECO, its delivered database) |
+| `make place-bfw_tile` | One level to one stage (`synth`, `floorplan`, `scan`, `pdn`, `place`, `cts`, `grt`, `drt`, `final`, `gds`, `eco`, and `vt` for the Vt ECO, each level's delivered database; `electrical` for the tile's capacitance ECO `13_eco`, not delivered) |
 | `make abstract-bfw_tile` | The tile's LEF and Liberty views, one session a corner, from the routed tile (`TILE_VIEW_STAGE=5_place` or `6_cts` for earlier views) |
 | `make ir-bfw_tile`, `make ir-bfw_top` | Static drop of a level at full load and at 1.25 times full load |
 | `make handoff` | The hand-off views of both levels in `build/handoff/LEVEL/`, from the routed databases that `make flow` builds: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, the SDC of each mode, and a manifest with each file's sha256 and commit (`make handoff-bfw_tile` for one level; `runs/handoff.rst`) |
