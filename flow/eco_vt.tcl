@@ -21,6 +21,20 @@ source [file dirname [info script]]/common.tcl
 
 read_checkpoint 9_final
 set ::clock_tree_built 1
+# The flow holds each raw reset's path to reset_hold_delay (common.tcl),
+# which stands for the shift-mode hold of the raw resets that the flow does
+# not time. On the routed top R80 that bound (220 ps) left 285 ps of HB4
+# delay cells on rst_n: the flow read that path at about 181 ps at FF
+# (-38.7 ps against the bound), sign-off R82 read its shift hold at +104.2
+# ps (FF, the least of the three corners), so about 77 ps of the flow's
+# measure meets the shift hold, and func setup read -10.6 ps (SS, under the
+# 909 ps bound). The ECO holds the resets to 120 ps (vt_reset_hold_delay),
+# which keeps about 43 ps over that, so that setup swaps may speed those
+# cells while a hold guard remains.
+if {[info exists reset_hold_delay]} {
+  set reset_hold_delay [expr {[info exists vt_reset_hold_delay] ? $vt_reset_hold_delay : min($reset_hold_delay, 120)}]
+  puts "eco_vt: raw reset hold bound $reset_hold_delay ps"
+}
 read_constraints
 foreach scene [sta::scenes] {
   read_spef -corner $scene $results/9_final.spef
@@ -164,12 +178,20 @@ proc worst {kind} {
   return $worst
 }
 
-# Output pin's setup slack of an instance, in ps
+# Worst setup slack over every pin of an instance, in ps. A slower flavour
+# delays the paths through its outputs and, for a register, also lengthens
+# its setup time on the paths into its inputs: R80's hold pass read only the
+# output pins and slowed the capture register of the raw reset
+# (u_rst.u_core_sync.cell_7 to RVT, 28.6 ps of setup time), which sign-off
+# R82 then read at -10.6 ps.
 proc inst_setup_slack {inst} {
   set slack 1e30
   set cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
-  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-    set slack [expr {min($slack, 1e12 * [get_property $pin slack_max])}]
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    set value [get_property $pin slack_max]
+    if {$value ne "" && $value ne "INF" && abs($value) < 1.0} {
+      set slack [expr {min($slack, 1e12 * $value)}]
+    }
   }
   return $slack
 }
@@ -236,7 +258,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   foreach insts [path_groups $holds] {
     foreach inst $insts {
       # The capture register is the path's last instance: its clock-to-output
-      # is not on this path, but its setup time is, on the paths into it.
+      # is not on this path, but its setup time is on the paths into it,
+      # which inst_setup_slack reads on its inputs.
       if {[inst_setup_slack $inst] < $setup_target + 40.0} {
         continue
       }

@@ -76,14 +76,14 @@ commit and command that gave it.
 | Top clock tree, after hold repair | no negative slack | R69 (link stages): setup -34.1 ps (SS, west strip), hold +19.7 ps (SS) / -43.4 ps (FF, the flow's own hold target on the raw reset); R66 (gated groups kept under their gates): -1.1 ps, +12.8 ps / -43.3 ps | R69, R66, `runs/closure_classes.rst`, `runs/top_placement_relays.rst` | open |
 | Top register clock arrival, SS / FF | measured | 730.3 to 936.8 ps (mean 774.9) / 441.9 to 594.6 ps (mean 473.6) | R61, `6_cts_clock.txt` | recorded |
 | Top clock tree with the slew split and port balancing | no negative slack | R61: 39 clock nets split (88 buffers), 11 SRAM gates resized, 8 more nets split on the global routes; the 46 port register groups that needed it balanced to within -23.9 to +30.0 ps of the mean on placement parasitics | R61, `6_cts_clock_slew.txt`, `6_cts_port_branches.txt` | recorded |
-| Top port registers within 5% of the period of the mean | <= 45.45 ps at every corner | not judged on R80 (R82 landed before its clocks check); R67 on R66: 99.9 ps at SS (452 of 1,405 over), 86.4 ps at TT, 78.2 ps at FF | R67 sign-off on R66 | open |
+| Top port registers within 5% of the period of the mean | <= 45.45 ps at every corner | 89.9 ps at SS (517 of 1,405 over, 513 of them in the sample-bus strips), 73.2 ps at TT (3 over), 65.9 ps at FF (2 over); R67 on R66: 99.9 / 86.4 / 78.2 ps | R86 on R84, `runs/top_signoff_and_cap_eco.rst` | open |
 | Top clock-pin slew | <= 60 ps at TT | 53.1 ps; R50 on R47: 240.7 ps | R67 sign-off on R66 | met |
 | Top global route with the rebuilt tree | no overflow | R79 and R75 on R71's views: 0, -172.7 ps before repair and -61.8 ps after (accumulator, strips), hold -41.3 ps (FF, raw reset target); R69 on R32's views: 0, -99.2 ps after repair | R79, R75, `runs/tile_vt_eco.rst` | met (overflow) |
-| Top routed, extracted | WNS >= 0 | R80 (R79 with its Vt ECO): -27.6 ps (the west strip's sample-bus inputs), hold -38.7 ps (FF, the flow's own raw reset target); R79 before the ECO: -93.5 ps; R66 (RTL before the link stages): -76.2 ps | R79, R80, `12_vt_summary.txt`, `runs/electrical_and_top_route.rst` | open |
+| Top routed, extracted | WNS >= 0 | R84 (R79 with its Vt ECO, the stage mended): -27.6 ps (the west strip's sample-bus inputs, which sign-off reads at -0.5 ps), hold +0.1 ps (FF); R80: -27.6 / -38.7 ps (FF, the flow's own raw reset target); R79 before the ECO: -93.5 ps | R84, `12_vt_summary.txt`, `runs/top_signoff_and_cap_eco.rst` | open |
 | Top DRC after detailed route | no markers | 0 (R79, 774,629 vias; R66, R61, R47: 0) | R79, `8_drt_summary.txt` | met (router) |
-| `signoff run` of the top, all checks | SIGNOFF PASS | R82 on R80 (no DRC, coverage or mutants): setup -10.6 ps on 3 endpoints (the raw reset into the core synchronizer), hold met at every corner, 31 slew pins; 16 checks passed when landed (equiv, LVS, gatesim, crossings, power among them), clocks, routing, IR, sdc and levels not finished; R67 on R66: SIGNOFF FAIL | R82, `runs/electrical_and_top_route.rst` | open |
-| Top static drop at its workload power | <= 2.0% (its share) | 1.030% (VDD), 0.894% (VSS) at 263.5 mW (TT workload, estimate for the SRAMs) | R67 sign-off on R66 | met |
-| Top DRC and LVS, sign-off | pass | LVS passes on R80 (R82); DRC not run on R80; R67 on R66 (RTL before the link stages): DRC pass (429 of 2,145 windows, 10,764 s) | R82; R67, `runs/closure_classes.rst` | open (DRC) |
+| `signoff run` of the top, all checks | SIGNOFF PASS | R86 on R84 (every check but DRC, coverage and mutants) with R87 (DRC): SIGNOFF PARTIAL; setup -0.5 ps on 2 endpoints (sample-bus inputs into the west strip), hold met at every corner (+0.1 ps at FF), the raw reset met (+8.0 ps), port skew 89.9 ps, 31 slew pins, levels open (the tile's GDS of this session not yet judged by a run of its own when R86 ran); DRC, LVS, equivalence, routing, IR, power, crossings, sdc and the rest pass; R82: setup -10.6 ps | R86, R87, `runs/top_signoff_and_cap_eco.rst` | open |
+| Top static drop at its workload power | <= 2.0% (its share) | 0.659% (VDD), 0.588% (VSS) at the 23.78 mW that R86 counts for the top's own cells and SRAMs (TT workload); R67 on R66 read 1.030% and 0.894% at 263.5 mW, and the tiles' power, which that figure appears to include, is not counted in R86: the difference was not traced | R86; R67 | met (R86), open (tile power) |
+| Top DRC and LVS, sign-off | pass | DRC passes on R84 (R87, 429 of 2,145 windows, 6,172 s), the first on a routed top of the current RTL; LVS passes (R86) | R87, R86 | met |
 | Flat timing across both levels | no negative slack | func setup -107.5 ps (SS, the dispatcher into u_tile_e0's link receivers; the top's own sign-off reads -76.2 ps there), func hold -52.4 ps (FF, the top's input ports into the strip and accumulator registers), shift hold -9.0 ps (FF, 8 endpoints), shift setup met; R47 with R32: -131.8, -98.6, -142.2 ps | `scripts/flat_timing.py --tile-stem` on R66 and R32 (3,824 s) | open |
 | Decomposition cycles x rotators (tile) | <= 8,800 | 2,249 x 1 | tile bench `workload` | met on RTL |
 | Matrix interval x rotators (engine) | <= 1,100 | 282 x 1 | top bench `workload` | met on RTL |
