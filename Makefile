@@ -393,22 +393,24 @@ $(call at_levels,12_vt.gds): $(BUILD)/%/12_vt.gds: $(BUILD)/%/12_vt.gds.key | $(
 	mv $@.tmp $@
 
 # The tile's capacitance ECO splits the nets of outputs near their limit
-# (a clone of the driver or a buffer) on the Vt ECO's database, and routes
-# those nets again (eco_electrical.tcl).
-$(call at_levels,13_eco.odb.key): $(BUILD)/%/13_eco.odb.key: $(BUILD)/%/12_vt.odb.key flow/eco_electrical.tcl $$(STAGE_FILES) FORCE
+# (a clone of the driver or a buffer) on the Vt ECO's database and gives
+# them new global routes (eco_electrical.tcl, 13_eco_repair); the detailed
+# route holds the clock tree's wires as special wiring and retries past
+# DRT-1231 (eco_route.tcl and eco_scratch.tcl, as for 12_eco).
+$(call at_levels,13_eco_repair.odb.key): $(BUILD)/%/13_eco_repair.odb.key: $(BUILD)/%/12_vt.odb.key flow/eco_electrical.tcl flow/cap_limits.tcl $$(STAGE_FILES) FORCE
 	$(call key,threads $(ECO_THREADS))
 
-$(call at_levels,13_eco.odb): $(BUILD)/%/13_eco.odb: $(BUILD)/%/13_eco.odb.key | $(BUILD)/%/12_vt.odb
-	rm -f $(BUILD)/$*/13_eco_release.txt
-	for attempt in 1 2 3 4 5; do \
-	  log=$(BUILD)/$*/logs/13_eco_$$attempt.log; \
-	  if $(RUN) $(TWO_CORNERS) THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS) \
-	       flow/eco_electrical.tcl > $$log 2>&1; then cp $$log $(BUILD)/$*/logs/13_eco.log; exit 0; fi; \
-	  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log); \
-	  [ -n "$$pins" ] || { tail -20 $$log; exit 1; }; \
-	  echo "$$pins" >> $(BUILD)/$*/13_eco_release.txt; \
-	  echo "13_eco: attempt $$attempt stopped on DRT-1231 at" $$pins; \
-	done; exit 1
+$(call at_levels,13_eco_repair.odb): $(BUILD)/%/13_eco_repair.odb: $(BUILD)/%/13_eco_repair.odb.key | $(BUILD)/%/12_vt.odb
+	$(RUN) $(TWO_CORNERS) THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS) \
+	  flow/eco_electrical.tcl > $(BUILD)/$*/logs/13_eco_repair.log 2>&1 || (tail -20 $(BUILD)/$*/logs/13_eco_repair.log; exit 1)
+	@cat $(BUILD)/$*/13_eco_electrical.txt
+
+$(call at_levels,13_eco.odb.key): $(BUILD)/%/13_eco.odb.key: $(BUILD)/%/13_eco_repair.odb.key flow/eco_route.tcl flow/eco_scratch.tcl flow/clock_def.py flow/cap_limits.tcl $$(STAGE_FILES) FORCE
+	$(call key,threads $(ECO_THREADS))
+
+$(call at_levels,13_eco.odb): $(BUILD)/%/13_eco.odb: $(BUILD)/%/13_eco.odb.key | $(BUILD)/%/13_eco_repair.odb
+	$(RUN) $(TWO_CORNERS) THREADS=$(ECO_THREADS) ECO_STAGE=13_eco ECO_ROUTED_DEF=12_vt.def ECO_HOLD_ALL=1 \
+	  openroad -exit -no_init -threads $(ECO_THREADS) flow/eco_route.tcl > $(BUILD)/$*/logs/13_eco.log 2>&1 || (tail -20 $(BUILD)/$*/logs/13_eco.log; exit 1)
 	@cat $(BUILD)/$*/13_eco_electrical.txt $(BUILD)/$*/13_eco_summary.txt
 
 $(call at_levels,13_eco.def): $(BUILD)/%/13_eco.def: $(BUILD)/%/13_eco.odb ;
@@ -563,7 +565,7 @@ signoff:
 # since no stage of it will run again until an input changes.
 STAGE_OUTPUTS := 1_synth.v 2_floorplan.odb 3_scan.odb 4_pdn.odb 5_place.odb 6_cts.odb 7_grt.odb \
                  8_drt.odb 9_final.odb 9_final.gds 11_ir_summary.txt 11_ir_x125_summary.txt \
-                 12_eco_repair.odb 12_eco.odb 12_eco.gds 12_vt.odb 12_vt.gds 13_eco.odb 13_eco.gds
+                 12_eco_repair.odb 12_eco.odb 12_eco.gds 12_vt.odb 12_vt.gds 13_eco_repair.odb 13_eco.odb 13_eco.gds
 KEYS          := $(BUILD)/flow/lib/asap7_LVT_SS.lib.key \
                  $(foreach level,$(LEVELS),$(foreach output,$(STAGE_OUTPUTS),$(BUILD)/$(level)/$(output).key)) \
                  $(TILE_VIEWS:=.key) $(TILE_FINAL_VIEWS:=.key) $(EQUIV_RESULTS:=.key)

@@ -193,8 +193,9 @@ def connections(header):
     return frozenset(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", header))
 
 
-def routed_clocks(path):
-    """Routed clock nets of the routed database's DEF, by name."""
+def routed_clocks(path, every=False):
+    """Routed clock nets (every routed net with every) of the routed
+    database's DEF, by name."""
     if not path:
         return {}
     lines = read_lines(path)
@@ -202,9 +203,41 @@ def routed_clocks(path):
     found = {}
     for name, text in statements(lines[begin + 1:end]):
         header, wiring = split_wiring(text)
-        if "+ USE CLOCK" in header and wiring is not None:
+        if (every or "+ USE CLOCK" in header) and wiring is not None:
             found[name] = (connections(header), wiring)
     return found
+
+
+def read_boxes(path):
+    """Boxes (DEF units) over which no held wire may stay, one per line."""
+    boxes = []
+    if path:
+        with open(path) as handle:
+            for line in handle:
+                if line.strip():
+                    boxes.append(tuple(int(value) for value in line.split()))
+    return boxes
+
+
+def crosses(wiring, boxes):
+    """Whether a path of the wiring on the pin layers (M1 to M3) meets one
+    of the boxes; wires above them leave the cells' pins free."""
+    for chunk in wiring.split(" NEW "):
+        if chunk.split()[:1] not in (["M1"], ["M2"], ["M3"]):
+            continue
+        points = [tuple(int(v) if v != "*" else None for v in match[:2])
+                  for match in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", chunk)]
+        previous = None
+        for x, y in points:
+            x = previous[0] if x is None and previous else x
+            y = previous[1] if y is None and previous else y
+            start = previous or (x, y)
+            for x0, y0, x1, y1 in boxes:
+                if (min(start[0], x) <= x1 and max(start[0], x) >= x0 and
+                        min(start[1], y) <= y1 and max(start[1], y) >= y0):
+                    return True
+            previous = (x, y)
+    return False
 
 
 def hold(args):
@@ -213,12 +246,16 @@ def hold(args):
     widths = layer_widths(args.lef, units)
     rules = rule_widths(lines)
     released = read_names(args.release)
+    boxes = read_boxes(args.boxes)
+    crossing = 0
 
     # A clock net can lose its wires in the repair although none of its pins
     # changed (clknet_0_core_clk_regs in run R49, which the router then
     # rerouted at twice its capacitance). Such a net takes the routed
     # database's wiring again, when its connections are the same.
-    routed = routed_clocks(args.routed)
+    # With --all every routed net is held, not only the clock nets, so that
+    # the router routes only the nets whose wires the ECO destroyed.
+    routed = routed_clocks(args.routed, args.all)
     recovered = 0
 
     special_begin, special_end = section(lines, "SPECIALNETS")
@@ -230,13 +267,22 @@ def hold(args):
     originals = []
     for name, text in statements(lines[nets_begin + 1:nets_end]):
         header, wiring = split_wiring(text)
-        if ("+ USE CLOCK" in header and wiring is None and name not in released and name in routed
+        kept = args.all or "+ USE CLOCK" in header
+        if (kept and wiring is None and name not in released and name in routed
                 and routed[name][0] == connections(header)):
             wiring = routed[name][1]
             text = header + "\n      + ROUTED" + wiring + " ;\n"
             recovered += 1
         originals.append(text)
-        if "+ USE CLOCK" in header and wiring is not None and name not in released:
+        # A held wire over a new cell would block its pins: R88's only
+        # marker was a short at the capacitance ECO's clone against a held
+        # net that had run over its site.
+        # Clock nets stay held, as the tree's timing is the point of holding.
+        if (kept and wiring is not None and name not in released and boxes
+                and "+ USE CLOCK" not in header and crosses(wiring, boxes)):
+            released.add(name)
+            crossing += 1
+        if kept and wiring is not None and name not in released:
             held.append((name, special_net(header, wiring, widths, rules)))
         elif name in released:
             regular.append(header + " ;\n")
@@ -277,8 +323,8 @@ def hold(args):
             out.writelines(originals)
             out.writelines(lines[nets_end:])
 
-    print(f"clock_def: {len(held)} clock nets held as special ({recovered} with the routed "
-          f"database's wiring), {len(released)} released")
+    print(f"clock_def: {len(held)} {'' if args.all else 'clock '}nets held as special ({recovered} with the routed "
+          f"database's wiring), {len(released)} released ({crossing} crossing new cells)")
 
 
 def splice(args):
@@ -325,6 +371,9 @@ def main():
     command.add_argument("--held", required=True)
     command.add_argument("--routed")
     command.add_argument("--out-original")
+    command.add_argument("--boxes", help="boxes (DEF units) whose crossing nets are released")
+    command.add_argument("--all", action="store_true",
+                         help="hold every routed net, not only the clock nets")
 
     command = commands.add_parser("splice")
     command.add_argument("--def", dest="def_file", required=True)

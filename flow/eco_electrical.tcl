@@ -12,9 +12,9 @@
 # combinational cell (the clone takes the loads farther from the driver,
 # with no added stage on any path), otherwise a buffer beside the driver
 # takes them. Only the new cells move. The wires of the split net, the new
-# net and the clone's input nets are destroyed and routed again by an
-# incremental global route and the detailed router, and the database is
-# extracted again as final.tcl does.
+# net and the clone's input nets are destroyed and given new global routes
+# here; eco_route.tcl then routes them in detail with the clock tree's wires
+# held, and extracts the database again as final.tcl does.
 
 source [file dirname [info script]]/common.tcl
 
@@ -46,78 +46,8 @@ set slew_margin [expr {[info exists electrical_slew_margin] ? $electrical_slew_m
 # Outputs near their capacitance limit
 # ----------------------------------------------------------------------------
 
-# Each output pin's max_capacitance (fF) from the kit's slow LVT Liberty, by
-# cell stem and pin. The kit gives the three flavours and the slow and fast
-# corners the same limits (AOI21x1: 23.04 fF in each).
-proc read_cap_limits {} {
-  global kit
-  set limits {}
-  foreach file [glob $kit/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*] {
-    if {[string match *.gz $file]} {
-      set channel [open "|gzip -dc $file"]
-    } else {
-      set channel [open $file]
-    }
-    set cell ""
-    set pin ""
-    while {[gets $channel line] >= 0} {
-      if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
-        set cell [regsub {_ASAP7_75t_(L|R|SL)$} $name ""]
-        set pin ""
-      } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
-        set pin $name
-      } elseif {$cell ne "" && $pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([\d.]+)} $line -> value]} {
-        dict set limits $cell/$pin $value
-      }
-    }
-    close $channel
-  }
-  if {[dict size $limits] < 100} {
-    error "eco_electrical: [dict size $limits] capacitance limits read from the kit's Liberty"
-  }
-  return $limits
-}
+source [file dirname [info script]]/cap_limits.tcl
 set cap_limits [read_cap_limits]
-
-# {pin_name limit worst_cap} of each output over cap_share of its limit
-proc cap_candidates {} {
-  global cap_limits cap_share block
-  set found {}
-  set unlisted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock]} {
-        continue
-      }
-      set key "[regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {}]/[[$iterm getMTerm] getName]"
-      if {![dict exists $cap_limits $key]} {
-        incr unlisted
-        continue
-      }
-      set limit [dict get $cap_limits $key]
-      set sta_net [sta::find_net [$net getName]]
-      if {$sta_net eq "NULL" || $sta_net eq ""} {
-        continue
-      }
-      set worst 0.0
-      foreach scene [sta::scenes] {
-        set worst [expr {max($worst, 1e15 * [$sta_net capacitance [sta::find_scene $scene] max])}]
-      }
-      if {$worst > $cap_share * $limit} {
-        lappend found [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $limit $worst]
-      }
-    }
-  }
-  puts "eco_electrical: $unlisted outputs without a limit in the kit's Liberty"
-  return $found
-}
 
 # Pins within slew_margin of the slew limit, as {pin limit slew}
 proc slew_candidates {} {
@@ -319,54 +249,13 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Neighbours' nets are routed again only where a level asks for it
-# (eco_neighbour_release): in the first attempts on R71's 12_vt, the nets of
-# the clone's neighbours within 0.5 um included scan-enable nets, and the
-# router then stopped on DRT-1231 at scan-enable pins 20 to 80 um away
-# (u_mbank.cell_17328/SE, then u_vbank.cell_17086/SE once that net was
-# released too). Pins that the router finds without access in an attempt
-# of this stage (read from its log by the Makefile) are listed in the
-# release file, and their nets are routed again in the next.
-set margin [expr {$dbu / 2}]
-set neighbours 0
-set neighbour_cells [expr {[info exists eco_neighbour_release] && $eco_neighbour_release ? $new_cells : {}}]
-foreach added $neighbour_cells {
-  set box [$added getBBox]
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {$inst eq $added || [$other yMin] != [$box yMin] || [[$inst getMaster] isFiller] ||
-        [$other xMax] + $margin < [$box xMin] || [$other xMin] - $margin > [$box xMax]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} ||
-          [dict exists $rerouted [$net getName]]} {
-        continue
-      }
-      dict set rerouted [$net getName] $net
-      incr neighbours
-    }
-  }
-}
-set released 0
-set release_file $results/${stage}_release.txt
-if {[file exists $release_file]} {
-  set channel [open $release_file]
-  foreach pin [split [string trim [read $channel]] "\n"] {
-    set iterm [$block findITerm $pin]
-    if {$pin eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {![dict exists $rerouted [$net getName]]} {
-      dict set rerouted [$net getName] $net
-      incr released
-    }
-  }
-  close $channel
-}
-puts "eco_electrical: $neighbours neighbour nets and $released released nets routed again"
+# The wires of the split net, the new net and the clone's input nets are
+# destroyed here, and routed by eco_route.tcl with the clock tree's wires
+# held as special wiring. R78 routed them in this session instead, and the
+# router's repair passes rerouted a held-free clock net of the matrix bank
+# (clkbuf_0_u_mbank.g_element[16].element_clk, 18.4 to 31.3 fF, its leaf
+# buffer 30.9 ps later), which took hold at FF to -26.6 ps. A stop on
+# DRT-1231 is handled there (eco_scratch.tcl releases nets near the pin).
 dict for {name net} $rerouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -376,71 +265,28 @@ dict for {name net} $rerouted {
 global_route -end_incremental -verbose
 puts "eco_electrical: [llength $new_cells] cells added, [dict size $rerouted] nets rerouted"
 
-# ----------------------------------------------------------------------------
-# Detailed route and fill
-# ----------------------------------------------------------------------------
-
-# A stop on DRT-1231 names its pins in the log, from which the Makefile
-# lists them in the release file for the next attempt (up to five).
-detailed_route \
-  -output_drc $results/${stage}_drc.rpt \
-  -drc_report_iter_step 8 \
-  -verbose 1
-
-set fillers {}
-foreach cell $fill_cells {
-  foreach vt {L R SL} {
-    lappend fillers [regsub {_L$} $cell _$vt]
-  }
-}
-filler_placement $fillers
-connect_supplies
-check_placement -verbose
-check_supplies
-
-write_checkpoint $stage
-write_def $results/$stage.def
-write_verilog $results/$stage.v
-write_verilog -include_pwr_gnd $results/${stage}_power.v
+set repair_summary $results/${stage}_repair_summary.txt
+file copy -force $summary $repair_summary
+set channel [open $repair_summary a]
+puts $channel [format "%-22s %d" "changed cells" [llength $new_cells]]
+puts $channel [format "%-22s %d" "rerouted nets" [dict size $rerouted]]
+close $channel
 
 # ----------------------------------------------------------------------------
-# Extraction and timing
+# Checkpoint
 # ----------------------------------------------------------------------------
 
-set_parasitics
-foreach {layer resistance} $upper_layer_rc {
-  set_layer_rc -layer $layer -resistance $resistance
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $results/$stage.spef
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $results/$stage.spef
-}
-timing_summary $summary "extracted"
-violations_by_unit $results/${stage}_units.txt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $results/${stage}_setup.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $results/${stage}_hold.txt
-
-set markers 0
-if {[file exists $results/${stage}_drc.rpt]} {
-  set channel [open $results/${stage}_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-}
-set left [cap_candidates]
-set channel [open $log a]
-puts $channel "after the route: [llength $left] outputs over [expr {100 * $cap_share}]% of their limit"
-foreach entry $left {
-  puts $channel "  $entry"
+# The route reads the DEF and the guides (eco_route.tcl). A new checkpoint
+# starts with no released nets. Each new cell's box, 1 um wider on every
+# side, is listed so that the route releases the held nets whose wires run
+# over it (R88 ended with a short at the clone against such a net).
+write_checkpoint ${stage}_repair
+file delete -force $results/${stage}_release.txt
+set channel [open $results/${stage}_boxes.txt w]
+foreach added $new_cells {
+  set box [$added getBBox]
+  puts $channel "[expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]"
 }
 close $channel
-lassign [slvt_share] slvt cells
-set channel [open $summary a]
-puts $channel [format "%-22s %d" "cells added" [llength $new_cells]]
-puts $channel [format "%-22s %d" "nets rerouted" [dict size $rerouted]]
-puts $channel [format "%-22s %d" "released nets" $released]
-puts $channel [format "%-22s %d" "router markers" $markers]
-puts $channel [format "%-22s %d" "outputs over share" [llength $left]]
-puts $channel [format "%-22s %d of %d (%.1f%%)" "SLVT cells" $slvt $cells [expr {100.0 * $slvt / $cells}]]
-close $channel
+write_def $results/${stage}_repair.def
+write_guides $results/${stage}_repair.guide

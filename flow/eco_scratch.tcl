@@ -4,19 +4,45 @@
 
 source [file dirname [info script]]/common.tcl
 
+# The ECO stage whose files are routed: 12_eco (eco_repair.tcl) or 13_eco
+# (eco_electrical.tcl)
+set eco [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "12_eco"}]
+
 # The clock nets are made special in the DEF, not in a database, since the
 # router is known to crash on a database read from .odb and so edited.
 read_lefs
-read_def $results/12_eco_scratch.def
-read_guides $results/12_eco_scratch.guide
+read_def $results/${eco}_scratch.def
+read_guides $results/${eco}_scratch.guide
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
 # The script is not a procedure, so a finished route ends the session with
 # exit: a bare return here stopped run R49 after a clean route.
-if {![catch {detailed_route -output_drc $results/12_eco_drc.rpt -verbose 1} message]} {
-  write_def $results/12_eco_scratch_routed.def
-  exit 0
+if {![catch {detailed_route -output_drc $results/${eco}_drc.rpt -verbose 1} message]} {
+  # With every other net held (ECO_HOLD_ALL), a marker between a routed net
+  # and a held one can not be mended by the router, which may move only the
+  # first: run R88 ended with one short on M2 against a held net. The nets of
+  # each marker are then released, and eco_route.tcl routes again.
+  set marker_nets {}
+  if {[info exists ::env(ECO_HOLD_ALL)] && $::env(ECO_HOLD_ALL) eq "1" && [file exists $results/${eco}_drc.rpt]} {
+    set channel [open $results/${eco}_drc.rpt]
+    foreach {-> names} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} [read $channel]] {
+      foreach source $names {
+        if {[regexp {^net:(.+)$} $source -> name] && [lsearch -exact $marker_nets $name] < 0} {
+          lappend marker_nets $name
+        }
+      }
+    }
+    close $channel
+  }
+  if {![llength $marker_nets]} {
+    write_def $results/${eco}_scratch_routed.def
+    exit 0
+  }
+  set channel [open $results/${eco}_release.txt a]
+  puts $channel [join $marker_nets "\n"]
+  close $channel
+  error "eco: router markers on held nets, [llength $marker_nets] nets released: [join $marker_nets { }]"
 }
 
 # ----------------------------------------------------------------------------
@@ -98,7 +124,7 @@ if {![llength $released]} {
 if {![llength $released] && ![llength $others]} {
   error "eco: DRT-1231 on $inst_name/$pin_name with nothing left to release"
 }
-set channel [open $results/12_eco_release.txt a]
+set channel [open $results/${eco}_release.txt a]
 puts $channel [join [concat $released $others] "\n"]
 close $channel
 error "eco: DRT-1231 on $inst_name/$pin_name, clock nets released: $released, [llength $others] other nets released"
