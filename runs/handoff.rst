@@ -202,3 +202,23 @@ nothing.
 - Each SDC session, with two corners, gives 28 STA-1111 warnings (arcs of the
   kit's FF ``SIMPLE_RVT`` library that its SS library lacks) and one STA-1140
   (the SRAM's Liberty read at both corners).
+
+
+7 The views of the Vt ECOs (R93, 23 December)
+=============================================
+
+``make -j3 THREADS=1 handoff`` at commit 03a0db2 wrote both levels' views
+again from the delivered databases ``bfw_tile/12_vt`` and ``bfw_top/12_vt``
+(R84), as their manifests name them. ``scripts/handoff_check.py`` then read
+each level's LEF and GDS together:
+
+.. code-block:: text
+
+   PASS handoff_bfw_tile 746 pins, 798 shapes (54 wholly drawn), outline 124.416 x 146.880 um
+   PASS handoff_bfw_top 1537 pins, 1637 shapes (102 wholly drawn), outline 328.320 x 648.000 um
+
+The tile's check again noted ``test_mode`` as a pin that meets no drawn metal
+(an unread input, section 5). The comparison of the top timed through these views with flat timing
+(review finding 8) was not run; the flat timing of section 5 of
+``top_signoff_and_cap_eco.rst`` is its one half.
+

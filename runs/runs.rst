@@ -973,6 +973,138 @@ placed cell area over the core.
      - not run
      - 63,522
      - n/a
+   * - R83
+     - top
+     - sign-off --only clocks,routing,ir,sdc on R80 (commit 8afc74e)
+     - stopped once its timing was written (R86 repeats it on the same tree); its clock arrivals give the port skew by unit in top_signoff_and_cap_eco.rst
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 63,522
+     - n/a
+   * - R84
+     - both
+     - 12_vt with the Vt stage mended (all-pin setup guard, raw reset bound 120 ps); the top's run by hand in a scratch folder, moved in behind its key
+     - tile: the cells of R81 again, +1.4 / +2.7 ps (FF); top: -27.6 ps, hold +0.1 ps (FF), 2,536 to SLVT, 31 slowed, 100 for slew, SLVT 7.4%
+     - -27.6
+     - -1.671
+     - +0.1 (FF)
+     - n/a
+     - n/a
+     - 63,522
+     - n/a
+   * - R85
+     - tile
+     - 13_eco with the clock nets held as special wiring
+     - failed: five attempts stopped on DRT-1231 at scan-enable pins (the router still routed every net)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 65,401
+     - n/a
+   * - R86
+     - top
+     - sign-off of R84 without DRC, coverage and mutants
+     - SIGNOFF PARTIAL: setup -0.5 ps (2 west strip inputs), hold met, raw reset +8.0 ps, port skew 89.9 ps, 31 slew pins, levels open; LVS, equiv, routing, IR, power and the rest pass
+     - -0.5
+     - -0.001
+     - +0.1 (FF)
+     - n/a
+     - n/a
+     - 63,522
+     - n/a
+   * - R87
+     - top
+     - sign-off --only drc on R84 (6,172 s, -j 6)
+     - the judged rules pass on 429 of 2,145 windows; only the stale pending row failed, and is removed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - pass
+     - 63,522
+     - n/a
+   * - R88
+     - tile
+     - 13_eco with every routed net held (ECO_HOLD_ALL)
+     - routed only the edited nets; +1.3 ps, +2.7 ps (FF), no output over 97% of its limit; one M2 short at the clone against a held net
+     - +1.3
+     - 0
+     - +2.7 (FF)
+     - n/a
+     - 1 marker
+     - 65,401
+     - n/a
+   * - R89
+     - tile
+     - R88 with the nets of each marker released and routed again
+     - stopped by hand: attempt 2 stayed at 3 markers after 16 iterations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3 markers
+     - 65,401
+     - n/a
+   * - R90
+     - tile
+     - R89 with the nets whose M1 to M3 wires cross the clone's box released (87)
+     - stopped by hand: 1,704 markers after the first pass, 118 at the 22nd iteration, not converging; 13_eco not delivered
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 118 markers
+     - 65,401
+     - n/a
+   * - R91
+     - both
+     - flat timing (scripts/flat_timing.py) on the tile and top 12_vt of R84, four sessions
+     - func setup -54.8 (SS, snap_ready), func hold -25.2 (FF), shift hold -9.2 (FF), shift setup met
+     - -54.8
+     - -0.394
+     - -25.2 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R92
+     - tile
+     - sign-off with --record on 12_vt of R84 (commit 03a0db2)
+     - SIGNOFF PARTIAL, 24 checks pass, electrical open on the one capacitance pin; runs/signoff.csv unchanged
+     - +1.4
+     - 0
+     - +1.3 (FF)
+     - n/a
+     - pass
+     - 65,400
+     - n/a
+   * - R93
+     - both
+     - make handoff from 12_vt of both levels (commit 03a0db2), then scripts/handoff_check.py
+     - every view written; LEF and GDS agree at both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R94
+     - top
+     - sign-off --only levels after R92
+     - open: the tile says PARTIAL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and
@@ -997,4 +1129,6 @@ sign-off runs, R59 to R66), and ``closure_classes.rst`` (R67 to R70, with
 the GDS are recorded in ``handoff.rst``, and R71 to R75, the tile's Vt ECO
 and its sign-off, in ``tile_vt_eco.rst``, and R76 to R82 (the slew step of the
 Vt ECO, the tile's capacitance ECO, the top routed again and its Vt ECO) in
-``electrical_and_top_route.rst``.
+``electrical_and_top_route.rst``, and R83 onwards (the Vt stage mended, the
+top's sign-off and DRC on it, the capacitance ECO with held wiring, flat
+timing) in ``top_signoff_and_cap_eco.rst``.

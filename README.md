@@ -30,29 +30,34 @@ a link stage for each tile row, whose reason is the top's setup miss on the
 spine's link wires (R64, R67; design review, row L1). The hand-off grows from
 4 to 6 cycles and the engine interval stays 282 cycles in the bench.
 
-The tile, rebuilt from synthesis on a new machine (figures equal to R71's),
-signs off with every check passing but one: a capacitance pin of the matrix
-bank (u_mbank.cell_10865/Y, 23.41 fF at SS against 23.04 fF), so it is SIGNOFF
-PARTIAL, not signed off (R77; R81 records it). Its delivered database is the
-Vt ECO `12_vt` (`flow/eco_vt.tcl`): 509 cells to SLVT for setup, 2 to RVT for
-hold and 3 drivers to SLVT for slew, no wire touched, setup +1.4 ps, hold
-+1.3 ps at FF. A routed split of the capacitance net (stage `13_eco`, R78)
-mended the pin but cost 26.6 ps of hold at FF and is not delivered.
+The tile signs off with every check passing but one: a capacitance pin of
+the matrix bank (u_mbank.cell_10865/Y, 23.41 fF at SS against 23.04 fF, 21.3
+fF of it wire), so it is SIGNOFF PARTIAL, not signed off (R92 on the
+delivered database, with `--record`; R81 and R77 before it). Its delivered
+database is the Vt ECO `12_vt` (`flow/eco_vt.tcl`): 509 cells to SLVT for
+setup, 2 to RVT for hold and 3 drivers to SLVT for slew, no wire touched,
+setup +1.4 ps, hold +1.3 ps at FF. Four attempts at the capacitance pin
+missed and it stays pending: the routed split of the net (stage `13_eco`)
+cost 26.6 ps of hold when routed in one session (R78), stopped on pins
+without access with the clock tree held (R85), and with every other net held
+kept the timing (+1.3 / +2.7 ps) but left a short at the clone's site that
+further releases did not mend (R88 to R90).
 
-The top with the link stages is routed for the first time (R79: 0 markers,
--93.5 ps on its own extraction, in the sample-bus strips), and its Vt ECO
-(R80, `12_vt`, now the delivered top) reads -27.6 ps. Its first sign-off run,
-R82 (DRC not run), reads setup -10.6 ps on three endpoints (the raw reset
-into the core reset synchronizer), hold met at every corner and 31 slew pins
-over; its clocks, routing, IR and sdc checks had not finished when this was
-written. The top's clock tree is still the
-patched one: on the worst path of R79, a west strip register is clocked
-186 ps ahead of the input ports' reference arrival, and hold repair had
-filled that input with delay cells. The last full
-sign-off of a top, R67 on R66 (the RTL before the link stages), passed DRC,
-LVS, equivalence and IR. Every open item is listed in `signoff/pending`, and
-`runs/electrical_and_top_route.rst`, `runs/tile_vt_eco.rst` and
-`runs/closure_classes.rst` give the runs.
+The top with the link stages is routed (R79: 0 markers, -93.5 ps on its own
+extraction, in the sample-bus strips), and its Vt ECO (`12_vt`, rerun as R84
+with the stage's two faults of R80 mended) is the delivered top. Its sign-off
+R86 with DRC R87 says SIGNOFF PARTIAL: DRC (the first on a routed top of the
+current RTL), LVS, equivalence, routing, IR and power pass, hold meets at
+every corner and the raw reset meets; setup misses by 0.5 ps on two
+sample-bus inputs of the west strip, port skew is 89.9 ps at SS against
+45.45 ps (513 of the 517 registers over are the strips'), and 31 slew pins
+stay over at the inputs of repair's wire repeaters, one tile row apart. All
+three come from the top's clock tree and the strips' wires, which the Vt ECO
+can not change: the tree is still the patched one (review finding 6), and
+the strips' registers span -90 to +155 ps of the mean arrival at SS. Every
+open item is listed in `signoff/pending`, and
+`runs/top_signoff_and_cap_eco.rst`, `runs/electrical_and_top_route.rst`,
+`runs/tile_vt_eco.rst` and `runs/closure_classes.rst` give the runs.
 
 The table compares the targets of the specification with the measured results.
 Each figure names its run (records in `runs/`, table in `runs/runs.rst`) or the
@@ -62,11 +67,11 @@ commit and command that gave it.
 |---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, placed tile | WNS >= -45 ps at placement | -12.5 ps | R13, commit b1726c3 | met |
 | Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -4.8 ps with the link stages of commit c92603e (R69, routed tile R32's views); before them R63 -13.1 ps (22 endpoints, accumulator and Gram-Schmidt), R58 -9.5 ps, R45 -97.7 ps, R53 -149.2 ps, R57 -97.4 ps | R69, `runs/closure_classes.rst`; R63, commit 5719bb6; `runs/top_placement_relays.rst` | met |
-| `signoff run` of the routed tile, all checks | SIGNOFF PASS | R81 on the Vt ECO of R71's rebuild: SIGNOFF PARTIAL, 24 checks pass, electrical open on one capacitance pin, which is pending; coverage and mutants not rerun (RTL unchanged); R73: the same with one slew pin more | R81 (`--record`), R77, `runs/electrical_and_top_route.rst` | open |
-| Setup, routed tile, sign-off | WNS >= 0 | +1.4 ps (SS, func; the scheduler into the rotator); R72 before the ECO: -38.3 ps, 78 endpoints; R70 on R68: -149.5 ps | R73 on commit 11d2166 | met |
-| Tile ECO on the routed database | WNS >= 0, hold >= 0 | Vt swaps only (509 to SLVT, 2 to RVT, 3 drivers to SLVT for slew), no wire touched, own extraction +1.4 ps / +2.7 ps (FF); the routed split of the capacitance net (`13_eco`, R78) +0.9 ps / -26.6 ps (FF), not delivered | R81, R78, `runs/electrical_and_top_route.rst` | met (12_vt) |
-| Hold, routed tile, sign-off | WNS >= 0 | +1.3 ps (FF, sbus_in_data[162]); R72: -7.4 ps, 1 endpoint | R73 on commit 11d2166 | met |
-| Slew and capacitance, routed tile | within Liberty's limits | no slew pin over; 1 output at 23.41 fF (SS) against 23.04 fF (an AOI21x1 in the matrix bank, 21.3 fF of wire); R73: 1 slew pin more; R65 on R32: 361 | R81 | open |
+| `signoff run` of the routed tile, all checks | SIGNOFF PASS | R92 on the delivered `12_vt` (R84): SIGNOFF PARTIAL, 24 checks pass, electrical open on the one capacitance pin, which is pending; coverage and mutants not rerun (RTL unchanged); R81 and R77: the same | R92 (`--record`), `runs/top_signoff_and_cap_eco.rst` | open |
+| Setup, routed tile, sign-off | WNS >= 0 | +1.4 ps (SS, func; the scheduler into the rotator); R72 before the ECO: -38.3 ps, 78 endpoints; R70 on R68: -149.5 ps | R92 on `12_vt` of R84 (R73 on commit 11d2166, R81: the same) | met |
+| Tile ECO on the routed database | WNS >= 0, hold >= 0 | Vt swaps only (509 to SLVT, 2 to RVT, 3 drivers to SLVT for slew), no wire touched, own extraction +1.4 ps / +2.7 ps (FF); the routed split of the capacitance net (`13_eco`): R78 in one session +0.9 / -26.6 ps (FF), R88 with every other net held +1.3 / +2.7 ps but one short, R89 and R90 not converged; not delivered | R84, R92, R78, R88 to R90, `runs/top_signoff_and_cap_eco.rst` | met (12_vt) |
+| Hold, routed tile, sign-off | WNS >= 0 | +1.3 ps (FF, sbus_in_data[162]); R72: -7.4 ps, 1 endpoint | R92 on `12_vt` of R84 (R73 on commit 11d2166, R81: the same) | met |
+| Slew and capacitance, routed tile | within Liberty's limits | no slew pin over; 1 output at 23.41 fF (SS) against 23.04 fF (an AOI21x1 in the matrix bank, 21.3 fF of wire); R73: 1 slew pin more; R65 on R32: 361 | R92, R81 | open |
 | Clock slew and port skew, routed tile | <= 60 ps at TT, <= 45.45 ps | 57.4 ps, 21.8 ps (SS); R70 on R68: 63.3 ps, 62.3 ps | R72, R73 | met |
 | Tile DRC, LVS, equivalence, gate-level bench | pass | pass | R73 on `12_vt`; R70 on R68 | met |
 | Tile power at the workload | measured | 30.02 mW (R72 before the ECO: 29.98 mW) | R73 sign-off | recorded |
@@ -84,7 +89,7 @@ commit and command that gave it.
 | `signoff run` of the top, all checks | SIGNOFF PASS | R86 on R84 (every check but DRC, coverage and mutants) with R87 (DRC): SIGNOFF PARTIAL; setup -0.5 ps on 2 endpoints (sample-bus inputs into the west strip), hold met at every corner (+0.1 ps at FF), the raw reset met (+8.0 ps), port skew 89.9 ps, 31 slew pins, levels open (the tile's GDS of this session not yet judged by a run of its own when R86 ran); DRC, LVS, equivalence, routing, IR, power, crossings, sdc and the rest pass; R82: setup -10.6 ps | R86, R87, `runs/top_signoff_and_cap_eco.rst` | open |
 | Top static drop at its workload power | <= 2.0% (its share) | 0.659% (VDD), 0.588% (VSS) at the 23.78 mW that R86 counts for the top's own cells and SRAMs (TT workload); R67 on R66 read 1.030% and 0.894% at 263.5 mW, and the tiles' power, which that figure appears to include, is not counted in R86: the difference was not traced | R86; R67 | met (R86), open (tile power) |
 | Top DRC and LVS, sign-off | pass | DRC passes on R84 (R87, 429 of 2,145 windows, 6,172 s), the first on a routed top of the current RTL; LVS passes (R86) | R87, R86 | met |
-| Flat timing across both levels | no negative slack | func setup -107.5 ps (SS, the dispatcher into u_tile_e0's link receivers; the top's own sign-off reads -76.2 ps there), func hold -52.4 ps (FF, the top's input ports into the strip and accumulator registers), shift hold -9.0 ps (FF, 8 endpoints), shift setup met; R47 with R32: -131.8, -98.6, -142.2 ps | `scripts/flat_timing.py --tile-stem` on R66 and R32 (3,824 s) | open |
+| Flat timing across both levels | no negative slack | func setup -54.8 ps (SS, the output snap_ready; the flat session counts port budgets from the mean of both levels' registers, 57 ps earlier than the top's own), func hold -25.2 ps (FF, the top's snapshot inputs into the accumulator), shift hold -9.2 ps (FF, 5 tile-to-link-stage endpoints), shift setup met; R66 with R32: -107.5, -52.4, -9.0 ps | `scripts/flat_timing.py` on the tile and top 12_vt of R84 (R91, four sessions of 10 to 14 minutes) | open |
 | Decomposition cycles x rotators (tile) | <= 8,800 | 2,249 x 1 | tile bench `workload` | met on RTL |
 | Matrix interval x rotators (engine) | <= 1,100 | 282 x 1 | top bench `workload` | met on RTL |
 | Sample bus latency, tile / top | 1 / <= 7 cycles | 1 / 6 | both benches | met on RTL |
