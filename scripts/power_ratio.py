@@ -46,8 +46,9 @@ MASTER = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S", re.MULTILINE)
 def level_inputs(level):
     """Final netlist and parasitics of a level, or the placed netlist without them."""
     folder = os.path.join(ROOT, "build", level)
-    # An ECO on the routed database supersedes it.
-    stage = "12_eco" if os.path.isfile(os.path.join(folder, "12_eco.v")) else "9_final"
+    # Each level's delivered database is the Makefile's TILE_FINAL or
+    # TOP_FINAL, as in flat_timing.py; R59's ECO (12_eco) is not delivered.
+    stage = os.environ.get("TILE_FINAL" if level == "bfw_tile" else "TOP_FINAL", "9_final")
     final = os.path.join(folder, f"{stage}.v")
     spef = os.path.join(folder, f"{stage}.spef")
     if os.path.isfile(final):

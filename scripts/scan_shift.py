@@ -575,7 +575,7 @@ def tool(command, work, log, timeout):
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a stitched netlist.")
     parser.add_argument("level", nargs="?", help="level under build/ (bfw_tile or bfw_top)")
-    parser.add_argument("--netlist", help="stitched netlist (default build/LEVEL/12_eco.v, else 9_final.v, else 5_place.v)")
+    parser.add_argument("--netlist", help="stitched netlist (default build/LEVEL/STAGE.v for the level's TILE_FINAL or TOP_FINAL, else 9_final.v, else 5_place.v)")
     parser.add_argument("--chains", help="chains table (default scan_chains.txt beside the netlist)")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hard macro in the netlist")
     parser.add_argument("--work", help="run folder (default build/scan/NAME)")
@@ -593,7 +593,11 @@ def main():
         if arguments.level:
             folder = os.path.join(ROOT, "build", arguments.level)
             if netlist is None:
-                for stage in ("12_eco", "9_final", "5_place"):
+                # The level's delivered database (the Makefile's TILE_FINAL or
+                # TOP_FINAL), else the routed or placed one; R59's ECO (12_eco)
+                # is not delivered.
+                delivered = os.environ.get("TILE_FINAL" if arguments.level == "bfw_tile" else "TOP_FINAL", "9_final")
+                for stage in (delivered, "9_final", "5_place"):
                     netlist = os.path.join(folder, f"{stage}.v")
                     if os.path.isfile(netlist):
                         break
