@@ -1105,6 +1105,39 @@ placed cell area over the core.
      - n/a
      - n/a
      - n/a
+   * - R95
+     - top
+     - sign-off --only power,ir after R92 (the tiles counted with their own run's power)
+     - 263.9 mW at the TT workload; drop 0.885% (VDD), 0.893% (VSS); ir_total 1.51% at 1.25 times full load with R92
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 63,522
+     - n/a
+   * - R96
+     - both
+     - own checks on 12_vt of both levels (scan_shift, four_state, outline, slvt_share, scan_ports, gated_flops)
+     - all PASS; scan_shift and power_ratio now follow TILE_FINAL and TOP_FINAL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R97
+     - both
+     - scripts/power_ratio.py on 12_vt of both levels with SPEF (2,320 s)
+     - PASS: idle 5.3%, single carrier 10.9% of 259.33 mW (TT, one tile as netlist, seven scaled)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and
@@ -1131,4 +1164,5 @@ and its sign-off, in ``tile_vt_eco.rst``, and R76 to R82 (the slew step of the
 Vt ECO, the tile's capacitance ECO, the top routed again and its Vt ECO) in
 ``electrical_and_top_route.rst``, and R83 onwards (the Vt stage mended, the
 top's sign-off and DRC on it, the capacitance ECO with held wiring, flat
-timing) in ``top_signoff_and_cap_eco.rst``.
+timing, the own checks and power on the delivered netlists) in
+``top_signoff_and_cap_eco.rst``.

@@ -2,7 +2,7 @@
 The top's sign-off on its corrected Vt ECO, and the capacitance ECO
 =====================================================================
 
-Runs R83 to R94 (23 December). The records before them are in
+Runs R83 to R97 (23 December). The records before them are in
 ``electrical_and_top_route.rst``. Every figure below names its run; the
 sign-off runs are ``signoff run`` with their own ``--out``.
 
@@ -70,7 +70,7 @@ views. R86 says SIGNOFF PARTIAL:
                slew/func/TT pass 47.359 ps (at most 60)
    electrical  slew/func/SS fail 31 pins over; worst wire11358/A 0.5234 ns (at most 0.32)
    levels      bfw_tile fail no run of its own has judged this GDS
-   ir          drop/VDD pass 0.659 %, drop/VSS pass 0.588 % (at most 2)
+   ir          drop/VDD pass 0.659 %, drop/VSS pass 0.588 % (at most 2; the tiles counted at 0 mW, see section 4)
    lvs, equiv, routing, gatesim, crossings, power, sdc, constrained, exceptions: pass
 
 R87 (DRC): the deck's judged rules pass on the 429 windows it drew; its only
@@ -188,6 +188,19 @@ It says SIGNOFF PARTIAL, as R81 did, with the same figures
 R94 (``--only levels`` on the top) then reads R92's report: the levels item
 is open because the tile says PARTIAL.
 
+R95 (``--only power,ir`` on the top after R92) counts the tiles with their
+own run's power, 263.9 mW at the TT workload (245.3 mW of it the tiles and
+SRAMs), and reads drop 0.885% on VDD and 0.893% on VSS (at most 2%), the
+worst at ``u_tile_w1`` and ``u_tile_e1``. R86, run while the tile's GDS of
+this session had no run of its own, had counted the tiles at 0 mW (23.78 mW,
+0.659%); its drop figure is therefore not used. ``scripts/ir_total.py`` on
+R92 and R95:
+
+.. code-block:: text
+
+   PASS ir_drop_total 1.51% against 3.0% at 1.25 times full load: 1.25 x (0.319% in the tile
+        + 0.893% in the top's grid), from the sign-off reports
+
 5. Flat timing (R91)
 ====================
 
@@ -215,7 +228,44 @@ tile's register ``cell_369`` into the link stage), 9.2 ps short at FF, where
 the top's own sign-off reads hold met through the tile's view (review
 finding 8, open).
 
-6. What was not run
+6. The own checks on the delivered netlists (R96, R97)
+======================================================
+
+Each own check of ``scripts/signoff_all.sh`` but the sign-off runs and flat
+timing, on ``12_vt`` of both levels (``TILE_FINAL=12_vt TOP_FINAL=12_vt``).
+``scripts/power_ratio.py`` and ``scripts/scan_shift.py`` had chosen
+``12_eco`` where present, else ``9_final``, and not the delivered stage;
+both now follow ``TILE_FINAL`` and ``TOP_FINAL``, as ``flat_timing.py`` does.
+
+.. code-block:: text
+
+   PASS scan_shift_bfw_tile 8 chains, 9786 flops (1288 shifts at 10 ns, 12_vt.v, 129 s)
+   PASS scan_shift_bfw_top 6 chains, 9137 flops (64 tile chains through the tile pins, 1831 shifts at 10 ns, 12_vt.v, 157 s)
+   PASS four_state_bfw_tile_netlist 0/800 samples unknown
+   PASS four_state_bfw_top_netlist 0/1000 samples unknown
+   PASS outline_bfw_tile 53.94% aspect 1.181 (58.12% routed)
+   PASS channels_bfw_top 9.984um (between u_tile_w1 and u_tile_w2, limit 10 um)
+   PASS slvt_share_bfw_tile 4.16% (2723 of 65400 cells SLVT, limit 28%)
+   PASS slvt_share_bfw_top 7.43% (4718 of 63522 cells SLVT, limit 28%)
+   PASS scan_ports_bfw_tile 8_in_8_out_9786_flops 8 chain heads
+   PASS scan_ports_bfw_top 70_in_70_out_9137_flops 70 chain heads
+   PASS gated_flops_bfw_tile 97.71% (9562 of 9786 flops behind a gate, limit 92%)
+   PASS gated_flops_bfw_top 92.88% (8486 of 9137 flops behind a gate, limit 92%)
+
+R97 is ``scripts/power_ratio.py`` on the same netlists (2,320 s; one tile,
+``u_tile_w0``, simulated as its routed netlist and the other seven scaled
+from their RTL activity, so the figures are estimates):
+
+.. code-block:: text
+
+   workload          8321-14472 ns  top   18.63  u_tile_w0  29.21  tiles  240.71  cells  259.33  SRAM  3.33 mW  busy tiles 7.94
+   single_carrier     857-15964 ns  top    9.06  u_tile_w0  12.44  tiles   19.10  cells   28.16  SRAM  2.11 mW  busy tiles 0.41
+   idle                665-5210 ns  top    6.21  u_tile_w0   0.95  tiles    7.61  cells   13.82  SRAM  1.10 mW  busy tiles 0.00
+   PASS power_ratio idle 5.3% single_carrier 10.9% (of 259.33 mW standard cells at full load, TT)
+
+R32 with R47 read 5.0% and 10.5% of 257.57 mW.
+
+7. What was not run
 ===================
 
 Coverage and mutants were not rerun (RTL unchanged). The view comparison of

@@ -87,24 +87,24 @@ commit and command that gave it.
 | Top routed, extracted | WNS >= 0 | R84 (R79 with its Vt ECO, the stage mended): -27.6 ps (the west strip's sample-bus inputs, which sign-off reads at -0.5 ps), hold +0.1 ps (FF); R80: -27.6 / -38.7 ps (FF, the flow's own raw reset target); R79 before the ECO: -93.5 ps | R84, `12_vt_summary.txt`, `runs/top_signoff_and_cap_eco.rst` | open |
 | Top DRC after detailed route | no markers | 0 (R79, 774,629 vias; R66, R61, R47: 0) | R79, `8_drt_summary.txt` | met (router) |
 | `signoff run` of the top, all checks | SIGNOFF PASS | R86 on R84 (every check but DRC, coverage and mutants) with R87 (DRC): SIGNOFF PARTIAL; setup -0.5 ps on 2 endpoints (sample-bus inputs into the west strip), hold met at every corner (+0.1 ps at FF), the raw reset met (+8.0 ps), port skew 89.9 ps, 31 slew pins, levels open (the tile's GDS of this session not yet judged by a run of its own when R86 ran); DRC, LVS, equivalence, routing, IR, power, crossings, sdc and the rest pass; R82: setup -10.6 ps | R86, R87, `runs/top_signoff_and_cap_eco.rst` | open |
-| Top static drop at its workload power | <= 2.0% (its share) | 0.659% (VDD), 0.588% (VSS) at the 23.78 mW that R86 counts for the top's own cells and SRAMs (TT workload); R67 on R66 read 1.030% and 0.894% at 263.5 mW, and the tiles' power, which that figure appears to include, is not counted in R86: the difference was not traced | R86; R67 | met (R86), open (tile power) |
+| Top static drop at its workload power | <= 2.0% (its share) | 0.885% (VDD), 0.893% (VSS) at 263.9 mW (TT workload, the tiles' power from their own run R92, estimate for the SRAMs); R86, run before the tile's GDS of this session had a run of its own, counted the tiles at 0 mW (23.78 mW, 0.659%); R67 on R66: 1.030% / 0.894% at 263.5 mW | R95 (`--only power,ir`) | met |
 | Top DRC and LVS, sign-off | pass | DRC passes on R84 (R87, 429 of 2,145 windows, 6,172 s), the first on a routed top of the current RTL; LVS passes (R86) | R87, R86 | met |
 | Flat timing across both levels | no negative slack | func setup -54.8 ps (SS, the output snap_ready; the flat session counts port budgets from the mean of both levels' registers, 57 ps earlier than the top's own), func hold -25.2 ps (FF, the top's snapshot inputs into the accumulator), shift hold -9.2 ps (FF, 5 tile-to-link-stage endpoints), shift setup met; R66 with R32: -107.5, -52.4, -9.0 ps | `scripts/flat_timing.py` on the tile and top 12_vt of R84 (R91, four sessions of 10 to 14 minutes) | open |
 | Decomposition cycles x rotators (tile) | <= 8,800 | 2,249 x 1 | tile bench `workload` | met on RTL |
 | Matrix interval x rotators (engine) | <= 1,100 | 282 x 1 | top bench `workload` | met on RTL |
 | Sample bus latency, tile / top | 1 / <= 7 cycles | 1 / 6 | both benches | met on RTL |
-| Tile utilization | 54%, within 1 point, at freeze | 53.94% (the frozen scan netlist), 57.90% routed beside it (R32; 3.97 points from the tree 1.76, repair 1.52, hold 0.58, resizing 0.10) | `scripts/outline.py`, `runs/closure_classes.rst` | met |
+| Tile utilization | 54%, within 1 point, at freeze | 53.94% (the frozen scan netlist), 58.12% routed beside it (R96 on `12_vt`; R32: 57.90%, 3.97 points from the tree 1.76, repair 1.52, hold 0.58, resizing 0.10) | `scripts/outline.py`, `runs/closure_classes.rst` | met |
 | Tile aspect | about 1.2 | 1.181 (124.416 x 146.880 um) | R13 | met |
-| Channels between tiles | <= 10 um | 9.984 um | R47 routed, `scripts/outline.py` | met |
-| Control outputs known after reset, four-state simulation | none unknown | 0 of 1,000 samples unknown, top with the routed netlists | R47 and R32, `scripts/four_state.py` | met |
-| SLVT share, tile / top | <= 28% | 4.2% / 7.4% after the Vt ECOs (R81 / R80); 2.03% / 3.16% before (R32 / R47) | `12_vt_summary.txt`, `scripts/slvt_share.py` on R32 and R47 | met |
-| Flops behind clock gates, tile / top | >= 92% | 97.71% / 92.88% (with the link stages; 92.61% before) | R32 routed / R69 placed, `scripts/gated_flops.py` | met |
-| Scan chains, at most 2,500 flops | every flop | tile 8 chains, 9,786 flops; top 6 chains, 8,580 flops, and the 64 tile chains through the tile pins | R32 and R47 routed netlists, `scripts/scan_shift.py` PASS | met |
-| Scan ports reach only the chains (the basis of the func scan-port exception) | pass | tile 8 in and 8 out, top 70 and 70 | R32 and R47 netlists, `scripts/scan_ports.py` | met |
-| Idle standard-cell power / full load | <= 15% | 5.0% of 257.57 mW (TT, estimate) | `scripts/power_ratio.py` on the routed tile (R32) and the routed top (R47), both with SPEF | met |
-| Single-carrier power / full load | <= 35% | 10.5% (estimate) | same run | met |
+| Channels between tiles | <= 10 um | 9.984 um | R96 on the top `12_vt` (R47 routed: the same), `scripts/outline.py` | met |
+| Control outputs known after reset, four-state simulation | none unknown | 0 of 1,000 samples unknown at the top with the routed netlists, 0 of 800 at the tile | R96 on `12_vt` of both levels (R47 and R32 before), `scripts/four_state.py` | met |
+| SLVT share, tile / top | <= 28% | 4.16% / 7.43% after the Vt ECOs; 2.03% / 3.16% before (R32 / R47) | R96 on `12_vt` of both levels, `scripts/slvt_share.py` | met |
+| Flops behind clock gates, tile / top | >= 92% | 97.71% / 92.88% (9,562 of 9,786 / 8,486 of 9,137, with the link stages) | R96 on the routed `12_vt` of both levels, `scripts/gated_flops.py` | met |
+| Scan chains, at most 2,500 flops | every flop | tile 8 chains, 9,786 flops (1,288 shifts); top 6 chains, 9,137 flops, and the 64 tile chains through the tile pins (1,831 shifts) | R96 on the routed `12_vt` netlists, `scripts/scan_shift.py` PASS | met |
+| Scan ports reach only the chains (the basis of the func scan-port exception) | pass | tile 8 in and 8 out, top 70 and 70 | R96 on the `12_vt` netlists, `scripts/scan_ports.py` | met |
+| Idle standard-cell power / full load | <= 15% | 5.3% of 259.33 mW (TT, estimate: one tile as its routed netlist, seven scaled) | R97, `scripts/power_ratio.py` on the `12_vt` netlists of both levels with SPEF (R32 and R47: 5.0% of 257.57 mW) | met |
+| Single-carrier power / full load | <= 35% | 10.9% (estimate) | R97 (R32 and R47: 10.5%) | met |
 | No SRAM enabled when idle | none | none | top bench `idle` assertion | met on RTL |
-| Static IR drop at 1.25 x full load, summed | <= 3% per rail | 1.75%: 1.25 x (0.285% in the tile + 1.115% in the top's grid), from the sign-off reports | `scripts/ir_total.py --top build/signoff/bfw_top_R50/report.json` PASS on the tile's R38 and the top's R50 reports | met |
+| Static IR drop at 1.25 x full load, summed | <= 3% per rail | 1.51%: 1.25 x (0.319% in the tile + 0.893% in the top's grid), from the sign-off reports | `scripts/ir_total.py --tile build/signoff/bfw_tile_R92/report.json --top build/signoff/bfw_top_R95/report.json` PASS (R92, R95); R38 and R50 before: 1.75% | met |
 | Tile cells (planned 30,000, bar 60,000) | estimate | 60,232 | R13 synthesis | plan corrected |
 | Top cells without tiles (planned 18,000, bar 36,000) | estimate | 44,031 | R16 synthesis | plan corrected |
 | Coverage, tile / top | >= 90% lines and branches | 100% / 100% (four reasoned exclusions at the top) | `signoff --only coverage` | met |
