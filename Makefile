@@ -213,6 +213,8 @@ STAGE_EQUIV         ?= 1
 EQUIV_JOBS          := 4
 EQUIV_STAGES        := 6_cts 7_grt
 EQUIV_RESULTS       := $(foreach level,$(LEVELS),$(foreach stage,$(EQUIV_STAGES),$(BUILD)/$(level)/$(stage)_equiv.txt))
+# The top's ECO re-hangs and delays clock pins (eco_top.tcl) as well.
+EQUIV_RESULTS       += $(BUILD)/bfw_top/13_eco_equiv.txt
 EQUIV_KEYS_bfw_tile :=
 EQUIV_KEYS_bfw_top   = $(TILE_FINAL_VIEWS:=.key)
 EQUIV_VIEWS_bfw_tile :=
@@ -397,13 +399,25 @@ $(call at_levels,12_vt.gds): $(BUILD)/%/12_vt.gds: $(BUILD)/%/12_vt.gds.key | $(
 # them new global routes (eco_electrical.tcl, 13_eco_repair); the detailed
 # route holds the clock tree's wires as special wiring and retries past
 # DRT-1231 (eco_route.tcl and eco_scratch.tcl, as for 12_eco).
-$(call at_levels,13_eco_repair.odb.key): $(BUILD)/%/13_eco_repair.odb.key: $(BUILD)/%/12_vt.odb.key flow/eco_electrical.tcl flow/cap_limits.tcl $$(STAGE_FILES) FORCE
+# The top's ECO (eco_top.tcl) balances the port registers' clocks and moves
+# the scan nets' edge repeaters, from sign-off R86's misses; its changed nets
+# are routed by the same held-wiring step.
+ECO_SCRIPT_bfw_tile := flow/eco_electrical.tcl
+ECO_SCRIPT_bfw_top  := flow/eco_top.tcl
+ECO_LOG_bfw_tile    := 13_eco_electrical.txt
+ECO_LOG_bfw_top     := 13_eco_top.txt
+ECO_KEYS_bfw_tile   :=
+ECO_KEYS_bfw_top     = $(TILE_FINAL_VIEWS:=.key)
+ECO_VIEWS_bfw_tile  :=
+ECO_VIEWS_bfw_top    = $(TILE_DELIVERED)
+
+$(call at_levels,13_eco_repair.odb.key): $(BUILD)/%/13_eco_repair.odb.key: $(BUILD)/%/12_vt.odb.key $$(ECO_SCRIPT_$$*) flow/cap_limits.tcl flow/port_paths.tcl $$(ECO_KEYS_$$*) $$(STAGE_FILES) FORCE
 	$(call key,threads $(ECO_THREADS))
 
-$(call at_levels,13_eco_repair.odb): $(BUILD)/%/13_eco_repair.odb: $(BUILD)/%/13_eco_repair.odb.key | $(BUILD)/%/12_vt.odb
+$(call at_levels,13_eco_repair.odb): $(BUILD)/%/13_eco_repair.odb: $(BUILD)/%/13_eco_repair.odb.key | $(BUILD)/%/12_vt.odb $$(ECO_VIEWS_$$*)
 	$(RUN) $(TWO_CORNERS) THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS) \
-	  flow/eco_electrical.tcl > $(BUILD)/$*/logs/13_eco_repair.log 2>&1 || (tail -20 $(BUILD)/$*/logs/13_eco_repair.log; exit 1)
-	@cat $(BUILD)/$*/13_eco_electrical.txt
+	  $(ECO_SCRIPT_$*) > $(BUILD)/$*/logs/13_eco_repair.log 2>&1 || (tail -20 $(BUILD)/$*/logs/13_eco_repair.log; exit 1)
+	@cat $(BUILD)/$*/$(ECO_LOG_$*)
 
 $(call at_levels,13_eco.odb.key): $(BUILD)/%/13_eco.odb.key: $(BUILD)/%/13_eco_repair.odb.key flow/eco_route.tcl flow/eco_scratch.tcl flow/clock_def.py flow/cap_limits.tcl $$(STAGE_FILES) FORCE
 	$(call key,threads $(ECO_THREADS))
@@ -411,7 +425,10 @@ $(call at_levels,13_eco.odb.key): $(BUILD)/%/13_eco.odb.key: $(BUILD)/%/13_eco_r
 $(call at_levels,13_eco.odb): $(BUILD)/%/13_eco.odb: $(BUILD)/%/13_eco.odb.key | $(BUILD)/%/13_eco_repair.odb
 	$(RUN) $(TWO_CORNERS) THREADS=$(ECO_THREADS) ECO_STAGE=13_eco ECO_ROUTED_DEF=12_vt.def ECO_HOLD_ALL=1 \
 	  openroad -exit -no_init -threads $(ECO_THREADS) flow/eco_route.tcl > $(BUILD)/$*/logs/13_eco.log 2>&1 || (tail -20 $(BUILD)/$*/logs/13_eco.log; exit 1)
-	@cat $(BUILD)/$*/13_eco_electrical.txt $(BUILD)/$*/13_eco_summary.txt
+	@cat $(BUILD)/$*/$(ECO_LOG_$*) $(BUILD)/$*/13_eco_summary.txt
+
+# The top's ECO database is streamed only after its equivalence check passes.
+$(BUILD)/bfw_top/13_eco.gds: | $(call equiv_of,bfw_top/13_eco)
 
 $(call at_levels,13_eco.def): $(BUILD)/%/13_eco.def: $(BUILD)/%/13_eco.odb ;
 $(call at_levels,13_eco.spef): $(BUILD)/%/13_eco.spef: $(BUILD)/%/13_eco.odb ;

@@ -203,14 +203,19 @@ dict for {name net} $nets {
   lassign [iterm_xy $driver] dx dy
   lassign $far_centre fx fy
   if {![$master isSequential] && [llength [lsearch -all -inline [lmap i [$inst getITerms] {$i isOutputSignal}] 1]] == 1} {
-    # A clone halfway to the far loads, on the same inputs
+    # A clone at the far loads' centre, on the same inputs. A clone halfway
+    # to them (R88) was legalized against a held net's wires and left a short
+    # at its site, and R89 and R90, which released the nets there, did not
+    # converge. At the loads (R100) its three input nets run 26 um through
+    # the held wiring instead, and the route stood at 64 markers from its
+    # eighth iteration on and was stopped: neither placement converges.
     set clone [odb::dbInst_create $block $master "[$inst getName]_eco_clone_$count"]
     foreach iterm $inputs {
       [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
       dict set rerouted [[$iterm getNet] getName] [$iterm getNet]
     }
     [$clone findITerm [[$driver getMTerm] getName]] connect $new_net
-    set location [list [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}]]
+    set location [list $fx $fy]
     set kind "clone [$clone getName] ([$master getName])"
     set added $clone
   } else {

@@ -69,12 +69,46 @@ puts "FLAT leaves $leaves"
 
 {spef}
 set ::env(SIGNOFF_MODE) {mode}
+# The top's port budgets count from the mean clock arrival of the top's own
+# registers, as in the top's sign-off, where the tiles are macros: the tiles'
+# 78,000 registers would otherwise set the reference in this flat netlist
+# (707.2 ps at SS in R91 against the top's 764.6 ps), which no port path
+# reaches, since every tile port is registered at the top. The SDC sources
+# the sign-off helper that measures the mean (and redefines it on each
+# source), so the register list is filtered again after every source.
+proc ::flat_top_registers {{args}} {{
+  if {{[info procs ::clock_arrival::latencies] eq ""}} {{
+    return
+  }}
+  if {{[string match "*flat_top_registers*" [info body ::clock_arrival::latencies]]}} {{
+    return
+  }}
+  catch {{rename ::clock_arrival::latencies_all {{}}}}
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+  proc ::clock_arrival::latencies {{{{skip {{}}}}}} {{
+    # flat_top_registers: registers inside the tile copies are left out
+    set found {{}}
+    dict for {{clock pins}} [::clock_arrival::latencies_all $skip] {{
+      dict for {{pin corners}} $pins {{
+        if {{![string match {{u_tile_*/*}} [sta::get_full_name $pin]]}} {{
+          dict set found $clock $pin $corners
+        }}
+      }}
+    }}
+    return $found
+  }}
+}}
+trace add execution source leave ::flat_top_registers
 # The port budgets count from the registers' mean arrival only on a built
 # tree: without this the ports were timed from an ideal clock edge.
 set ::clock_tree_built {built}
 read_sdc {sdc}
 {propagate}
 
+if {{{built}}} {{
+  lassign [::clock_arrival::measure clk] name pins means
+  puts "FLAT reference [dict size $pins] registers, mean [sta::format_time [lindex [dict values $means] 0] 1]"
+}}
 report_checks -path_delay {check} -group_path_count 10 -digits 1 > {report}
 puts "FLAT slack [sta::format_time [sta::worst_slack_cmd {check}] 3]"
 puts "FLAT tns [sta::format_time [sta::total_negative_slack_cmd {check}] 3]"
@@ -120,7 +154,7 @@ def session(work, corner, mode, netlists, parasitics, routed, timeout):
             key, value = match.group(1), match.group(2).strip()
             if key == "error":
                 raise CheckError(f"{mode} at {corner}: {value}")
-            if key == "endpoint":
+            if key in ("endpoint", "reference"):
                 result[key] = value
                 continue
             try:
@@ -131,6 +165,15 @@ def session(work, corner, mode, netlists, parasitics, routed, timeout):
         if usage:
             result["memory_gb"] = int(usage.group(2)) / 1e6
     missing = [key for key in ("leaves", "slack", "tns", "violations", "endpoint") if key not in result]
+    if routed:
+        if "reference" not in result:
+            missing.append("reference")
+        else:
+            # The port reference must be the top's own registers (about 9,000), not every copy's
+            count = int(result["reference"].split()[0])
+            if not 0 < count < 20000:
+                raise CheckError(f"{mode} at {corner}: the port reference counts {count} registers, "
+                                 f"not the top's own (see {log})")
     if run.returncode != 0 or missing:
         errors = [line for line in output.splitlines() if line.startswith("Error")]
         raise CheckError(f"sta stopped for {mode} at {corner}: {(errors or ['exit ' + str(run.returncode)])[0]} "
@@ -195,7 +238,8 @@ def main():
                 results.append((mode, corner, kind, result))
                 print(f"  {mode:<6}{corner:<4}{kind:<6} WNS {result['slack']:9.1f} ps  TNS {result['tns']:12.1f} ps  "
                       f"{int(result['violations']):6d} endpoints  {int(result['leaves'])} cells  "
-                      f"{result['seconds']:.0f} s  {result.get('memory_gb', 0):.1f} GB")
+                      f"{result['seconds']:.0f} s  {result.get('memory_gb', 0):.1f} GB"
+                      + (f"  port reference {result['reference']}" if "reference" in result else ""))
 
         # Verdict
         worst = min(results, key=lambda item: item[3]["slack"])
