@@ -261,8 +261,11 @@ $(EQUIV_RESULTS): $(BUILD)/%_equiv.txt: $(BUILD)/%_equiv.txt.key | $(BUILD)/%.od
 # corner spacing errors in the GDS (M2.S.6, M3.S.6) with its clock nets held
 # as special wiring, and is not used.
 TILE_FINAL     := 12_vt
-# The top's delivered database is its own Vt ECO, which keeps every wire.
-TOP_FINAL      := 12_vt
+# The top's delivered database is 14_vt: its Vt ECO 12_vt, then the clock,
+# hold and setup ECO 13_eco (eco_top.tcl, routed with every other net held;
+# sign-off R101 read no port register over the skew bar on it), then Vt
+# swaps for the last picoseconds (eco_vt_final.tcl), which keep every wire.
+TOP_FINAL      := 14_vt
 GDS_bfw_tile   :=
 GDS_bfw_top    := $(BUILD)/bfw_tile/$(TILE_FINAL).gds
 LEF_bfw_tile   :=
@@ -440,6 +443,31 @@ $(call at_levels,13_eco.gds): $(BUILD)/%/13_eco.gds: $(BUILD)/%/13_eco.gds.key |
 	klayout -zz -rd design=$* -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd in_def=$(BUILD)/$*/13_eco.def \
 	  -rd lefs="$(KIT_LEFS) $(LEF_$*)" -rd gds="$(KIT_GDS) $(GDS_$*)" -rd blackbox=fakeram_256x128 \
 	  -rd out=$@.tmp -r flow/stream.py > $(BUILD)/$*/logs/13_eco_gds.log 2>&1 || (tail -20 $(BUILD)/$*/logs/13_eco_gds.log; exit 1)
+	mv $@.tmp $@
+
+# The top's ECO is touched up by Vt swaps on its routed database
+# (eco_vt_final.tcl), which keep every wire: 14_vt is streamed from its DEF.
+TOP_VT_FINAL := $(BUILD)/bfw_top/14_vt
+TOP_RUN      := DESIGN_NAME=bfw_top RESULTS_DIR=$(BUILD)/bfw_top PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+
+$(TOP_VT_FINAL).odb.key: $(BUILD)/bfw_top/13_eco.odb.key flow/eco_vt_final.tcl $(TILE_FINAL_VIEWS:=.key) \
+                         $(BUILD)/bfw_top/settings.sha $(BUILD)/bfw_top/constraints.sha FORCE
+	$(call key)
+
+$(TOP_VT_FINAL).odb: $(TOP_VT_FINAL).odb.key | $(BUILD)/bfw_top/13_eco.odb $(TILE_DELIVERED)
+	$(TOP_RUN) $(TWO_CORNERS) $(OPENROAD) flow/eco_vt_final.tcl > $(BUILD)/bfw_top/logs/14_vt.log 2>&1 || \
+	  (tail -20 $(BUILD)/bfw_top/logs/14_vt.log; exit 1)
+	@cat $(BUILD)/bfw_top/14_vt_summary.txt
+
+$(TOP_VT_FINAL).def $(TOP_VT_FINAL).spef $(TOP_VT_FINAL).v: $(TOP_VT_FINAL).odb ;
+
+$(TOP_VT_FINAL).gds.key: $(TOP_VT_FINAL).odb.key flow/stream.py $(GDS_KEYS_bfw_top) FORCE
+	$(call key)
+
+$(TOP_VT_FINAL).gds: $(TOP_VT_FINAL).gds.key | $(TOP_VT_FINAL).def $(GDS_bfw_top) $(LEF_bfw_top)
+	klayout -zz -rd design=bfw_top -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd in_def=$(TOP_VT_FINAL).def \
+	  -rd lefs="$(KIT_LEFS) $(LEF_bfw_top)" -rd gds="$(KIT_GDS) $(GDS_bfw_top)" -rd blackbox=fakeram_256x128 \
+	  -rd out=$@.tmp -r flow/stream.py > $(BUILD)/bfw_top/logs/14_vt_gds.log 2>&1 || (tail -20 $(BUILD)/bfw_top/logs/14_vt_gds.log; exit 1)
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------

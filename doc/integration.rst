@@ -118,6 +118,19 @@ and 560 ps on the sample-bus outputs, and with 40% of the period in ``shift``
 (specification, section 9.7). These are the engine's own budgets and need no
 action from the chip.
 
+The engine's own sign-off reads each tile through the tile's Liberty view,
+which ``write_timing_model`` writes with one arc per pin and edge: one
+clock-to-output delay, the tile's latest, and one setup and hold constraint
+per input, counted with one clock insertion for all the tile's registers
+behind it. On the same paths the flat timing of both netlists read hold at
+tile outputs up to 24 ps worse and setup at tile inputs up to 60 ps worse
+than the views do (runs R98 and R86). The top therefore keeps 35 ps of hold
+at every register input that a tile output reaches and 70 ps of setup at
+every tile input, and ``scripts/flat_timing.py`` times both netlists flat as
+the check of those margins. An integrator who times the engine from its own
+views needs no such margin: the engine's views are written from the routed
+top with the tiles' views inside it, and its ports are registered at the top.
+
 
 4 Placement
 ===========
@@ -214,4 +227,6 @@ Cell counts                        They come from synthesis, before placement ad
                                    resizes cells. Each run records its own count.
 Outline before RTL freeze          It follows the tile outline of about 124.4 x 146.9 um sized from
                                    the scan netlist of the present RTL at 54%.
+Timing through the tile views      One arc per tile pin and edge (section 3); the top's margins at
+                                   the tile boundary stand for the difference to flat timing.
 =================================  ==================================================================

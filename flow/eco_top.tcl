@@ -82,6 +82,11 @@ set eco_hold_margin   10
 # Slew (ps) under sign-off's 320 ps limit that marks a pin for repair (40
 # took 140 link stage inverters into a trial, 300 to 320 ps each, none over)
 set eco_slew_margin   12
+# The slew class is left out of the route for now: R99 with its 35 edge
+# repeaters moved into the channels and 16 drivers sized up (151 nets
+# rerouted, 2,028 held nets released over the changed cells) stood at 119
+# to 140 router markers from its 20th iteration on.
+set eco_slew_repair   0
 # A repeater this close (um) to the die's west or east edge is an edge cell,
 # and one net crossing a tile row spans at least this height (um)
 set eco_edge          10
@@ -361,6 +366,24 @@ dict for {net_name pins} [groups_by_net $offsets $scene early] {
   }
   set location [list [expr {$sx / [llength $pins] / $dbu}] [expr {$sy / [llength $pins] / $dbu}]]
   set count 0
+  # The net's own driver to RVT first, where it drives nothing else (no
+  # wire changes; R99 buffered the accumulator's 14 input leaves instead)
+  set slower 0
+  set driver [net_driver [[db_iterm [lindex $pins 0]] getNet]]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] &&
+      [mean_at $offsets $pins $scene] < -$eco_aim} {
+    set others 0
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] < 0} {
+        incr others
+      }
+    }
+    if {!$others && [swap_flavour [$driver getInst] R]} {
+      set slower 1
+      incr swapped
+      lassign [port_offsets] offsets means
+    }
+  }
   while {$count < 6 && [mean_at $offsets $pins $scene] < -$eco_aim} {
     incr inserted
     set name eco_clock_delay_$inserted
@@ -373,8 +396,8 @@ dict for {net_name pins} [groups_by_net $offsets $scene early] {
     lassign [port_offsets] offsets means
   }
   lassign [spread_of $offsets $pins] low_after high_after
-  puts $channel [format "early %-38s %3d registers %7.1f..%7.1f ps, %d buffers: %7.1f..%7.1f ps" \
-    $net_name [llength $pins] $low $high $count $low_after $high_after]
+  puts $channel [format "early %-38s %3d registers %7.1f..%7.1f ps, driver to RVT %d, %d buffers: %7.1f..%7.1f ps" \
+    $net_name [llength $pins] $low $high $slower $count $low_after $high_after]
 }
 set new_cells [lsort -unique $new_cells]
 # The nets that the new buffers hang from
@@ -805,7 +828,10 @@ proc inward {inst distance} {
 }
 
 set targets {}
-set slew_found [slew_pins]
+set slew_found [expr {$eco_slew_repair ? [slew_pins] : {}}]
+if {!$eco_slew_repair} {
+  puts $channel "slew repair left out (eco_slew_repair 0)"
+}
 dict for {pin slew} $slew_found {
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {

@@ -1,0 +1,280 @@
+# ============================================================================
+# eco_vt_final.tcl : threshold-voltage touch-up of the top's routed ECO
+# ============================================================================
+#
+# The top's ECO (eco_top.tcl, 13_eco) delays early clock branches and adds
+# delay cells, and its own estimate ran without the new nets' parasitics.
+# After its route and extraction, a session that reads the parasitics before
+# the SDC (so that the port budgets' reference register is chosen on the
+# routed clock, as sign-off chooses it) read setup -0.3 ps at SS
+# (u_accum.cell_12873 into u_accum.cell_12652) and hold -2.2 ps at FF (three
+# accumulator registers behind the leaves that gained a buffer), run R101's
+# probe. Those last picoseconds are mended here by Vt swaps alone, as
+# eco_vt.tcl does on 9_final: the flavours of a cell share one outline and
+# pin placement, so no wire changes, and the database keeps 13_eco's routes.
+#
+# The procedures follow eco_vt.tcl's, which stays as it is: an edit of it
+# would change the key of both levels' Vt stage and rebuild everything
+# after it. The differences: the source is 13_eco, the parasitics are read
+# before the constraints, and the clock network is left alone as there.
+
+source [file dirname [info script]]/common.tcl
+
+set source_stage 13_eco
+set stage 14_vt
+# The delivered tile's views, as sign-off reads them (eco_top.tcl)
+set macro_libs [list $tile_dir/final/bfw_tile_CORNER.lib]
+# The raw resets are held to 120 ps, as in eco_vt.tcl and eco_top.tcl.
+if {[info exists reset_hold_delay]} {
+  set reset_hold_delay [expr {min($reset_hold_delay, 120)}]
+}
+read_checkpoint $source_stage
+foreach {layer resistance} $upper_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+proc annotate {} {
+  global results source_stage
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $results/$source_stage.spef
+  }
+}
+annotate
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set summary $results/${stage}_summary.txt
+timing_summary_header $summary
+timing_summary $summary "routed eco"
+
+# Targets in ps, on this session's extraction
+set setup_target 8.0
+set hold_target  6.0
+set passes       8
+
+proc flavour_of {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+    return [list $stem $vt]
+  }
+  return {}
+}
+
+# Clock buffers, inverters and gates from the clock ports to the registers
+proc clock_network {} {
+  set block [ord::get_db_block]
+  set seen {}
+  set nets {}
+  foreach port {clk ring_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[dict exists $seen $inst] || [$master isBlock] ||
+          ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        continue
+      }
+      dict set seen $inst 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $seen
+}
+set clock_cells [clock_network]
+
+proc path_insts {path_end} {
+  global clock_cells
+  set insts {}
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $clock_cells $inst] || [lsearch -exact $insts $inst] >= 0} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock] ||
+        [string match ICG* $master] || [string match *CKINV* $master]} {
+      continue
+    }
+    lappend insts $inst
+  }
+  return $insts
+}
+
+# RVT views with arcs missing at one corner (eco_vt.tcl)
+set rvt_mismatched {HAxp5 XNOR2x1 XNOR2x2 XNOR2xp5 XOR2x1 XOR2x2 XOR2xp5}
+
+proc path_groups {ends} {
+  set groups {}
+  foreach path_end $ends {
+    lappend groups [path_insts $path_end]
+  }
+  return $groups
+}
+
+proc swap_to {inst vt} {
+  global db rvt_mismatched
+  lassign [flavour_of [[$inst getMaster] getName]] stem now
+  if {$stem eq "" || $now eq $vt} {
+    return 0
+  }
+  if {$vt eq "R" && [regsub {_ASAP7_75t_$} $stem ""] in $rvt_mismatched} {
+    return 0
+  }
+  set master [$db findMaster $stem$vt]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  return [$inst swapMaster $master]
+}
+
+proc worst {kind} {
+  set worst 1e30
+  foreach scene [sta::scenes] {
+    set worst [expr {min($worst, 1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $kind])}]
+  }
+  return $worst
+}
+
+# Worst slack (ps) over every pin of an instance, max or min
+proc inst_slack {inst kind} {
+  set slack 1e30
+  set cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    set value [get_property $pin slack_$kind]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      set slack [expr {min($slack, 1e12 * [sta::time_ui_sta $value])}]
+    }
+  }
+  return $slack
+}
+
+set log $results/${stage}_swaps.txt
+set channel [open $log w]
+puts $channel "# Vt swaps on $source_stage (flow/eco_vt_final.tcl): setup target $setup_target ps, hold target $hold_target ps"
+
+# Hold first: the ECO's delayed branches took hold below the target. A path
+# cell goes one flavour slower where every one of its pins keeps the setup
+# target with 40 ps to spare.
+set slowed 0
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set holds [find_timing_paths -path_delay min -slack_max [expr {$hold_target * 1e-12}] \
+    -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $holds] == 0} {
+    break
+  }
+  set count 0
+  foreach insts [path_groups $holds] {
+    foreach inst $insts {
+      if {[inst_slack $inst max] < $setup_target + 40.0} {
+        continue
+      }
+      lassign [flavour_of [[$inst getMaster] getName]] stem now
+      set target [dict get {SL L L R R ""} $now]
+      if {$target ne "" && [swap_to $inst $target]} {
+        puts $channel "hold  [$inst getName] $now to $target"
+        incr count
+      }
+    }
+  }
+  annotate
+  incr slowed $count
+  puts $channel [format "hold pass %d: %d paths under %.1f ps, %d cells slowed, setup %.1f ps, hold %.1f ps" \
+    $pass [llength $holds] $hold_target $count [worst max] [worst min]]
+  flush $channel
+  if {$count == 0} {
+    break
+  }
+}
+timing_summary $summary "hold swaps"
+
+# Setup: the cells of paths under the target go to SLVT; a swap that takes
+# a hold path under the hold target is undone.
+set faster 0
+set undone 0
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set ends [find_timing_paths -path_delay max -slack_max [expr {$setup_target * 1e-12}] \
+    -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set pass_swaps {}
+  foreach insts [path_groups $ends] {
+    foreach inst $insts {
+      set old [[$inst getMaster] getName]
+      if {[swap_to $inst SL]} {
+        dict set pass_swaps $inst $old
+      }
+    }
+  }
+  annotate
+  set holds [find_timing_paths -path_delay min -slack_max [expr {$hold_target * 1e-12}] \
+    -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+  foreach insts [path_groups $holds] {
+    foreach inst $insts {
+      if {[dict exists $pass_swaps $inst]} {
+        $inst swapMaster [$db findMaster [dict get $pass_swaps $inst]]
+        dict unset pass_swaps $inst
+        incr undone
+      }
+    }
+  }
+  annotate
+  dict for {inst old} $pass_swaps {
+    puts $channel "setup [$inst getName] $old to SLVT"
+  }
+  incr faster [dict size $pass_swaps]
+  puts $channel [format "setup pass %d: %d paths under %.1f ps, %d cells to SLVT, setup %.1f ps, hold %.1f ps" \
+    $pass [llength $ends] $setup_target [dict size $pass_swaps] [worst max] [worst min]]
+  flush $channel
+  if {[dict size $pass_swaps] == 0} {
+    break
+  }
+}
+timing_summary $summary "setup swaps"
+puts $channel "$slowed cells slowed for hold, $faster to SLVT for setup, $undone undone for hold"
+close $channel
+
+# ----------------------------------------------------------------------------
+# Database, netlists and parasitics
+# ----------------------------------------------------------------------------
+
+write_checkpoint $stage
+write_def $results/$stage.def
+write_verilog $results/$stage.v
+write_verilog -include_pwr_gnd $results/${stage}_power.v
+
+# The wires are 13_eco's, extracted again as final.tcl does.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $results/$stage.spef
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $results/$stage.spef
+}
+timing_summary $summary "extracted"
+lassign [slvt_share] slvt cells
+set channel [open $summary a]
+puts $channel [format "%-22s %d" "cells slowed for hold" $slowed]
+puts $channel [format "%-22s %d" "cells to SLVT" $faster]
+puts $channel [format "%-22s %d of %d (%.1f%%)" "SLVT cells" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+close $channel
+report_checks -path_delay max -group_path_count 10 -digits 1 > $results/${stage}_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $results/${stage}_hold.txt
+puts [exec cat $summary]
