@@ -314,10 +314,34 @@ form.
        routed top R66 reads port skew 99.9 ps at SS against 45.45 ps (452 of
        1,405 port registers over); R50 on R47 read 281.5 ps and 240.7 ps of
        clock-pin slew at TT.
-     - Open. A trunk down the spine with taps for each tile row, strip and
-       port group, buffered for 60 ps of slew at TT, with an insertion target
-       derived in the specification, is not built yet.
-     - R67 (``runs/closure_classes.rst``)
+     - Mended on the routed top, not redesigned. The ECO of the routed top
+       (``flow/eco_top.tcl``, stage ``13_eco``) measures the port registers
+       on the extraction and slows the south strips' clock gates and trees
+       (LVT to RVT, one buffer ahead of the west gate), buffers early
+       groups, and moves late groups up their branch; ``eco_vt_final.tcl``
+       (``14_vt``) mends the last picoseconds by Vt swaps. A trunk down the
+       spine with taps for each tile row, strip and port group, with an
+       insertion target derived in the specification, is still not built,
+       and the next full rebuild of the top needs it: the tree stage's
+       estimate on placement parasitics missed the strips by 54 to 68 ps.
+     - R67 (``runs/closure_classes.rst``); R86 (89.9 ps, 517 over); R101 on
+       ``13_eco``: no port register over at SS, TT or FF
+       (``runs/top_clock_eco.rst``); R105 on ``14_vt``
+   * - L4
+     - medium
+     - The tile's timing view differs from the flat tile on the paths that
+       cross its boundary: ``write_timing_model`` writes one arc per pin and
+       edge, so the view's clock-to-output is the tile's latest path and its
+       input constraints count one clock insertion for all the registers
+       behind a pin. Flat timing R98 read hold 24 ps worse at a tile output
+       (``u_tile_e0/mx_ready``, -9.2 ps) and setup 60 ps worse at a tile
+       input (``u_tile_e0/mx_valid``, -25.7 ps) than the top's sign-off R86.
+       Writing the view without the tile's derates changed no arc.
+     - The top keeps margins at the tile boundary (35 ps of hold behind
+       tile outputs, 70 ps of setup into tile inputs, ``eco_top.tcl``), and
+       flat timing is their check. The view itself is unchanged, so the
+       10 ps agreement that review finding 8 asks for is not met.
+     - R98, R102, R107 (``runs/top_clock_eco.rst``)
 
 The link stages of L1 were reviewed from their RTL (``bfw_link_stage``, and
 the changes to ``bfw_dispatch`` and ``bfw_top``), the tile's link receiver, the

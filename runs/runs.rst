@@ -1138,6 +1138,83 @@ placed cell area over the core.
      - n/a
      - n/a
      - n/a
+   * - R98
+     - both
+     - scripts/flat_timing.py on 12_vt of both levels, func only, the port reference the top's own registers
+     - FAIL: func setup -25.7 ps at SS (49 endpoints, the link valid paths into the tiles), func hold -9.2 ps at FF (6, tile outputs into the link stages); the port misses of R91 gone
+     - -25.7
+     - -0.34
+     - -9.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R99a
+     - top
+     - eco_top.tcl on 12_vt with the slew class (35 edge repeaters moved, 16 drivers sized up), 151 nets, held-wiring route
+     - stopped: 6,212 router markers, then 119 to 140 from the 20th iteration to the 30th
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 119
+     - n/a
+     - n/a
+   * - R99b
+     - top
+     - eco_top.tcl without the slew class (13_eco): 109 cells changed, 64 nets, held-wiring route
+     - routed: 2,154 markers to 0 in six iterations; equivalence PASS; own extraction read with the SDC first -54.3 ps (port reference chosen before the parasitics), with the parasitics first -0.3 ps / -2.2 ps (FF)
+     - -0.3
+     - n/a
+     - -2.2
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - R100
+     - tile
+     - eco_electrical.tcl, the capacitance clone at its far loads, held-wiring route
+     - stopped: 928 markers to 64 by the 8th iteration, 64 to the 13th
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64
+     - n/a
+     - n/a
+   * - R101
+     - top
+     - sign-off on 13_eco, every check but DRC, coverage and mutants (stopped after its timing)
+     - port registers within -34.6 / +35.7 ps (SS), -28.2 / +34.4 ps (TT), -23.9 / +34.8 ps (FF), none over 45.45 ps; setup -0.3 ps, hold -2.2 ps (FF); 31 slew pins
+     - -0.3
+     - n/a
+     - -2.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R102
+     - both
+     - scripts/flat_timing.py, tile 12_vt and top 13_eco, func only
+     - FAIL: setup -5.0 ps (SS, 5 endpoints, u_tile_e1/u_link_rx.cell_5028), hold -2.2 ps (FF, 9)
+     - -5.0
+     - -0.01
+     - -2.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R104
+     - top
+     - eco_vt_final.tcl on 13_eco (14_vt): Vt swaps only
+     - 16 cells slowed for hold, 12 to SLVT; own extraction +4.6 ps (SS), hold +0.2 ps (FF)
+     - +4.6
+     - 0.0
+     - +0.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and
@@ -1165,4 +1242,7 @@ Vt ECO, the tile's capacitance ECO, the top routed again and its Vt ECO) in
 ``electrical_and_top_route.rst``, and R83 onwards (the Vt stage mended, the
 top's sign-off and DRC on it, the capacitance ECO with held wiring, flat
 timing, the own checks and power on the delivered netlists) in
-``top_signoff_and_cap_eco.rst``.
+``top_signoff_and_cap_eco.rst``, and R98 onwards (flat timing against the
+top's own port reference, the top's clock, hold and setup ECO ``13_eco`` and
+its Vt touch-up ``14_vt``, their sign-off and flat runs, and the fifth attempt
+at the tile's capacitance pin) in ``top_clock_eco.rst``.
