@@ -1215,6 +1215,50 @@ placed cell area over the core.
      - n/a
      - n/a
      - n/a
+   * - R105
+     - top
+     - sign-off on 14_vt, every check but DRC, coverage and mutants (-j 6)
+     - SIGNOFF FAIL: routing 170 corner-spacing errors; setup +4.6 ps, hold -1.2 ps (FF); port skew met at every corner; 31 slew pins; levels open
+     - +4.6
+     - 0.0
+     - -1.2
+     - n/a
+     - 170
+     - n/a
+     - n/a
+   * - R106
+     - top
+     - sign-off --only drc on 14_vt (-j 5, 7,134 s)
+     - FAIL: M2.S.6 39, M3.S.6 121; 14_vt not delivered
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 160
+     - n/a
+     - n/a
+   * - R107
+     - both
+     - scripts/flat_timing.py, tile 12_vt and top 14_vt, four sessions
+     - FAIL: func setup -5.0 ps, func hold -1.4 ps; shift hold +1.3 ps, shift setup met
+     - -5.0
+     - -0.01
+     - -1.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R108
+     - top
+     - own checks on 14_vt (scan_shift, four_state, outline, slvt_share, scan_ports, gated_flops)
+     - all PASS (four_state run again after an out-of-memory kill); SLVT 7.48%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and

@@ -17,8 +17,8 @@ vectoring CORDIC and link logic along the west interface edge, the matrix and
 vector banks, the rotator and the sample-bus feedthrough at the east edge.
 The top's placement R69, with the link stages in the spine beside their tile
 rows (accumulator in red, the Gram-Schmidt unit in blue, the dispatcher in
-orange), is in `runs/bfw_top_place.png`, and the routed top R79 with its Vt
-ECO (R80, the RTL with the link stages) in `runs/bfw_top_route.png`.
+orange), is in `runs/bfw_top_place.png`, and the top ECO `14_vt` (the routed
+top R79 with R84, R99b and R104; not delivered) in `runs/bfw_top_route.png`.
 
 ## Status
 
@@ -43,21 +43,25 @@ without access with the clock tree held (R85), and with every other net held
 kept the timing (+1.3 / +2.7 ps) but left a short at the clone's site that
 further releases did not mend (R88 to R90).
 
-The top with the link stages is routed (R79: 0 markers, -93.5 ps on its own
-extraction, in the sample-bus strips), and its Vt ECO (`12_vt`, rerun as R84
-with the stage's two faults of R80 mended) is the delivered top. Its sign-off
-R86 with DRC R87 says SIGNOFF PARTIAL: DRC (the first on a routed top of the
-current RTL), LVS, equivalence, routing, IR and power pass, hold meets at
-every corner and the raw reset meets; setup misses by 0.5 ps on two
-sample-bus inputs of the west strip, port skew is 89.9 ps at SS against
-45.45 ps (513 of the 517 registers over are the strips'), and 31 slew pins
-stay over at the inputs of repair's wire repeaters, one tile row apart. All
-three come from the top's clock tree and the strips' wires, which the Vt ECO
-can not change: the tree is still the patched one (review finding 6), and
-the strips' registers span -90 to +155 ps of the mean arrival at SS. Every
-open item is listed in `signoff/pending`, and
-`runs/top_signoff_and_cap_eco.rst`, `runs/electrical_and_top_route.rst`,
-`runs/tile_vt_eco.rst` and `runs/closure_classes.rst` give the runs.
+The top with the link stages is routed (R79: 0 markers), and its delivered
+database is still the Vt ECO `12_vt` (R84), whose sign-off R86 with DRC R87
+says SIGNOFF PARTIAL: setup -0.5 ps on two sample-bus inputs, port skew
+89.9 ps at SS (517 registers over, 513 in the south strips), 31 slew pins,
+levels open; DRC, LVS, equivalence, routing, IR and power pass. This
+session's ECO of the routed top (`flow/eco_top.tcl`, stage `13_eco`, R99b,
+then Vt swaps in `flow/eco_vt_final.tcl`, stage `14_vt`, R104) closed the
+port skew (R105: within 35.7 ps at every corner, none over) and setup
+(+4.6 ps), with hold -1.2 ps on one input port path, but its route with
+every other net held left 170 corner-spacing errors (R105 routing, R106
+DRC: M2.S.6 and M3.S.6 near the accumulator's new clock buffers), so it is
+not delivered (`make vt-final-bfw_top` builds it). The top's tree is still
+the patched one (review finding 6, design review row L3). Flat timing now
+counts the top's port budgets from the top's own registers, as the top's
+sign-off does (R98 on 12_vt: -25.7 ps setup into the tiles' link
+receivers and -9.2 ps hold at the link stages, where the tile views, one arc
+per pin, read the paths 60 and 24 ps better; design review row L4). Every
+open item is listed in `signoff/pending`, and `runs/top_clock_eco.rst` and
+`runs/top_signoff_and_cap_eco.rst` give the runs.
 
 The table compares the targets of the specification with the measured results.
 Each figure names its run (records in `runs/`, table in `runs/runs.rst`) or the
@@ -69,7 +73,7 @@ commit and command that gave it.
 | Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -4.8 ps with the link stages of commit c92603e (R69, routed tile R32's views); before them R63 -13.1 ps (22 endpoints, accumulator and Gram-Schmidt), R58 -9.5 ps, R45 -97.7 ps, R53 -149.2 ps, R57 -97.4 ps | R69, `runs/closure_classes.rst`; R63, commit 5719bb6; `runs/top_placement_relays.rst` | met |
 | `signoff run` of the routed tile, all checks | SIGNOFF PASS | R92 on the delivered `12_vt` (R84): SIGNOFF PARTIAL, 24 checks pass, electrical open on the one capacitance pin, which is pending; coverage and mutants not rerun (RTL unchanged); R81 and R77: the same | R92 (`--record`), `runs/top_signoff_and_cap_eco.rst` | open |
 | Setup, routed tile, sign-off | WNS >= 0 | +1.4 ps (SS, func; the scheduler into the rotator); R72 before the ECO: -38.3 ps, 78 endpoints; R70 on R68: -149.5 ps | R92 on `12_vt` of R84 (R73 on commit 11d2166, R81: the same) | met |
-| Tile ECO on the routed database | WNS >= 0, hold >= 0 | Vt swaps only (509 to SLVT, 2 to RVT, 3 drivers to SLVT for slew), no wire touched, own extraction +1.4 ps / +2.7 ps (FF); the routed split of the capacitance net (`13_eco`): R78 in one session +0.9 / -26.6 ps (FF), R88 with every other net held +1.3 / +2.7 ps but one short, R89 and R90 not converged; not delivered | R84, R92, R78, R88 to R90, `runs/top_signoff_and_cap_eco.rst` | met (12_vt) |
+| Tile ECO on the routed database | WNS >= 0, hold >= 0 | Vt swaps only (509 to SLVT, 2 to RVT, 3 drivers to SLVT for slew), no wire touched, own extraction +1.4 ps / +2.7 ps (FF); the routed split of the capacitance net (`13_eco`): R78 in one session +0.9 / -26.6 ps (FF), R88 with every other net held +1.3 / +2.7 ps but one short, R89 and R90 not converged, R100 with the clone at its far loads stopped at 64 markers; not delivered | R84, R92, R78, R88 to R90, R100, `runs/top_clock_eco.rst` | met (12_vt) |
 | Hold, routed tile, sign-off | WNS >= 0 | +1.3 ps (FF, sbus_in_data[162]); R72: -7.4 ps, 1 endpoint | R92 on `12_vt` of R84 (R73 on commit 11d2166, R81: the same) | met |
 | Slew and capacitance, routed tile | within Liberty's limits | no slew pin over; 1 output at 23.41 fF (SS) against 23.04 fF (an AOI21x1 in the matrix bank, 21.3 fF of wire); R73: 1 slew pin more; R65 on R32: 361 | R92, R81 | open |
 | Clock slew and port skew, routed tile | <= 60 ps at TT, <= 45.45 ps | 57.4 ps, 21.8 ps (SS); R70 on R68: 63.3 ps, 62.3 ps | R72, R73 | met |
@@ -81,26 +85,26 @@ commit and command that gave it.
 | Top clock tree, after hold repair | no negative slack | R69 (link stages): setup -34.1 ps (SS, west strip), hold +19.7 ps (SS) / -43.4 ps (FF, the flow's own hold target on the raw reset); R66 (gated groups kept under their gates): -1.1 ps, +12.8 ps / -43.3 ps | R69, R66, `runs/closure_classes.rst`, `runs/top_placement_relays.rst` | open |
 | Top register clock arrival, SS / FF | measured | 730.3 to 936.8 ps (mean 774.9) / 441.9 to 594.6 ps (mean 473.6) | R61, `6_cts_clock.txt` | recorded |
 | Top clock tree with the slew split and port balancing | no negative slack | R61: 39 clock nets split (88 buffers), 11 SRAM gates resized, 8 more nets split on the global routes; the 46 port register groups that needed it balanced to within -23.9 to +30.0 ps of the mean on placement parasitics | R61, `6_cts_clock_slew.txt`, `6_cts_port_branches.txt` | recorded |
-| Top port registers within 5% of the period of the mean | <= 45.45 ps at every corner | 89.9 ps at SS (517 of 1,405 over, 513 of them in the sample-bus strips), 73.2 ps at TT (3 over), 65.9 ps at FF (2 over); R67 on R66: 99.9 / 86.4 / 78.2 ps | R86 on R84, `runs/top_signoff_and_cap_eco.rst` | open |
+| Top port registers within 5% of the period of the mean | <= 45.45 ps at every corner | delivered 12_vt: 89.9 ps at SS (517 of 1,405 over), 73.2 ps at TT, 65.9 ps at FF (R86); the undelivered ECO 14_vt: within -34.6 / +35.7 ps (SS), 34.4 ps (TT), 34.8 ps (FF), none over (R105) | R86, R105, `runs/top_clock_eco.rst` | open |
 | Top clock-pin slew | <= 60 ps at TT | 53.1 ps; R50 on R47: 240.7 ps | R67 sign-off on R66 | met |
 | Top global route with the rebuilt tree | no overflow | R79 and R75 on R71's views: 0, -172.7 ps before repair and -61.8 ps after (accumulator, strips), hold -41.3 ps (FF, raw reset target); R69 on R32's views: 0, -99.2 ps after repair | R79, R75, `runs/tile_vt_eco.rst` | met (overflow) |
-| Top routed, extracted | WNS >= 0 | R84 (R79 with its Vt ECO, the stage mended): -27.6 ps (the west strip's sample-bus inputs, which sign-off reads at -0.5 ps), hold +0.1 ps (FF); R80: -27.6 / -38.7 ps (FF, the flow's own raw reset target); R79 before the ECO: -93.5 ps | R84, `12_vt_summary.txt`, `runs/top_signoff_and_cap_eco.rst` | open |
+| Top routed, extracted | WNS >= 0 | delivered R84 (12_vt): -27.6 ps with the SDC read before the parasitics (sign-off -0.5 ps), hold +0.1 ps (FF); the ECO 14_vt (R104): +4.6 / +0.2 ps with the parasitics read first | R84, R104, `runs/top_clock_eco.rst` | open |
 | Top DRC after detailed route | no markers | 0 (R79, 774,629 vias; R66, R61, R47: 0) | R79, `8_drt_summary.txt` | met (router) |
-| `signoff run` of the top, all checks | SIGNOFF PASS | R86 on R84 (every check but DRC, coverage and mutants) with R87 (DRC): SIGNOFF PARTIAL; setup -0.5 ps on 2 endpoints (sample-bus inputs into the west strip), hold met at every corner (+0.1 ps at FF), the raw reset met (+8.0 ps), port skew 89.9 ps, 31 slew pins, levels open (the tile's GDS of this session not yet judged by a run of its own when R86 ran); DRC, LVS, equivalence, routing, IR, power, crossings, sdc and the rest pass; R82: setup -10.6 ps | R86, R87, `runs/top_signoff_and_cap_eco.rst` | open |
+| `signoff run` of the top, all checks | SIGNOFF PASS | delivered 12_vt: R86 with R87 (DRC) SIGNOFF PARTIAL (setup -0.5 ps, port skew 89.9 ps, 31 slew pins, levels open); the ECO 14_vt: R105 SIGNOFF FAIL (routing: 170 corner-spacing errors; setup +4.6 ps, hold -1.2 ps, port skew met, 31 slew pins) and R106 DRC FAIL (39 M2.S.6, 121 M3.S.6) | R86, R87, R105, R106, `runs/top_clock_eco.rst` | open |
 | Top static drop at its workload power | <= 2.0% (its share) | 0.885% (VDD), 0.893% (VSS) at 263.9 mW (TT workload, the tiles' power from their own run R92, estimate for the SRAMs); R86, run before the tile's GDS of this session had a run of its own, counted the tiles at 0 mW (23.78 mW, 0.659%); R67 on R66: 1.030% / 0.894% at 263.5 mW | R95 (`--only power,ir`) | met |
 | Top DRC and LVS, sign-off | pass | DRC passes on R84 (R87, 429 of 2,145 windows, 6,172 s), the first on a routed top of the current RTL; LVS passes (R86) | R87, R86 | met |
-| Flat timing across both levels | no negative slack | func setup -54.8 ps (SS, the output snap_ready; the flat session counts port budgets from the mean of both levels' registers, 57 ps earlier than the top's own), func hold -25.2 ps (FF, the top's snapshot inputs into the accumulator), shift hold -9.2 ps (FF, 5 tile-to-link-stage endpoints), shift setup met; R66 with R32: -107.5, -52.4, -9.0 ps | `scripts/flat_timing.py` on the tile and top 12_vt of R84 (R91, four sessions of 10 to 14 minutes) | open |
+| Flat timing across both levels | no negative slack | on 12_vt of both levels with the top's own port reference (R98): func setup -25.7 ps (SS, link valid paths into the tiles), func hold -9.2 ps (FF, tile outputs into the link stages); shift from R91: hold -9.2 ps, setup met; on the undelivered 14_vt (R107): -5.0 / -1.4 ps, shift met; the shift sessions time only registers that no held clock gate stops | `scripts/flat_timing.py` (R98, R107; R91 before) | open |
 | Decomposition cycles x rotators (tile) | <= 8,800 | 2,249 x 1 | tile bench `workload` | met on RTL |
 | Matrix interval x rotators (engine) | <= 1,100 | 282 x 1 | top bench `workload` | met on RTL |
 | Sample bus latency, tile / top | 1 / <= 7 cycles | 1 / 6 | both benches | met on RTL |
 | Tile utilization | 54%, within 1 point, at freeze | 53.94% (the frozen scan netlist), 58.12% routed beside it (R96 on `12_vt`; R32: 57.90%, 3.97 points from the tree 1.76, repair 1.52, hold 0.58, resizing 0.10) | `scripts/outline.py`, `runs/closure_classes.rst` | met |
 | Tile aspect | about 1.2 | 1.181 (124.416 x 146.880 um) | R13 | met |
-| Channels between tiles | <= 10 um | 9.984 um | R96 on the top `12_vt` (R47 routed: the same), `scripts/outline.py` | met |
-| Control outputs known after reset, four-state simulation | none unknown | 0 of 1,000 samples unknown at the top with the routed netlists, 0 of 800 at the tile | R96 on `12_vt` of both levels (R47 and R32 before), `scripts/four_state.py` | met |
-| SLVT share, tile / top | <= 28% | 4.16% / 7.43% after the Vt ECOs; 2.03% / 3.16% before (R32 / R47) | R96 on `12_vt` of both levels, `scripts/slvt_share.py` | met |
-| Flops behind clock gates, tile / top | >= 92% | 97.71% / 92.88% (9,562 of 9,786 / 8,486 of 9,137, with the link stages) | R96 on the routed `12_vt` of both levels, `scripts/gated_flops.py` | met |
-| Scan chains, at most 2,500 flops | every flop | tile 8 chains, 9,786 flops (1,288 shifts); top 6 chains, 9,137 flops, and the 64 tile chains through the tile pins (1,831 shifts) | R96 on the routed `12_vt` netlists, `scripts/scan_shift.py` PASS | met |
-| Scan ports reach only the chains (the basis of the func scan-port exception) | pass | tile 8 in and 8 out, top 70 and 70 | R96 on the `12_vt` netlists, `scripts/scan_ports.py` | met |
+| Channels between tiles | <= 10 um | 9.984 um | R108 (R96, R47: the same), `scripts/outline.py` | met |
+| Control outputs known after reset, four-state simulation | none unknown | 0 of 1,000 samples unknown at the top with the routed netlists (`12_vt` of both levels), 0 of 800 at the tile | R96 (R108 on the ECO 14_vt: the same), `scripts/four_state.py` | met |
+| SLVT share, tile / top | <= 28% | 4.16% / 7.43% (R108 on the ECO 14_vt: 7.48%) | R96, `scripts/slvt_share.py` | met |
+| Flops behind clock gates, tile / top | >= 92% | 97.71% / 92.88% (9,562 of 9,786 / 8,486 of 9,137, with the link stages) | R96 on the `12_vt` of both levels, `scripts/gated_flops.py` | met |
+| Scan chains, at most 2,500 flops | every flop | tile 8 chains, 9,786 flops (1,288 shifts); top 6 chains, 9,137 flops, and the 64 tile chains through the tile pins (1,831 shifts) | R96 on the `12_vt` of both levels, `scripts/scan_shift.py` PASS | met |
+| Scan ports reach only the chains (the basis of the func scan-port exception) | pass | tile 8 in and 8 out, top 70 and 70 | R96 (tile), R96, `scripts/scan_ports.py` | met |
 | Idle standard-cell power / full load | <= 15% | 5.3% of 259.33 mW (TT, estimate: one tile as its routed netlist, seven scaled) | R97, `scripts/power_ratio.py` on the `12_vt` netlists of both levels with SPEF (R32 and R47: 5.0% of 257.57 mW) | met |
 | Single-carrier power / full load | <= 35% | 10.9% (estimate) | R97 (R32 and R47: 10.5%) | met |
 | No SRAM enabled when idle | none | none | top bench `idle` assertion | met on RTL |
