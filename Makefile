@@ -446,16 +446,36 @@ $(call at_levels,13_eco.gds): $(BUILD)/%/13_eco.gds: $(BUILD)/%/13_eco.gds.key |
 	  -rd out=$@.tmp -r flow/stream.py > $(BUILD)/$*/logs/13_eco_gds.log 2>&1 || (tail -20 $(BUILD)/$*/logs/13_eco_gds.log; exit 1)
 	mv $@.tmp $@
 
-# The top's ECO is touched up by Vt swaps on its routed database
-# (eco_vt_final.tcl), which keep every wire: 14_vt is streamed from its DEF.
-TOP_VT_FINAL := $(BUILD)/bfw_top/14_vt
 TOP_RUN      := DESIGN_NAME=bfw_top RESULTS_DIR=$(BUILD)/bfw_top PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
-$(TOP_VT_FINAL).odb.key: $(BUILD)/bfw_top/13_eco.odb.key flow/eco_vt_final.tcl $(TILE_FINAL_VIEWS:=.key) \
+# The held-wiring route of 13_eco hides corner spacing between its routes and
+# the held nets (R105: 170 errors). eco_mend.tcl checks the routed DEF with
+# the router's own check and routes the nets of each new marker again as
+# regular wiring (13_mend). The netlist is 13_eco's: only wires change.
+TOP_MEND := $(BUILD)/bfw_top/13_mend
+
+$(TOP_MEND).odb.key: $(BUILD)/bfw_top/13_eco.odb.key $(BUILD)/bfw_top/12_vt.odb.key flow/eco_mend.tcl flow/eco_mend.py \
+                     flow/eco_check.tcl flow/eco_scratch.tcl flow/clock_def.py $(TILE_FINAL_VIEWS:=.key) \
+                     $(BUILD)/bfw_top/settings.sha $(BUILD)/bfw_top/constraints.sha FORCE
+	$(call key,threads $(ECO_THREADS))
+
+$(TOP_MEND).odb: $(TOP_MEND).odb.key | $(BUILD)/bfw_top/13_eco.odb $(BUILD)/bfw_top/13_eco.def $(BUILD)/bfw_top/12_vt.def $(TILE_DELIVERED) \
+                 $(call equiv_of,bfw_top/13_eco)
+	$(TOP_RUN) $(TWO_CORNERS) THREADS=$(ECO_THREADS) openroad -exit -no_init -threads $(ECO_THREADS) \
+	  flow/eco_mend.tcl > $(BUILD)/bfw_top/logs/13_mend.log 2>&1 || (tail -20 $(BUILD)/bfw_top/logs/13_mend.log; exit 1)
+	@cat $(BUILD)/bfw_top/13_mend_summary.txt
+
+$(TOP_MEND).def $(TOP_MEND).spef $(TOP_MEND).v: $(TOP_MEND).odb ;
+
+# The top's ECO is touched up by Vt swaps on its mended database
+# (eco_vt_final.tcl), which keep every wire: 14_vt is streamed from its DEF.
+TOP_VT_FINAL := $(BUILD)/bfw_top/14_vt
+
+$(TOP_VT_FINAL).odb.key: $(TOP_MEND).odb.key flow/eco_vt_final.tcl $(TILE_FINAL_VIEWS:=.key) \
                          $(BUILD)/bfw_top/settings.sha $(BUILD)/bfw_top/constraints.sha FORCE
 	$(call key)
 
-$(TOP_VT_FINAL).odb: $(TOP_VT_FINAL).odb.key | $(BUILD)/bfw_top/13_eco.odb $(TILE_DELIVERED)
+$(TOP_VT_FINAL).odb: $(TOP_VT_FINAL).odb.key | $(TOP_MEND).odb $(TILE_DELIVERED)
 	$(TOP_RUN) $(TWO_CORNERS) $(OPENROAD) flow/eco_vt_final.tcl > $(BUILD)/bfw_top/logs/14_vt.log 2>&1 || \
 	  (tail -20 $(BUILD)/bfw_top/logs/14_vt.log; exit 1)
 	@cat $(BUILD)/bfw_top/14_vt_summary.txt

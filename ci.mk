@@ -126,5 +126,7 @@ ci-own-bad: $(TILE_PLACEMENT)
 	$(call expect_fail,$(PYTHON) scripts/ir_total.py --tile tests/cases/ir/tile_report_bad.json --top tests/cases/ir/top_report_bad.json)
 	$(call expect_fail,$(PYTHON) scripts/rc_fit.py tests/cases/rc_fit/good.def tests/cases/rc_fit/mismatch.spef > /dev/null)
 	$(call expect_fail,$(PYTHON) scripts/rc_fit.py tests/cases/rc_fit/unrouted.def tests/cases/rc_fit/good.spef > /dev/null)
+	@mkdir -p build/checks
+	$(call expect_fail,$(PYTHON) flow/eco_mend.py markers --report tests/cases/eco_mend/unparsed.rpt --baseline tests/cases/eco_mend/baseline.rpt --nets build/checks/eco_mend_nets.txt)
 	$(call expect_fail,$(PYTHON) scripts/handoff_check.py tests/cases/handoff/pin_moved.lef tests/cases/handoff/handoff_case.def)
 	$(call expect_fail,$(PYTHON) scripts/handoff_check.py tests/cases/handoff/pin_renamed.lef tests/cases/handoff/handoff_case.def)

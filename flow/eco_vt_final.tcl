@@ -20,7 +20,9 @@
 
 source [file dirname [info script]]/common.tcl
 
-set source_stage 13_eco
+# 13_mend: 13_eco with the corner-spacing errors of its held-wiring route
+# routed again (eco_mend.tcl)
+set source_stage 13_mend
 set stage 14_vt
 # The delivered tile's views, as sign-off reads them (eco_top.tcl)
 set macro_libs [list $tile_dir/final/bfw_tile_CORNER.lib]
@@ -172,7 +174,10 @@ puts $channel "# Vt swaps on $source_stage (flow/eco_vt_final.tcl): setup target
 
 # Hold first: the ECO's delayed branches took hold below the target. A path
 # cell goes one flavour slower where every one of its pins keeps the setup
-# target with 40 ps to spare.
+# target with 40 ps to spare. R104 ended at +0.2 ps at FF (sign-off R105:
+# -1.2 ps on snap_data[14], whose three input buffers had less spare than
+# that): those with less spare go slower too, and a swap that takes one of
+# its pins under the setup target is undone.
 set slowed 0
 for {set pass 1} {$pass <= $passes} {incr pass} {
   set holds [find_timing_paths -path_delay min -slack_max [expr {$hold_target * 1e-12}] \
@@ -181,17 +186,29 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     break
   }
   set count 0
+  set tried {}
   foreach insts [path_groups $holds] {
     foreach inst $insts {
-      if {[inst_slack $inst max] < $setup_target + 40.0} {
+      set spare [inst_slack $inst max]
+      if {$spare < $setup_target + 10.0 || ($pass <= 2 && $spare < $setup_target + 40.0)} {
         continue
       }
-      lassign [flavour_of [[$inst getMaster] getName]] stem now
+      set old [[$inst getMaster] getName]
+      lassign [flavour_of $old] stem now
       set target [dict get {SL L L R R ""} $now]
       if {$target ne "" && [swap_to $inst $target]} {
-        puts $channel "hold  [$inst getName] $now to $target"
-        incr count
+        dict set tried $inst $old
       }
+    }
+  }
+  annotate
+  dict for {inst old} $tried {
+    if {[inst_slack $inst max] < $setup_target} {
+      $inst swapMaster [$db findMaster $old]
+      puts $channel "hold  [$inst getName] $old kept (setup under the target)"
+    } else {
+      puts $channel "hold  [$inst getName] $old to [[$inst getMaster] getName]"
+      incr count
     }
   }
   annotate
@@ -199,7 +216,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   puts $channel [format "hold pass %d: %d paths under %.1f ps, %d cells slowed, setup %.1f ps, hold %.1f ps" \
     $pass [llength $holds] $hold_target $count [worst max] [worst min]]
   flush $channel
-  if {$count == 0} {
+  if {$count == 0 && $pass > 2} {
     break
   }
 }
