@@ -55,6 +55,14 @@ set setup_target 8.0
 set hold_target  6.0
 set passes       8
 
+# find_timing_paths takes -slack_max in the SDC's time unit (ps). Given in
+# seconds, as in R104, the targets stood at about 0 ps: R104 stopped its
+# hold passes at +0.2 ps and its setup passes at +4.6 ps, and eco_vt.tcl
+# (12_vt of both levels) still passes its targets so.
+proc target_ui {ps} {
+  return [sta::time_sta_ui [expr {$ps * 1e-12}]]
+}
+
 proc flavour_of {master} {
   if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
     return [list $stem $vt]
@@ -180,7 +188,7 @@ puts $channel "# Vt swaps on $source_stage (flow/eco_vt_final.tcl): setup target
 # its pins under the setup target is undone.
 set slowed 0
 for {set pass 1} {$pass <= $passes} {incr pass} {
-  set holds [find_timing_paths -path_delay min -slack_max [expr {$hold_target * 1e-12}] \
+  set holds [find_timing_paths -path_delay min -slack_max [target_ui $hold_target] \
     -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
   if {[llength $holds] == 0} {
     break
@@ -227,7 +235,7 @@ timing_summary $summary "hold swaps"
 set faster 0
 set undone 0
 for {set pass 1} {$pass <= $passes} {incr pass} {
-  set ends [find_timing_paths -path_delay max -slack_max [expr {$setup_target * 1e-12}] \
+  set ends [find_timing_paths -path_delay max -slack_max [target_ui $setup_target] \
     -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} {
     break
@@ -242,7 +250,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
   }
   annotate
-  set holds [find_timing_paths -path_delay min -slack_max [expr {$hold_target * 1e-12}] \
+  set holds [find_timing_paths -path_delay min -slack_max [target_ui $hold_target] \
     -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
   foreach insts [path_groups $holds] {
     foreach inst $insts {

@@ -248,7 +248,49 @@ and a sign-off run (iverilog, "Killed") and passed when run again alone.
 ``scripts/power_ratio.py`` was not run again: R97's figures are of the
 ``12_vt`` netlists.
 
-8. What is left
+8. The held wiring's corner spacing mended (R110)
+=================================================
+
+The router's own rule check (``drt::check_drc``) over the whole die, on
+``12_vt`` and on ``13_eco`` with every net a regular net (``/tmp`` probes
+of 5 minutes each, 14 GB), read 355 and 520 markers. 171 corner-spacing
+markers of ``13_eco`` were not in ``12_vt``'s, and 170 of them stood at the
+places of R105's 170 errors; in 156 of them one net was a net that the ECO
+had routed and the other a held one. The router does not judge corner
+spacing between its own wires and special wiring, which is how the held
+nets reach it. The one new marker that R105 had not reported lies between
+``net12162`` and ``u_gs.cell_5327`` on M4 (144.28, 169.56 um). The 45
+corner-spacing markers between two nets on ``12_vt`` were not reported by
+its sign-off either (R86).
+
+A stage ``13_mend`` (``flow/eco_mend.tcl``, with ``flow/eco_check.tcl`` and
+``flow/eco_mend.py``) now follows ``13_eco``: it checks the routed DEF so,
+takes the nets of every marker between two nets that ``12_vt``'s check does
+not hold, and routes them again as regular nets with their guides, every
+other net held as before; then it checks again, for at most four rounds.
+End-of-line keep-out markers are routed again but not counted (one new on
+``13_eco``, net13440 and net15193 on M4, which neither R105 nor R106
+reported). R110 (6 threads, 12:39 to 14:52):
+
+.. code-block:: text
+
+   check 1 (13_eco)   520 markers, 172 new between two nets (171 counted), 305 nets to route again
+   round 1            route 1: 4 markers against held nets after 64 iterations, 2 nets released;
+                      route 2: 0 markers
+   check 2            369 markers, 21 new, 324 nets
+   round 2            0 markers; check 3: 350 markers, 1 new counted
+   rounds 3 and 4     0 markers each; checks 4 and 5: the same single marker
+   left               net12162 / u_gs.cell_5327 on M4, the marker that R105 did not report
+
+The last check's 350 markers are 12_vt's 355 less five: 47 corner
+spacing (45 between two nets as on ``12_vt``, one on one net, and the one
+above), 213 end-of-line keep-out, 41 end-of-line spacing, 39 metal spacing
+and 10 minimum width, the classes that sign-off passed on ``12_vt``. Each
+route takes about 5.5 minutes for pin access before it starts, and the
+first of round 1 ran all 64 iterations against 4 markers with held nets.
+Of the 324 nets routed again, 6 are clock nets. The netlist is ``13_eco``'s.
+
+9. What is left
 ===============
 
 * The ECO's corner-spacing errors: route the changed nets in the session
