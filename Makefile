@@ -261,12 +261,12 @@ $(EQUIV_RESULTS): $(BUILD)/%_equiv.txt: $(BUILD)/%_equiv.txt.key | $(BUILD)/%.od
 # corner spacing errors in the GDS (M2.S.6, M3.S.6) with its clock nets held
 # as special wiring, and is not used.
 TILE_FINAL     := 12_vt
-# The top's delivered database is its Vt ECO 12_vt. The clock, hold and
-# setup ECO 13_eco (eco_top.tcl) and its Vt touch-up 14_vt (eco_vt_final.tcl)
-# closed the port skew in sign-off R105, but their held-wiring route left
-# 170 corner-spacing errors (M2.S.6, M3.S.6, R105 routing, R106 DRC), as the
-# tile's 12_eco did, so they are built by make vt-final-bfw_top only.
-TOP_FINAL      := 12_vt
+# The top's delivered database is 14_vt: its Vt ECO 12_vt, then the clock,
+# hold and setup ECO 13_eco (eco_top.tcl, routed with every other net held),
+# the mend of that route's corner-spacing errors 13_mend (eco_mend.tcl; R105
+# and R106 had found 170 on 13_eco), and Vt swaps for the last picoseconds
+# (eco_vt_final.tcl), which keep every wire.
+TOP_FINAL      := 14_vt
 GDS_bfw_tile   :=
 GDS_bfw_top    := $(BUILD)/bfw_tile/$(TILE_FINAL).gds
 LEF_bfw_tile   :=

@@ -326,7 +326,8 @@ form.
        estimate on placement parasitics missed the strips by 54 to 68 ps.
      - R67 (``runs/closure_classes.rst``); R86 (89.9 ps, 517 over); R101 on
        ``13_eco``: no port register over at SS, TT or FF
-       (``runs/top_clock_eco.rst``); R105 on ``14_vt``
+       (``runs/top_clock_eco.rst``); R112 on the delivered ``14_vt``
+       (after the mend ``13_mend``): none over, within 35.7 ps
    * - L4
      - medium
      - The tile's timing view differs from the flat tile on the paths that

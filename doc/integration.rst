@@ -124,11 +124,12 @@ clock-to-output delay, the tile's latest, and one setup and hold constraint
 per input, counted with one clock insertion for all the tile's registers
 behind it. On the same paths the flat timing of both netlists read hold at
 tile outputs up to 24 ps worse and setup at tile inputs up to 60 ps worse
-than the views do (runs R98 and R86). The top's ECO (``13_eco``, not yet
-delivered, since its route left corner-spacing errors) keeps 35 ps of hold
-at every register input that a tile output reaches and 70 ps of setup at
-every tile input; ``scripts/flat_timing.py`` times both netlists flat as the
-check of the boundary, and on the delivered top it still fails there. An integrator who times the engine from its own
+than the views do (runs R98 and R86). The top's ECO (``13_eco``, delivered
+in ``14_vt``) keeps 35 ps of hold at every register input that a tile output
+reaches and 70 ps of setup at every tile input where its swaps could reach
+it; ``scripts/flat_timing.py`` times both netlists flat as the check of the
+boundary: on the delivered top hold meets (+0.8 ps) and setup misses by
+5.0 ps on four link valid paths into ``u_tile_e1`` (run R114). An integrator who times the engine from its own
 views needs no such margin: the engine's views are written from the routed
 top with the tiles' views inside it, and its ports are registered at the top.
 

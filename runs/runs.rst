@@ -1259,6 +1259,94 @@ placed cell area over the core.
      - n/a
      - n/a
      - n/a
+   * - R109
+     - top
+     - make THREADS=1 handoff-bfw_top, run while TOP_FINAL named 14_vt (the R104 form)
+     - hand-off views of that 14_vt; superseded
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R110
+     - top
+     - stage 13_mend on 13_eco (flow/eco_mend.tcl, 6 threads, commit 3a6b652): router check of the routed DEF, nets of new markers routed again as regular wiring, four rounds
+     - new markers 171 counted, then 21, then 1 (net12162 / u_gs.cell_5327 on M4, not reported by R105); 324 nets routed again, 2 released
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 new
+     - n/a
+     - n/a
+   * - R111
+     - top
+     - stage 14_vt on 13_mend (eco_vt_final.tcl with its targets passed in ps, commit 2216ad8)
+     - 220 cells slowed for hold, 38 to SLVT; own extraction, parasitics read first: setup +8.1 ps, hold +6.0 ps (FF); SLVT 7.4%
+     - +8.1
+     - 0.0
+     - +6.0
+     - n/a
+     - n/a
+     - 63549
+     - n/a
+   * - R112
+     - top
+     - sign-off on the delivered 14_vt, every check but DRC, coverage and mutants (-j 6, 3,531 s)
+     - SIGNOFF FAIL only on the pending rows of slack and clocks, which pass (removed); setup +8.1 ps, hold +5.5 ps (FF), port skew within 35.7 ps, none over; routing, LVS, equivalence pass; electrical open (31 slew pins), levels open
+     - +8.1
+     - 0.0
+     - +5.5
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - R113
+     - top
+     - sign-off --only drc on the delivered 14_vt (-j 8)
+     - DRC PASS, 3 of 3 items (429 of 2,145 windows, 4,564 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - R114
+     - top and tile
+     - scripts/flat_timing.py, func, FF then SS, TILE_FINAL=12_vt TOP_FINAL=14_vt
+     - func hold +0.8 ps (FF); func setup -5.0 ps (SS, 4 endpoints into u_tile_e1, TNS -12.1 ps)
+     - -5.0
+     - n/a
+     - +0.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R115
+     - top
+     - make THREADS=1 handoff-bfw_top from the delivered 14_vt
+     - 16 files in build/handoff/bfw_top, manifest at commit 2216ad8 with the working tree's TOP_FINAL and sign-off configuration naming 14_vt (committed after)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R116
+     - top
+     - own checks on 14_vt (outline, slvt_share, scan_ports, gated_flops, scan_shift)
+     - all PASS; SLVT 7.43%; four_state not run again
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and
@@ -1288,5 +1376,6 @@ top's sign-off and DRC on it, the capacitance ECO with held wiring, flat
 timing, the own checks and power on the delivered netlists) in
 ``top_signoff_and_cap_eco.rst``, and R98 onwards (flat timing against the
 top's own port reference, the top's clock, hold and setup ECO ``13_eco`` and
-its Vt touch-up ``14_vt``, their sign-off and flat runs, and the fifth attempt
-at the tile's capacitance pin) in ``top_clock_eco.rst``.
+its Vt touch-up ``14_vt``, their sign-off and flat runs, the fifth attempt
+at the tile's capacitance pin, the mend stage ``13_mend`` and the top
+delivered as ``14_vt``, R98 to R116) in ``top_clock_eco.rst``.

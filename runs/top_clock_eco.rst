@@ -290,19 +290,73 @@ route takes about 5.5 minutes for pin access before it starts, and the
 first of round 1 ran all 64 iterations against 4 markers with held nets.
 Of the 324 nets routed again, 6 are clock nets. The netlist is ``13_eco``'s.
 
-9. What is left
-===============
+9. The top delivered as 14_vt (R111 to R116)
+============================================
 
-* The ECO's corner-spacing errors: route the changed nets in the session
-  with the held nets as regular, fixed wiring that the router checks, or
-  re-route the few nets at the errors without holding their neighbours.
-* The ECO's hold miss of 1.2 ps (section 6): ``eco_vt_final.tcl`` should
-  read the SDC again after its swaps, so that the port budgets' reference
-  is the one sign-off chooses on the final clock, and make one more hold
-  pass. Not run: its DRC would not have finished in this session.
+``14_vt`` was built again on ``13_mend`` (R111). Its first form (R104) had
+passed its slack targets to ``find_timing_paths`` in seconds, which the
+command reads in the SDC's unit (ps), so the targets stood at about 0 ps:
+the hold passes stopped at +0.2 ps (sign-off R105: -1.2 ps). With the
+targets in ps, and path cells with 10 to 40 ps of setup spare slowed too
+(a swap that takes setup under the target is undone), R111 slowed 220
+cells for hold and set 38 to SLVT for setup: own extraction, parasitics
+read before the SDC, +8.1 ps (SS) and +6.0 ps (FF); SLVT 7.43%.
+``flow/eco_vt.tcl``, which made ``12_vt`` of both levels, passes its
+targets the same way and is left as it is: an edit would rebuild both
+levels from their Vt stage.
+
+Sign-off R112 on ``14_vt`` (every check but DRC, coverage and mutants,
+``-j 6``, 3,531 s):
+
+.. code-block:: text
+
+   slack       pass: setup +8.1 ps (SS, func), hold +5.5 ps (FF), +10.1 ps (TT), +17.3 ps (SS)
+   clocks      pass: port registers within -34.6 / +35.7 ps (SS), -28.2 / +34.4 ps (TT),
+               -23.9 / +34.8 ps (FF) of the mean, none of 1,406 over
+   routing     pass (R105: 170 corner-spacing errors)
+   electrical  open: the same 31 slew pins as R86
+   levels      open: the tile's R92 is PARTIAL
+   verdict     SIGNOFF FAIL: slack and clocks fail only on their pending rows, which sign-off
+               asks to remove (removed); lvs, equiv, ir, power, sdc and the rest pass
+
+DRC R113 (``--only drc``, ``-j 8``, beside R112 and then the flat runs)
+passes: 3 of 3 items, 429 of the die's 2,145 windows, 4,564 s (R106 on the
+R104 form: 39 M2.S.6 and 121 M3.S.6). The top's delivered database is
+``14_vt``: ``TOP_FINAL`` and the sign-off configuration name it.
+
+Flat timing R114 (``scripts/flat_timing.py`` with ``TILE_FINAL=12_vt`` and
+``TOP_FINAL=14_vt``, one session at a time beside the DRC run):
+
+.. code-block:: text
+
+   func  FF  hold   WNS   +0.8 ps  0 endpoints  port reference 8843 registers, mean 472.3, 767 s
+   func  SS  setup  WNS   -5.0 ps  TNS -12.1 ps  4 endpoints  port reference 8843 registers, mean 767.6, 855 s
+
+The setup miss is R107's: the row 1 link valid paths into ``u_tile_e1``
+(section 7), which the top's sign-off reads through the tile view and
+finds met.
+
+The shift sessions were not run again (R107 on the R104 form: met).
+R116: the own checks on ``14_vt``'s netlist and DEF: channels 9.984 um,
+SLVT 7.43% (4,720 of 63,549), 70 chain heads, 92.88% of flops gated, all
+PASS, and scan_shift.py (6 chains, 9,137 flops, the 64 tile chains through the
+tile pins, 1,831 shifts) PASS. ``four_state.py`` was not run again (R108 on the R104 form:
+0 of 1,000 unknown; the netlists differ only in cell flavours). R115: the
+hand-off views of the top made again from ``14_vt`` (``make THREADS=1
+handoff-bfw_top``; R109 had made them from the R104 form).
+
+10. What is left
+================
+
 * The 31 slew pins: the scan nets' edge repeaters, moved into the channels
-  in R99a, need a route that converges with the other nets held, or the
-  global route's edge-strip closure made to hold for these nets.
-* Flat setup into ``u_tile_e1`` (-5.0 ps) and the view's one-arc limit
-  (design review row L4).
-* The top's tree itself (design review row L3).
+  in R99a, need a route that converges with the other nets held (the mend
+  stage's check can now judge such a route), or the global route's
+  edge-strip closure made to hold for these nets.
+* The tile's capacitance pin (five attempts), so the levels check stays
+  open.
+* The view's one-arc limit (design review row L4) and the top's tree itself
+  (design review row L3).
+* ``eco_vt.tcl`` passes its targets in seconds (section 9).
+* The 45 corner-spacing markers between two nets that the router's check
+  reads on ``12_vt`` and sign-off does not report, and the one left by the
+  mend, are not explained.

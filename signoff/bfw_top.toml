@@ -8,8 +8,8 @@ patience = 6
 
 [files]
 synth = "build/bfw_top/1_synth.v"
-odb   = "build/bfw_top/12_vt.odb"
-gds   = "build/bfw_top/12_vt.gds"
+odb   = "build/bfw_top/14_vt.odb"
+gds   = "build/bfw_top/14_vt.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -17,8 +17,9 @@ vectoring CORDIC and link logic along the west interface edge, the matrix and
 vector banks, the rotator and the sample-bus feedthrough at the east edge.
 The top's placement R69, with the link stages in the spine beside their tile
 rows (accumulator in red, the Gram-Schmidt unit in blue, the dispatcher in
-orange), is in `runs/bfw_top_place.png`, and the top ECO `14_vt` (the routed
-top R79 with R84, R99b and R104; not delivered) in `runs/bfw_top_route.png`.
+orange), is in `runs/bfw_top_place.png`, and the routed top in
+`runs/bfw_top_route.png` (drawn from `14_vt` as R104 left it; the mend R110
+and the swaps R111 changed the wires of 324 nets and the Vt of 258 cells).
 
 ## Status
 
@@ -44,22 +45,25 @@ kept the timing (+1.3 / +2.7 ps) but left a short at the clone's site that
 further releases did not mend (R88 to R90).
 
 The top with the link stages is routed (R79: 0 markers), and its delivered
-database is still the Vt ECO `12_vt` (R84), whose sign-off R86 with DRC R87
-says SIGNOFF PARTIAL: setup -0.5 ps on two sample-bus inputs, port skew
-89.9 ps at SS (517 registers over, 513 in the south strips), 31 slew pins,
-levels open; DRC, LVS, equivalence, routing, IR and power pass. This
-session's ECO of the routed top (`flow/eco_top.tcl`, stage `13_eco`, R99b,
-then Vt swaps in `flow/eco_vt_final.tcl`, stage `14_vt`, R104) closed the
-port skew (R105: within 35.7 ps at every corner, none over) and setup
-(+4.6 ps), with hold -1.2 ps on one input port path, but its route with
-every other net held left 170 corner-spacing errors (R105 routing, R106
-DRC: M2.S.6 and M3.S.6 near the accumulator's new clock buffers), so it is
-not delivered (`make vt-final-bfw_top` builds it). The top's tree is still
-the patched one (review finding 6, design review row L3). Flat timing now
-counts the top's port budgets from the top's own registers, as the top's
-sign-off does (R98 on 12_vt: -25.7 ps setup into the tiles' link
-receivers and -9.2 ps hold at the link stages, where the tile views, one arc
-per pin, read the paths 60 and 24 ps better; design review row L4). Every
+database is now `14_vt`: the Vt ECO `12_vt` (R84), the clock, hold and setup
+ECO of the routed top (`flow/eco_top.tcl`, stage `13_eco`, R99b), the mend
+of that route's corner-spacing errors (`flow/eco_mend.tcl`, stage `13_mend`,
+R110) and Vt swaps (`flow/eco_vt_final.tcl`, stage `14_vt`, R111). Its
+sign-off R112 (every check but DRC, coverage and mutants) passes slack
+(setup +8.1 ps at SS, hold +5.5 ps at FF), clocks (port registers within
+35.7 ps of the mean at every corner, none over; R86 on 12_vt: 89.9 ps, 517
+over), routing, LVS, equivalence, IR and power; it says SIGNOFF FAIL only
+because the pending rows of slack and clocks, which now pass, were still
+listed (they are removed), and leaves electrical (the same 31 slew pins as
+R86) and levels (the tile PARTIAL) open. Its DRC R113 passes (429 of 2,145 windows, 4,564 s). The held-wiring
+route of `13_eco` had left 170 corner-spacing errors (R105, R106); the
+router's own check found them on the routed DEF, and the mend stage routed
+their nets again as regular wiring. The top's tree is still the patched one
+(review finding 6, design review row L3). Flat timing counts the top's port
+budgets from the top's own registers, as the top's sign-off does: on the
+delivered layouts (R114) func hold at FF is +0.8 ps and func setup at SS -5.0 ps (4 endpoints,
+the row 1 link valid paths into `u_tile_e1`, which the tile view reads
+about 50 ps better; design review row L4). Every
 open item is listed in `signoff/pending`, and `runs/top_clock_eco.rst` and
 `runs/top_signoff_and_cap_eco.rst` give the runs.
 
@@ -85,15 +89,15 @@ commit and command that gave it.
 | Top clock tree, after hold repair | no negative slack | R69 (link stages): setup -34.1 ps (SS, west strip), hold +19.7 ps (SS) / -43.4 ps (FF, the flow's own hold target on the raw reset); R66 (gated groups kept under their gates): -1.1 ps, +12.8 ps / -43.3 ps | R69, R66, `runs/closure_classes.rst`, `runs/top_placement_relays.rst` | open |
 | Top register clock arrival, SS / FF | measured | 730.3 to 936.8 ps (mean 774.9) / 441.9 to 594.6 ps (mean 473.6) | R61, `6_cts_clock.txt` | recorded |
 | Top clock tree with the slew split and port balancing | no negative slack | R61: 39 clock nets split (88 buffers), 11 SRAM gates resized, 8 more nets split on the global routes; the 46 port register groups that needed it balanced to within -23.9 to +30.0 ps of the mean on placement parasitics | R61, `6_cts_clock_slew.txt`, `6_cts_port_branches.txt` | recorded |
-| Top port registers within 5% of the period of the mean | <= 45.45 ps at every corner | delivered 12_vt: 89.9 ps at SS (517 of 1,405 over), 73.2 ps at TT, 65.9 ps at FF (R86); the undelivered ECO 14_vt: within -34.6 / +35.7 ps (SS), 34.4 ps (TT), 34.8 ps (FF), none over (R105) | R86, R105, `runs/top_clock_eco.rst` | open |
+| Top port registers within 5% of the period of the mean | <= 45.45 ps at every corner | delivered 14_vt: within -34.6 / +35.7 ps (SS), -28.2 / +34.4 ps (TT), -23.9 / +34.8 ps (FF), none of 1,406 over (R112); 12_vt before the ECO: 89.9 ps at SS, 517 over (R86) | R112, R86, `runs/top_clock_eco.rst` | met |
 | Top clock-pin slew | <= 60 ps at TT | 53.1 ps; R50 on R47: 240.7 ps | R67 sign-off on R66 | met |
 | Top global route with the rebuilt tree | no overflow | R79 and R75 on R71's views: 0, -172.7 ps before repair and -61.8 ps after (accumulator, strips), hold -41.3 ps (FF, raw reset target); R69 on R32's views: 0, -99.2 ps after repair | R79, R75, `runs/tile_vt_eco.rst` | met (overflow) |
-| Top routed, extracted | WNS >= 0 | delivered R84 (12_vt): -27.6 ps with the SDC read before the parasitics (sign-off -0.5 ps), hold +0.1 ps (FF); the ECO 14_vt (R104): +4.6 / +0.2 ps with the parasitics read first | R84, R104, `runs/top_clock_eco.rst` | open |
+| Top routed, extracted | WNS >= 0 | delivered 14_vt (R111): +8.1 ps (SS), hold +6.0 ps (FF), parasitics read before the SDC; sign-off R112: +8.1 / +5.5 ps; 12_vt (R84): -27.6 ps with the SDC read first (sign-off -0.5 ps) | R111, R112, R84, `runs/top_clock_eco.rst` | met |
 | Top DRC after detailed route | no markers | 0 (R79, 774,629 vias; R66, R61, R47: 0) | R79, `8_drt_summary.txt` | met (router) |
-| `signoff run` of the top, all checks | SIGNOFF PASS | delivered 12_vt: R86 with R87 (DRC) SIGNOFF PARTIAL (setup -0.5 ps, port skew 89.9 ps, 31 slew pins, levels open); the ECO 14_vt: R105 SIGNOFF FAIL (routing: 170 corner-spacing errors; setup +4.6 ps, hold -1.2 ps, port skew met, 31 slew pins) and R106 DRC FAIL (39 M2.S.6, 121 M3.S.6) | R86, R87, R105, R106, `runs/top_clock_eco.rst` | open |
+| `signoff run` of the top, all checks | SIGNOFF PASS | delivered 14_vt: R112 SIGNOFF FAIL, only on the pending rows of slack and clocks, which pass and are removed (setup +8.1 ps, hold +5.5 ps, port skew met, routing, LVS, equivalence, IR and power pass), electrical open (31 slew pins), levels open (the tile PARTIAL); R113 DRC PASS; before the mend, R105 and R106 failed on 170 corner-spacing errors; 12_vt: R86 with R87 SIGNOFF PARTIAL | R112, R113, R105, R106, R86, `runs/top_clock_eco.rst` | open |
 | Top static drop at its workload power | <= 2.0% (its share) | 0.885% (VDD), 0.893% (VSS) at 263.9 mW (TT workload, the tiles' power from their own run R92, estimate for the SRAMs); R86, run before the tile's GDS of this session had a run of its own, counted the tiles at 0 mW (23.78 mW, 0.659%); R67 on R66: 1.030% / 0.894% at 263.5 mW | R95 (`--only power,ir`) | met |
-| Top DRC and LVS, sign-off | pass | DRC passes on R84 (R87, 429 of 2,145 windows, 6,172 s), the first on a routed top of the current RTL; LVS passes (R86) | R87, R86 | met |
-| Flat timing across both levels | no negative slack | on 12_vt of both levels with the top's own port reference (R98): func setup -25.7 ps (SS, link valid paths into the tiles), func hold -9.2 ps (FF, tile outputs into the link stages); shift from R91: hold -9.2 ps, setup met; on the undelivered 14_vt (R107): -5.0 / -1.4 ps, shift met; the shift sessions time only registers that no held clock gate stops | `scripts/flat_timing.py` (R98, R107; R91 before) | open |
+| Top DRC and LVS, sign-off | pass | delivered 14_vt: DRC passes (R113, 429 of 2,145 windows, 4,564 s), LVS passes (R112); 12_vt: R87, R86 | R113, R112, R87, R86 | met |
+| Flat timing across both levels | no negative slack | delivered 14_vt with the tile's 12_vt, the top's own port reference (R114): func hold +0.8 ps (FF), func setup -5.0 ps (SS, 4 endpoints into `u_tile_e1`); shift not run again (R107 on the R104 form of 14_vt: met); R98 on 12_vt: -25.7 / -9.2 ps; the shift sessions time only registers that no held clock gate stops | `scripts/flat_timing.py` (R114, R107, R98) | open |
 | Decomposition cycles x rotators (tile) | <= 8,800 | 2,249 x 1 | tile bench `workload` | met on RTL |
 | Matrix interval x rotators (engine) | <= 1,100 | 282 x 1 | top bench `workload` | met on RTL |
 | Sample bus latency, tile / top | 1 / <= 7 cycles | 1 / 6 | both benches | met on RTL |
@@ -101,7 +105,7 @@ commit and command that gave it.
 | Tile aspect | about 1.2 | 1.181 (124.416 x 146.880 um) | R13 | met |
 | Channels between tiles | <= 10 um | 9.984 um | R108 (R96, R47: the same), `scripts/outline.py` | met |
 | Control outputs known after reset, four-state simulation | none unknown | 0 of 1,000 samples unknown at the top with the routed netlists (`12_vt` of both levels), 0 of 800 at the tile | R96 (R108 on the ECO 14_vt: the same), `scripts/four_state.py` | met |
-| SLVT share, tile / top | <= 28% | 4.16% / 7.43% (R108 on the ECO 14_vt: 7.48%) | R96, `scripts/slvt_share.py` | met |
+| SLVT share, tile / top | <= 28% | 4.16% / 7.43% (4,720 of 63,549 on 14_vt) | R96 (tile), R116 (top), `scripts/slvt_share.py` | met |
 | Flops behind clock gates, tile / top | >= 92% | 97.71% / 92.88% (9,562 of 9,786 / 8,486 of 9,137, with the link stages) | R96 on the `12_vt` of both levels, `scripts/gated_flops.py` | met |
 | Scan chains, at most 2,500 flops | every flop | tile 8 chains, 9,786 flops (1,288 shifts); top 6 chains, 9,137 flops, and the 64 tile chains through the tile pins (1,831 shifts) | R96 on the `12_vt` of both levels, `scripts/scan_shift.py` PASS | met |
 | Scan ports reach only the chains (the basis of the func scan-port exception) | pass | tile 8 in and 8 out, top 70 and 70 | R96 (tile), R96, `scripts/scan_ports.py` | met |
