@@ -1347,6 +1347,17 @@ placed cell area over the core.
      - n/a
      - n/a
      - n/a
+   * - R117
+     - top and tile
+     - scripts/flat_timing.py, shift, FF and SS side by side, TILE_FINAL=12_vt TOP_FINAL=14_vt
+     - shift hold +7.7 ps (FF), setup met (SS); ungated registers only (581 in the port reference)
+     - +4915.9
+     - 0.0
+     - +7.7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and
@@ -1378,4 +1389,4 @@ timing, the own checks and power on the delivered netlists) in
 top's own port reference, the top's clock, hold and setup ECO ``13_eco`` and
 its Vt touch-up ``14_vt``, their sign-off and flat runs, the fifth attempt
 at the tile's capacitance pin, the mend stage ``13_mend`` and the top
-delivered as ``14_vt``, R98 to R116) in ``top_clock_eco.rst``.
+delivered as ``14_vt``, R98 to R117) in ``top_clock_eco.rst``.

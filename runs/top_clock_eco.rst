@@ -336,7 +336,14 @@ The setup miss is R107's: the row 1 link valid paths into ``u_tile_e1``
 (section 7), which the top's sign-off reads through the tile view and
 finds met.
 
-The shift sessions were not run again (R107 on the R104 form: met).
+R117, the shift sessions on the same layouts, two at a time (8.2 GB each):
+
+.. code-block:: text
+
+   shift FF  hold   WNS   +7.7 ps     0 endpoints  port reference 581 registers, mean 494.0, 487 s
+   shift SS  setup  WNS +4915.9 ps   0 endpoints  port reference 581 registers, mean 795.6, 465 s
+
+They time only the ungated registers (section 7).
 R116: the own checks on ``14_vt``'s netlist and DEF: channels 9.984 um,
 SLVT 7.43% (4,720 of 63,549), 70 chain heads, 92.88% of flops gated, all
 PASS, and scan_shift.py (6 chains, 9,137 flops, the 64 tile chains through the

@@ -97,7 +97,7 @@ commit and command that gave it.
 | `signoff run` of the top, all checks | SIGNOFF PASS | delivered 14_vt: R112 SIGNOFF FAIL, only on the pending rows of slack and clocks, which pass and are removed (setup +8.1 ps, hold +5.5 ps, port skew met, routing, LVS, equivalence, IR and power pass), electrical open (31 slew pins), levels open (the tile PARTIAL); R113 DRC PASS; before the mend, R105 and R106 failed on 170 corner-spacing errors; 12_vt: R86 with R87 SIGNOFF PARTIAL | R112, R113, R105, R106, R86, `runs/top_clock_eco.rst` | open |
 | Top static drop at its workload power | <= 2.0% (its share) | 0.885% (VDD), 0.893% (VSS) at 263.9 mW (TT workload, the tiles' power from their own run R92, estimate for the SRAMs); R86, run before the tile's GDS of this session had a run of its own, counted the tiles at 0 mW (23.78 mW, 0.659%); R67 on R66: 1.030% / 0.894% at 263.5 mW | R95 (`--only power,ir`) | met |
 | Top DRC and LVS, sign-off | pass | delivered 14_vt: DRC passes (R113, 429 of 2,145 windows, 4,564 s), LVS passes (R112); 12_vt: R87, R86 | R113, R112, R87, R86 | met |
-| Flat timing across both levels | no negative slack | delivered 14_vt with the tile's 12_vt, the top's own port reference (R114): func hold +0.8 ps (FF), func setup -5.0 ps (SS, 4 endpoints into `u_tile_e1`); shift not run again (R107 on the R104 form of 14_vt: met); R98 on 12_vt: -25.7 / -9.2 ps; the shift sessions time only registers that no held clock gate stops | `scripts/flat_timing.py` (R114, R107, R98) | open |
+| Flat timing across both levels | no negative slack | delivered 14_vt with the tile's 12_vt, the top's own port reference (R114): func hold +0.8 ps (FF), func setup -5.0 ps (SS, 4 endpoints into `u_tile_e1`); shift (R117): hold +7.7 ps, setup met; R98 on 12_vt: -25.7 / -9.2 ps; the shift sessions time only registers that no held clock gate stops | `scripts/flat_timing.py` (R114, R117, R107, R98) | open |
 | Decomposition cycles x rotators (tile) | <= 8,800 | 2,249 x 1 | tile bench `workload` | met on RTL |
 | Matrix interval x rotators (engine) | <= 1,100 | 282 x 1 | top bench `workload` | met on RTL |
 | Sample bus latency, tile / top | 1 / <= 7 cycles | 1 / 6 | both benches | met on RTL |
