@@ -124,10 +124,11 @@ not held back.
 
 The latency from request to response varies with Gram-Schmidt writes and with
 response back-pressure, so the precoder relies on the order only.
-``ev_req_ready`` falls while a request is held back by a Gram-Schmidt write to
-its SRAM (section 3.3) or by five responses in flight, and is low unless the
-core holds a configuration received since its last reset with the engine
-enabled.
+``ev_req_ready`` is low while two requests wait in the port. A second request
+waits only when the first is held back by a Gram-Schmidt write to its SRAM
+(section 3.3) or by five responses in flight. ``ev_req_ready`` is also low
+unless the core holds a configuration received since its last reset with the
+engine enabled.
 
 A response is transferred at the earliest 5 cycles after its request. A request
 for word 6 or 7 enables no SRAM and gets a response of zeros, in order.

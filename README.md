@@ -38,9 +38,7 @@ delivered database, with `--record`; R92 before it). Its delivered database
 is the Vt ECO `12_vt` (`flow/eco_vt.tcl`, R119): 660 cells to SLVT for a
 12 ps setup target, 26 slowed for a 6 ps hold target and 3 drivers to SLVT
 for slew, no wire touched; sign-off reads setup +12.2 ps at SS and hold
-+2.4 ps at FF. Until commit e7b3e3e the stage gave its targets in seconds,
-which the timer reads in ps, so they stood at about 0 ps (R92: +1.4 /
-+1.3 ps; `runs/vt_stage_units.rst`). Five attempts at the capacitance pin
++2.4 ps at FF. Five attempts at the capacitance pin
 missed and it stays pending: the routed split of the net (stage `13_eco`)
 cost 26.6 ps of hold when routed in one session (R78), stopped on pins
 without access with the clock tree held (R85), with every other net held
@@ -80,7 +78,7 @@ commit and command that gave it.
 | Setup at SS, placed top (placed tile views) | WNS >= -45 ps at placement | -4.8 ps with the link stages of commit c92603e (R69, routed tile R32's views); before them R63 -13.1 ps (22 endpoints, accumulator and Gram-Schmidt), R58 -9.5 ps, R45 -97.7 ps, R53 -149.2 ps, R57 -97.4 ps | R69, `runs/closure_classes.rst`; R63, commit 5719bb6; `runs/top_placement_relays.rst` | met |
 | `signoff run` of the routed tile, all checks | SIGNOFF PASS | R120 on the delivered `12_vt` (R119): SIGNOFF PARTIAL, 24 checks pass, DRC and LVS among them, electrical open on the one capacitance pin, which is pending; coverage and mutants not rerun (RTL unchanged); R92, R81 and R77: the same | R120 (`--record`, commit e7b3e3e), `runs/vt_stage_units.rst` | open |
 | Setup, routed tile, sign-off | WNS >= 0 | +12.2 ps (SS, func; the scheduler into the rotator); R92 with the stage's targets at about 0 ps: +1.4 ps; R72 before the ECO: -38.3 ps, 78 endpoints | R120 on `12_vt` of R119 (R92 on R84) | met |
-| Tile ECO on the routed database | WNS >= 0, hold >= 0 (the stage aims at 12 ps and 6 ps) | Vt swaps only (660 to SLVT, 26 slowed for hold, 3 drivers to SLVT for slew), no wire touched, own extraction +12.2 ps / +5.5 ps (FF, one input path 0.5 ps under the stage's hold aim); before commit e7b3e3e the aims stood at about 0 ps (R118: +1.4 / +2.7 ps); the routed split of the capacitance net (`13_eco`): R78 in one session +0.9 / -26.6 ps (FF), R88 with every other net held +1.3 / +2.7 ps but one short, R89 and R90 not converged, R100 with the clone at its far loads stopped at 64 markers; not delivered | R119, R118, R120, R78, R88 to R90, R100, `runs/vt_stage_units.rst` | met (12_vt) |
+| Tile ECO on the routed database | WNS >= 0, hold >= 0 (the stage aims at 12 ps and 6 ps) | Vt swaps only (660 to SLVT, 26 slowed for hold, 3 drivers to SLVT for slew), no wire touched, own extraction +12.2 ps / +5.5 ps (FF, one input path 0.5 ps under the stage's hold aim); the routed split of the capacitance net (`13_eco`): R78 in one session +0.9 / -26.6 ps (FF), R88 with every other net held +1.3 / +2.7 ps but one short, R89 and R90 not converged, R100 with the clone at its far loads stopped at 64 markers; not delivered | R119, R120, R78, R88 to R90, R100, `runs/vt_stage_units.rst` | met (12_vt) |
 | Hold, routed tile, sign-off | WNS >= 0 | +2.4 ps (FF, sbus_in_data[20]); R92: +1.3 ps; R72: -7.4 ps, 1 endpoint | R120 on `12_vt` of R119 | met |
 | Slew and capacitance, routed tile | within Liberty's limits | no slew pin over; 1 output at 23.41 fF (SS) against 23.04 fF (an AOI21x1 in the matrix bank, 21.3 fF of wire); R73: 1 slew pin more; R65 on R32: 361 | R92, R81 | open |
 | Clock slew and port skew, routed tile | <= 60 ps at TT, <= 45.45 ps | 57.4 ps, 21.8 ps (SS); R70 on R68: 63.3 ps, 62.3 ps | R72, R73 | met |
