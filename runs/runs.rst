@@ -1490,6 +1490,28 @@ placed cell area over the core.
      - n/a
      - n/a
      - n/a
+   * - R130
+     - top
+     - scripts/scan_shift.py bfw_top, TILE_FINAL=12_vt TOP_FINAL=14_vt, on the delivered 14_vt of R124 (commit 7d322e5)
+     - PASS: 6 chains, 9,137 flops, and the 64 tile chains through the tile pins (1,831 shifts at 10 ns), 94 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R131
+     - top
+     - scripts/four_state.py bfw_top on 14_vt.v of the top and 12_vt.v of the tile (commit 7d322e5)
+     - PASS: 0 of 1,000 samples unknown (snap_ready, ev_req_ready, ev_rsp_valid, sbus_out_valid, ring_out_valid, 200 cycles after each reset), 198 s, 16.4 GB
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and

@@ -286,8 +286,7 @@ that no held clock gate stops, as in R117):
    shift FF  hold   WNS       7.7 ps  TNS          0.0 ps       0 endpoints  3708884 cells  346 s  8.2 GB
    shift SS  setup  WNS    4915.9 ps  TNS          0.0 ps       0 endpoints  3708884 cells  383 s  8.2 GB
 
-Both modes pass, so the flat timing row is removed from ``signoff/pending``; the top's scan_shift and
-four_state checks and hand-off views were not made again from them. R128
+Both modes pass, so the flat timing row is removed from ``signoff/pending``. R128
 ran the top's other own checks on ``14_vt``, all passing: channels 9.984 um,
 SLVT 7.87% (5,001 of 63,549), 70 scan chain heads, gated flops 92.88%.
 
@@ -302,3 +301,23 @@ Flat func hold, FF         +0.8 ps (R114)     +0.8 ps
 Flat shift hold, FF        +7.7 ps (R117)     +7.7 ps (R129)
 Top DRC                    PASS (R113)        PASS (R126)
 =========================  =================  =================
+
+8. Scan shift and four-state simulation of the delivered top (R130, R131)
+========================================================================
+
+Both ran at commit 7d322e5 on the databases that ``make flow`` built in R124
+(the top's ``14_vt``, the tile's ``12_vt``), as ``scripts/signoff_all.sh``
+runs them (``TILE_FINAL=12_vt TOP_FINAL=14_vt``):
+
+.. code-block:: text
+
+   PASS scan_shift_bfw_top 6 chains, 9137 flops (64 tile chains through the tile pins, 1831 shifts at 10 ns, 14_vt.v, 93 s with build 80 s and run 0 s)
+   PASS four_state_bfw_top_netlist 0/1000 samples unknown (snap_ready, ev_req_ready, ev_rsp_valid, sbus_out_valid, ring_out_valid, 200 cycles after each reset)
+
+R130 shifts a pattern through the top's six chains and, through the tile
+pins, the 64 tile chains of the top's netlist; R131 simulates the top's
+netlist with the eight tiles' ``12_vt`` netlists in Icarus (198 s, 16.4 GB).
+Both figures equal those of the earlier build (R96, R108). With R121 on the
+tile and R128 on the top, scan_shift, four_state, outline, slvt_share,
+scan_ports and gated_flops have now run at both levels on the delivered
+databases; the hand-off views were not made again from them.

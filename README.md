@@ -46,8 +46,8 @@ kept the timing (+1.3 / +2.7 ps) but left a short at the clone's site that
 further releases did not mend (R88 to R90), and with the clone at its far
 loads stood at 64 router markers (R100).
 
-The top is rebuilt on the mended Vt stage (commit e7b3e3e; R123 to R127,
-`runs/vt_stage_units.rst`), and its delivered database is `14_vt`: the Vt
+The top's delivered database is `14_vt` (R123 to R131,
+`runs/vt_stage_units.rst`): the Vt
 ECO `12_vt` (R123), the clock, hold and setup ECO of the routed top
 (`flow/eco_top.tcl`, stage `13_eco`), the mend of that route's
 corner-spacing errors (`flow/eco_mend.tcl`, stage `13_mend`, two router
@@ -59,11 +59,13 @@ none over), routing, LVS, equivalence, IR and power, and leaves electrical
 (31 slew pins at scan edge repeaters) and levels (the tile PARTIAL) open, so
 it says SIGNOFF PARTIAL. Its DRC R126 passes (429 of 2,145 windows). The
 top's tree is still the patched one (review finding 6, design review row
-L3). Flat timing on the rebuilt layouts (R127, the port budgets counted from
+L3). Flat timing on the delivered layouts (R127, the port budgets counted from
 the top's own registers) meets func setup (+12.2 ps at SS) and func hold
-(+0.8 ps at FF), and in shift (R129) hold +7.7 ps and setup. The top's
-scan_shift and four_state checks and the hand-off views were not made again
-from this build (R128 ran its outline, SLVT, scan port and gated flop checks). Every
+(+0.8 ps at FF), and in shift (R129) hold +7.7 ps and setup. The top's own checks
+pass on it: scan shift through its 6 chains and the 64 tile chains (R130),
+no control output unknown in the four-state simulation with the tile's
+`12_vt` netlists (R131), and outline, SLVT, scan port and gated flop checks
+(R128). The hand-off views were not made again from this build. Every
 open item is listed in `signoff/pending`, and `runs/vt_stage_units.rst`,
 `runs/top_clock_eco.rst` and `runs/top_signoff_and_cap_eco.rst` give the
 runs.
@@ -105,11 +107,11 @@ commit and command that gave it.
 | Tile utilization | 54%, within 1 point, at freeze | 53.94% (the frozen scan netlist), 58.12% routed beside it (R121 on `12_vt` of R119; R32: 57.90%, 3.97 points from the tree 1.76, repair 1.52, hold 0.58, resizing 0.10) | `scripts/outline.py`, `runs/closure_classes.rst` | met |
 | Tile aspect | about 1.2 | 1.181 (124.416 x 146.880 um) | R13 | met |
 | Channels between tiles | <= 10 um | 9.984 um | R128 on the rebuilt 14_vt (R108, R96, R47: the same), `scripts/outline.py` | met |
-| Control outputs known after reset, four-state simulation | none unknown | 0 of 1,000 samples unknown at the top with the routed netlists (`12_vt` of both levels), 0 of 800 at the tile | R96 (R108 on the ECO 14_vt: the same; R121 on the tile's 12_vt of R119: 0 of 800), `scripts/four_state.py` | met |
+| Control outputs known after reset, four-state simulation | none unknown | 0 of 1,000 samples unknown at the top (its `14_vt` netlist with the tile's `12_vt`), 0 of 800 at the tile (`12_vt`) | R131 (top), R121 (tile), `scripts/four_state.py` | met |
 | SLVT share, tile / top | <= 28% | 4.39% / 7.87% (2,874 of 65,400 / 5,001 of 63,549 on the rebuilt 14_vt) | R121 (tile), R128 (top), `scripts/slvt_share.py` | met |
 | Flops behind clock gates, tile / top | >= 92% | 97.71% / 92.88% (9,562 of 9,786 / 8,486 of 9,137, with the link stages) | R121 (tile), R128 (top 14_vt), `scripts/gated_flops.py` | met |
-| Scan chains, at most 2,500 flops | every flop | tile 8 chains, 9,786 flops (1,288 shifts); top 6 chains, 9,137 flops, and the 64 tile chains through the tile pins (1,831 shifts) | R121 (tile), R96 (top 12_vt), `scripts/scan_shift.py` PASS | met |
-| Scan ports reach only the chains (the basis of the func scan-port exception) | pass | tile 8 in and 8 out, top 70 and 70 | R96 (tile), R96, `scripts/scan_ports.py` | met |
+| Scan chains, at most 2,500 flops | every flop | tile 8 chains, 9,786 flops (1,288 shifts); top 6 chains, 9,137 flops, and the 64 tile chains through the tile pins (1,831 shifts) | R121 (tile `12_vt`), R130 (top `14_vt`), `scripts/scan_shift.py` PASS | met |
+| Scan ports reach only the chains (the basis of the func scan-port exception) | pass | tile 8 in and 8 out, top 70 and 70 | R121 (tile `12_vt`), R128 (top `14_vt`), `scripts/scan_ports.py` | met |
 | Idle standard-cell power / full load | <= 15% | 5.3% of 259.33 mW (TT, estimate: one tile as its routed netlist, seven scaled) | R97, `scripts/power_ratio.py` on the `12_vt` netlists of both levels with SPEF (R32 and R47: 5.0% of 257.57 mW) | met |
 | Single-carrier power / full load | <= 35% | 10.9% (estimate) | R97 (R32 and R47: 10.5%) | met |
 | No SRAM enabled when idle | none | none | top bench `idle` assertion | met on RTL |
