@@ -303,7 +303,7 @@ Top DRC                    PASS (R113)        PASS (R126)
 =========================  =================  =================
 
 8. Scan shift and four-state simulation of the delivered top (R130, R131)
-========================================================================
+=========================================================================
 
 Both ran at commit 7d322e5 on the databases that ``make flow`` built in R124
 (the top's ``14_vt``, the tile's ``12_vt``), as ``scripts/signoff_all.sh``
