@@ -1512,6 +1512,28 @@ placed cell area over the core.
      - n/a
      - n/a
      - n/a
+   * - R132
+     - both
+     - scripts/power_ratio.py, TILE_FINAL=12_vt TOP_FINAL=14_vt, on the delivered netlists with SPEF (commit ea3d496)
+     - PASS: idle 5.4%, single carrier 10.9% of 259.41 mW (TT, one tile as netlist, seven scaled), 1,494 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R133
+     - both
+     - scripts/ir_total.py on the sign-off reports of R120 (tile 12_vt) and R125 (top 14_vt) (commit ea3d496)
+     - PASS: 1.51% = 1.25 x (0.319% + 0.893%), against 3%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records of these runs are ``first_synthesis.rst`` (R01, and the rotator
 count), ``first_placement.rst`` (R02 and R03), ``tile_timing.rst`` (R04 and

@@ -321,3 +321,46 @@ Both figures equal those of the earlier build (R96, R108). With R121 on the
 tile and R128 on the top, scan_shift, four_state, outline, slvt_share,
 scan_ports and gated_flops have now run at both levels on the delivered
 databases; the hand-off views were not made again from them.
+
+9. Power ratios and summed drop on the delivered databases (R132, R133)
+=======================================================================
+
+Both ran at commit ea3d496 on the databases that ``make flow`` built in R119
+and R124, as ``scripts/signoff_all.sh`` runs them (``TILE_FINAL=12_vt
+TOP_FINAL=14_vt``, default arguments). R132 is ``scripts/power_ratio.py`` on
+the tile's ``12_vt`` and the top's ``14_vt`` netlists with their SPEF (1,494 s:
+build 427 s, simulation 215 s, sta 767 s). One tile, ``u_tile_w0``, runs as
+its routed netlist and the other seven as RTL, scaled from their busy time,
+so the figures are estimates:
+
+.. code-block:: text
+
+   workload          8321-14472 ns  top   18.64  u_tile_w0  29.21  tiles  240.76  cells  259.41  SRAM  3.33 mW  busy tiles 7.94
+   single_carrier     857-15964 ns  top    9.13  u_tile_w0  12.44  tiles   19.12  cells   28.26  SRAM  2.11 mW  busy tiles 0.41
+   idle                665-5210 ns  top    6.31  u_tile_w0   0.95  tiles    7.64  cells   13.94  SRAM  1.10 mW  busy tiles 0.00
+   PASS power_ratio idle 5.4% single_carrier 10.9% (of 259.41 mW standard cells at full load, TT, bfw_tile 12_vt.v, bfw_top 14_vt.v, SPEF of bfw_tile and bfw_top, u_tile_w0 simulated as netlist and 7 tiles scaled, build 427 s, simulation 215 s, sta 767 s, 1494 s in all)
+
+In each run 152,528 pins take their activity from the simulation and
+1,951,869 do not: the latter are the seven tiles simulated as RTL, whose
+power is scaled from the measured tile's.
+
+R133 is ``scripts/ir_total.py`` on the sign-off reports of R120 (tile,
+``12_vt``) and R125 (top, ``14_vt``), whose every input still had the hash
+that the report records:
+
+.. code-block:: text
+
+   PASS ir_drop_total 1.51% against 3.0% at 1.25 times full load: 1.25 x (0.319% in the tile + 0.893% in the top's grid), from the sign-off reports
+
+The tile's drop is R120's at its 30.03 mW (0.319% VDD, 0.282% VSS) and the
+top's is R125's at 264.0 mW, each tile counted at R120's power (0.886% VDD,
+0.893% VSS). Both checks pass, so no mend and no rebuild followed.
+
+============================  =================  =================
+Figure                        Earlier build      Delivered
+============================  =================  =================
+Idle / full load              5.3% (R97)         5.4% (R132)
+Single carrier / full load    10.9% (R97)        10.9% (R132)
+Full load, standard cells     259.33 mW (R97)    259.41 mW (R132)
+Summed drop x 1.25            1.51% (R92, R95)   1.51% (R133)
+============================  =================  =================

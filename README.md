@@ -46,7 +46,7 @@ kept the timing (+1.3 / +2.7 ps) but left a short at the clone's site that
 further releases did not mend (R88 to R90), and with the clone at its far
 loads stood at 64 router markers (R100).
 
-The top's delivered database is `14_vt` (R123 to R131,
+The top's delivered database is `14_vt` (R123 to R133,
 `runs/vt_stage_units.rst`): the Vt
 ECO `12_vt` (R123), the clock, hold and setup ECO of the routed top
 (`flow/eco_top.tcl`, stage `13_eco`), the mend of that route's
@@ -65,7 +65,10 @@ the top's own registers) meets func setup (+12.2 ps at SS) and func hold
 pass on it: scan shift through its 6 chains and the 64 tile chains (R130),
 no control output unknown in the four-state simulation with the tile's
 `12_vt` netlists (R131), and outline, SLVT, scan port and gated flop checks
-(R128). The hand-off views were not made again from this build. Every
+(R128), and so do the power ratios on its netlists with the tile's (R132:
+idle 5.4%, single carrier 10.9% of full load) and the static drop of both
+levels' sign-off runs summed at 1.25 times full load (R133: 1.51%). The
+hand-off views were not made again from this build. Every
 open item is listed in `signoff/pending`, and `runs/vt_stage_units.rst`,
 `runs/top_clock_eco.rst` and `runs/top_signoff_and_cap_eco.rst` give the
 runs.
@@ -86,7 +89,7 @@ commit and command that gave it.
 | Clock slew and port skew, routed tile | <= 60 ps at TT, <= 45.45 ps | 57.4 ps, 21.8 ps (SS); R70 on R68: 63.3 ps, 62.3 ps | R72, R73 | met |
 | Tile DRC, LVS, equivalence, gate-level bench | pass | pass | R120 on `12_vt` of R119; R73, R70 | met |
 | Tile power at the workload | measured | 30.03 mW (R92: 30.02 mW; R72 before the ECO: 29.98 mW) | R120 sign-off | recorded |
-| Tile static drop at its workload power | <= 0.4% (its share) | 0.319% (VDD), 0.282% (VSS) | R73 sign-off | met |
+| Tile static drop at its workload power | <= 0.4% (its share) | 0.319% (VDD), 0.282% (VSS) at 30.03 mW | R120 on `12_vt` of R119 | met |
 | Tile clock insertion, SS / FF | measured | 452.6 / 253.6 ps, mean register arrival (R65: 457.7 / 258.5 ps) | R70 sign-off | recorded |
 | Tile DRC after detailed route | no markers | 0 | R71, `8_drt_summary.txt` | met |
 | Top clock tree, after hold repair | no negative slack | R69 (link stages): setup -34.1 ps (SS, west strip), hold +19.7 ps (SS) / -43.4 ps (FF, the flow's own hold target on the raw reset); R66 (gated groups kept under their gates): -1.1 ps, +12.8 ps / -43.3 ps | R69, R66, `runs/closure_classes.rst`, `runs/top_placement_relays.rst` | open |
@@ -98,7 +101,7 @@ commit and command that gave it.
 | Top routed, extracted | WNS >= 0 | delivered 14_vt (R124): +12.8 ps (SS), hold +6.0 ps (FF), parasitics read before the SDC; sign-off R125: +12.8 / +5.4 ps; 12_vt (R123): -31.1 ps with the SDC read first | R124, R125, R123, `runs/vt_stage_units.rst` | met |
 | Top DRC after detailed route | no markers | 0 (R79, 774,629 vias; R66, R61, R47: 0) | R79, `8_drt_summary.txt` | met (router) |
 | `signoff run` of the top, all checks | SIGNOFF PASS | delivered 14_vt: R125 SIGNOFF PARTIAL (every check but DRC, coverage and mutants), 24 checks pass (slack, clocks, routing, LVS, equivalence, IR, power among them), electrical open (31 slew pins), levels open (the tile PARTIAL); R126 DRC PASS; coverage and mutants not rerun (RTL unchanged) | R125, R126, `runs/vt_stage_units.rst` | open |
-| Top static drop at its workload power | <= 2.0% (its share) | 0.885% (VDD), 0.893% (VSS) at 263.9 mW (TT workload, the tiles' power from their own run R92, estimate for the SRAMs); R86, run before the tile's GDS of this session had a run of its own, counted the tiles at 0 mW (23.78 mW, 0.659%); R67 on R66: 1.030% / 0.894% at 263.5 mW | R95 (`--only power,ir`) | met |
+| Top static drop at its workload power | <= 2.0% (its share) | 0.886% (VDD), 0.893% (VSS) at 264.0 mW (TT workload, each tile at the 30.03 mW of its own run R120, estimate for the SRAMs) | R125 on the delivered `14_vt` of R124 | met |
 | Top DRC and LVS, sign-off | pass | delivered 14_vt: DRC passes (R126, 429 of 2,145 windows, 1,895 s), LVS passes (R125) | R126, R125 | met |
 | Flat timing across both levels | no negative slack | rebuilt tile 12_vt and top 14_vt, the top's own port reference (R127): func setup +12.2 ps (SS), func hold +0.8 ps (FF); shift (R129): hold +7.7 ps (FF), setup met, ungated registers only; R114 on the earlier build: setup -5.0 ps | `scripts/flat_timing.py` (R127, R129, R114) | met |
 | Decomposition cycles x rotators (tile) | <= 8,800 | 2,249 x 1 | tile bench `workload` | met on RTL |
@@ -112,10 +115,10 @@ commit and command that gave it.
 | Flops behind clock gates, tile / top | >= 92% | 97.71% / 92.88% (9,562 of 9,786 / 8,486 of 9,137, with the link stages) | R121 (tile), R128 (top 14_vt), `scripts/gated_flops.py` | met |
 | Scan chains, at most 2,500 flops | every flop | tile 8 chains, 9,786 flops (1,288 shifts); top 6 chains, 9,137 flops, and the 64 tile chains through the tile pins (1,831 shifts) | R121 (tile `12_vt`), R130 (top `14_vt`), `scripts/scan_shift.py` PASS | met |
 | Scan ports reach only the chains (the basis of the func scan-port exception) | pass | tile 8 in and 8 out, top 70 and 70 | R121 (tile `12_vt`), R128 (top `14_vt`), `scripts/scan_ports.py` | met |
-| Idle standard-cell power / full load | <= 15% | 5.3% of 259.33 mW (TT, estimate: one tile as its routed netlist, seven scaled) | R97, `scripts/power_ratio.py` on the `12_vt` netlists of both levels with SPEF (R32 and R47: 5.0% of 257.57 mW) | met |
-| Single-carrier power / full load | <= 35% | 10.9% (estimate) | R97 (R32 and R47: 10.5%) | met |
+| Idle standard-cell power / full load | <= 15% | 5.4% of 259.41 mW (TT, estimate: one tile as its routed netlist, seven scaled from their RTL activity) | R132, `scripts/power_ratio.py` on the delivered netlists (tile `12_vt`, top `14_vt`) with their SPEF | met |
+| Single-carrier power / full load | <= 35% | 10.9% of 259.41 mW (estimate, as above) | R132 | met |
 | No SRAM enabled when idle | none | none | top bench `idle` assertion | met on RTL |
-| Static IR drop at 1.25 x full load, summed | <= 3% per rail | 1.51%: 1.25 x (0.319% in the tile + 0.893% in the top's grid), from the sign-off reports | `scripts/ir_total.py --tile build/signoff/bfw_tile_R92/report.json --top build/signoff/bfw_top_R95/report.json` PASS (R92, R95); R38 and R50 before: 1.75% | met |
+| Static IR drop at 1.25 x full load, summed | <= 3% per rail | 1.51%: 1.25 x (0.319% in the tile + 0.893% in the top's grid), from the sign-off reports of R120 (tile `12_vt`) and R125 (top `14_vt`) | R133, `scripts/ir_total.py` PASS | met |
 | Tile cells (planned 30,000, bar 60,000) | estimate | 60,232 | R13 synthesis | plan corrected |
 | Top cells without tiles (planned 18,000, bar 36,000) | estimate | 44,031 | R16 synthesis | plan corrected |
 | Coverage, tile / top | >= 90% lines and branches | 100% / 100% (four reasoned exclusions at the top) | `signoff --only coverage` | met |
